@@ -86,8 +86,9 @@ operands. Bin 1,024 has no mirror and is never read into a pair. There are
 In analysis cycle c (0 to 1,024 / LANES - 1), lane j of each polarization
 takes pair f = LANES * c + j. The negative half is read in descending word
 order, and the mirrors of a positive word straddle two negative words, so the
-reader keeps bin 0 of the last negative word that it read. For pair 0 that
-carried bin is bin 0 of ``pa`` word 0.
+reader keeps bin 0 of the ``na`` word of the previous read (the word of
+address 128 - k when ``pa`` word k is read). For pair 0 that carried bin is bin
+0 of ``pa`` word 0.
 
 =======  ===============================================  =============
 LANES    reads in cycle c                                 cycles
@@ -111,8 +112,8 @@ Each pair lane forms, exactly:
 ==========  ===========================  ===========================
 moment      formula                      range
 ==========  ===========================  ===========================
-C_re        ac - bd                      -32,512 to 32,768
-C_im        ad + bc                      -32,640 to 32,512
+C_re        ac - bd                      -32,640 to 32,640
+C_im        ad + bc                      -32,512 to 32,768
 P_pos       a^2 + b^2                    0 to 32,768
 P_neg       c^2 + d^2                    0 to 32,768
 M_pos       (round(P_pos))^2             0 to 2^22
@@ -148,8 +149,8 @@ bits        field
 ==========  ==========
 
 C fields are two's complement, the others unsigned. Sums over at most 2^16
-blocks are exact: a cross-correlation or power sum is below 2^36 in magnitude
-and a fourth-order sum below 2^43.
+blocks are exact: a cross-correlation or power sum is at most 2^36 in magnitude
+and a fourth-order sum at most 2^43.
 
 Merge
 -----
@@ -204,7 +205,9 @@ For each subband s, with the fields of its word:
    L - 22), X = x >> sh, Y = y >> sh and Z = 0, and run 16 CORDIC vectoring
    iterations, i = 0 to 15: if Y >= 0, (X, Y, Z) becomes (X + (Y >> i),
    Y - (X >> i), Z + T_i), else (X - (Y >> i), Y + (X >> i), Z - T_i).
-   A_s is the final Z, an angle in units of pi / 2^15.
+   A_s is the final Z, an angle in units of pi / 2^15. A small x is never
+   shifted up, so below x = 2^14 the angle loses accuracy (about 15 LSB at
+   2^12). Only a near-silent subband is that small.
 4. S += A_s * (64s + 31).
 
 The arctangent constants are T_i = round(atan(2^-i) * 2^15 / pi): 8192, 4836,
@@ -222,9 +225,9 @@ least-squares slope through the origin of A_s against the subband centre.
 
 The estimates are impairments of the Q lane relative to the I lane: the skew is
 the Q lane's delay, the gain its relative amplitude error, and the phase its
-quadrature error. Each is split between the two lanes of the polarization as
-corrections that sum to its negative difference. For an estimate e, the I lane
-gets e - (e >> 1) and the Q lane -(e >> 1).
+quadrature error. Each is split between the two lanes of the polarization. For
+an estimate e the I lane gets e - (e >> 1) and the Q lane -(e >> 1), so that
+the Q lane's correction minus the I lane's is -e.
 
 What the moments can show depends on the content of the selected blocks, and
 the window's content bit tells the solver which content it was:
@@ -241,8 +244,16 @@ the window's content bit tells the solver which content it was:
   by about epsilon + phi and cannot be told apart, so those fields are sent as
   zero.
 
-The equalizer's selection rule is an integration matter. The predistorter
-applies each received correction as an increment.
+The equalizer's selection rule is an integration matter. The estimates are
+first order: the gain estimate's mean is (g^2 cos 2 phi - 1) / (1 + g^2), not
+exactly epsilon, so the predistorter applies each received correction as an
+increment and the loop converges. With independent content the gain and phase
+estimates spread by about 0.7 / sqrt(blocks) of their value, so gain and phase
+windows need W of about 12.
+
+The solver does not read the fourth-order sums. They stay in the tables, where
+software reads them with the powers to judge each subband's content (the
+ratio M / P^2 tells constant-modulus training from payload).
 
 Result buffer and correction link
 ---------------------------------
@@ -251,8 +262,9 @@ A finished set is four beats, XI, XQ, YI and YQ in that order. The result
 buffer takes a set only when it is empty. A set that finishes while the buffer
 still holds an unsent beat is dropped and counted, so a set is never torn and
 the solver never waits. ``cor_valid`` rises in the cycle after the set is
-loaded. ``cor_data`` and ``cor_valid`` hold while ``cor_valid`` is high and
-``cor_ready`` is low. A beat is transferred in a cycle with both high.
+loaded: a set finished in cycle t while the buffer is empty is taken, and
+``cor_valid`` is high from cycle t + 1. ``cor_data`` and ``cor_valid`` hold
+while ``cor_valid`` is high and ``cor_ready`` is low. A beat is transferred in a cycle with both high.
 
 =========  =====================================
 bits       field
@@ -265,7 +277,8 @@ bits       field
 =========  =====================================
 
 The window sequence number counts closed windows from zero after a compute
-reset, dropped sets included.
+reset, dropped sets included. A set carries the sequence number that its
+window had while open, so the first window after a reset sends 0.
 
 Clocks and resets
 -----------------

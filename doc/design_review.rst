@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second reading of the plan against the
+requirements found DR-15 to DR-19. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+A cover marked *open* does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - At W = 4 on a back-to-back tap, swapping halves or taking the
+       first-block bit at re-arm sends the last subbands of block 16 to the
+       new half and starts the solver on 15 blocks.
+     - Each block is tagged at its first analysis read with half and
+       first-block bit. The window closes, the halves swap and the solver
+       starts at the block's last merge write. Unit gates stay open until
+       the pipeline is empty.
+     - bench run ``workload`` (W = 4, tables and sets against the model at
+       every close)
+   * - DR-2
+     - serious
+     - A table read in flight when one domain resets alone. A stale response
+       matches the next request and returns the wrong word with OKAY.
+     - Four-phase handshakes, reset on both sides by either reset.
+     - bench run ``reset_compute``, ``reset_fabric``
+   * - DR-3
+     - serious
+     - A fabric reset alone leaves the clk side enabled with the old W, a
+       first-cycle write races the held data, and a compute reset that
+       cleared the clk copy drops the first start-of-block.
+     - Held data never changes while a request is outstanding. The clk copy
+       is reset only by the synchronized fabric reset.
+     - bench runs ``reset_compute``, ``reset_fabric``
+   * - DR-4
+     - serious
+     - A reset during idle leaves flops behind closed gates at old values.
+     - A registered copy of each reset is ORed into every gate enable of its
+       domain. Interface control flops stay ungated. Resets last four cycles.
+     - bench run ``reset_idle``; four-state simulation after reset
+   * - DR-5
+     - serious
+     - ``cor_ready`` held low across several windows tears a set, clears an
+       unread half or stretches the window.
+     - A four-beat buffer takes a set only when empty. A newer set is dropped
+       and counted. ``cor_data`` holds while stalled.
+     - bench run ``stall``
+   * - DR-6
+     - serious
+     - 850 ps of logic a stage misses 941 ps by 109 ps with LVT flops.
+     - A stage budget of about 700 ps, derived in the physical notes.
+     - placed timing at SS, recorded in runs/
+   * - DR-7
+     - serious
+     - The insertion budget summed to 350 ps before derate and for the mean
+       sink. An RVT ICGx4 driving 32 flops takes 61 ps.
+     - Budget the latest sink at 333 ps nominal with SLVT gates, measured
+       with derates after the tree.
+     - *open*: own insertion and skew script after clock tree synthesis
+   * - DR-8
+     - serious
+     - No M7 straps, so the core grid is cut off from the M9 supply pins.
+     - Vertical M7 straps join M6 and M8.
+     - the flow's unconnected-supply check in CI; signoff grid and ir
+   * - DR-9
+     - minor
+     - At LANES = 8 one positive and one negative word a cycle feed only half
+       the pairs. At 2 lanes one word serves two cycles.
+     - The specification gives the read sequence for each LANES.
+     - ``make lanes-test`` (LANES = 2 and 8 against the model)
+   * - DR-10
+     - minor
+     - Trees east of the negative column put 896 lane outputs across it.
+     - Trees and accumulators sit in the lane street.
+     - global-route congestion map (*open* until the first global route)
+   * - DR-11
+     - minor
+     - With the capture gate off while armed, a start-of-block after idle
+       loses beat 0.
+     - The tap register and capture controller stay ungated.
+     - bench run ``idle`` (start-of-block after a long idle, captured whole)
+   * - DR-12
+     - minor
+     - The IR budget was derived at 0.7 V.
+     - Power and drop are judged at SS, 12.6 mV.
+     - *open*: signoff ir at SS with the macro powers
+   * - DR-13
+     - minor
+     - W = 3 outruns the solver and W = 17 overflows the sums.
+     - A write of W outside 4 to 16 gets ERROR and leaves CTRL unchanged.
+     - bench run ``registers``
+   * - DR-14
+     - minor
+     - A set cut by a compute reset shifts every later set at a beat-counting
+       receiver.
+     - Each beat carries its lane index and window sequence number.
+     - bench run ``reset_compute`` (next set checked by lane index)
+   * - DR-15
+     - serious
+     - Skew alone on independent, equally strong I and Q: the mean of
+       Z(f)Z(-f) is the same for every skew and the powers do not depend on
+       it, so a skew fitted from these moments is noise.
+     - The solver was rederived. Independent content gives gain and phase
+       from 2 SC / SP. Skew comes from windows of diagonal training content
+       (Q repeats I), whose mirrored power imbalance is sin(2 pi f tau). The
+       content bit in CTRL tells the solver which, and the fields the content
+       cannot show are sent as zero.
+     - model tests ``test_recovery_*``; bench run ``recovery``
+   * - DR-16
+     - serious
+     - A four-cycle compute reset while a table read waits. The clk side
+       leaves reset first, still sees the old request, serves it, and the
+       next read completes with OKAY and the old data.
+     - After its reset the clk side serves a request only once it has seen it
+       low.
+     - bench run ``reset_compute`` (short reset during a table read)
+   * - DR-17
+     - serious
+     - A configuration write sent just before a compute reset is never loaded,
+       and the clk copy keeps the old W while CTRL reads the new one.
+     - The fabric side sends its whole configuration again when it sees a
+       compute reset end.
+     - bench run ``reset_compute`` (write in flight at reset)
+   * - DR-18
+     - serious
+     - A reset asserted asynchronously lets ``cor_valid`` and the beat counter
+       disagree for a cycle, and the held beat changes before its transfer.
+     - Both edges of each reset are synchronous to its clock and meet the
+       stated input delay, an integration rule that the constraints time.
+     - signoff timing of ``rst_n`` and ``hresetn`` as inputs
+   * - DR-19
+     - serious
+     - A fabric reset alone: the clk copy of the configuration is reset only
+       by the synchronized fabric reset, but its gate opens only on a load or
+       on the compute reset, so it keeps enable high.
+     - The registered synchronized fabric reset is ORed into that gate's
+       enable.
+     - bench run ``reset_fabric`` (STATUS enable reads 0, capture stops)
