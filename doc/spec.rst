@@ -187,8 +187,8 @@ enable low, the window stays open with its count and continues once the
 estimator is enabled again.
 
 At the shortest window, 16 blocks of at least 384 cycles (6,144 cycles at
-LANES = 8), the solver, which takes at most 2,200 cycles, has finished before
-the next close.
+LANES = 8), the solver, which takes 1,282 cycles when every table request is
+granted within four cycles, has finished before the next close.
 
 Solver
 ------
