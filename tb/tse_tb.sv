@@ -1,0 +1,605 @@
+`timescale 1ns/1ps
+
+module tse_tb;
+
+  localparam logic [12:0] CTRL = 13'h000;
+  localparam logic [12:0] STATUS = 13'h004;
+  localparam logic [12:0] BLOCKS = 13'h008;
+  localparam logic [12:0] DROPPED_BLOCKS = 13'h00c;
+  localparam logic [12:0] WINDOWS = 13'h010;
+  localparam logic [12:0] DROPPED_SETS = 13'h014;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+
+  localparam int SLOT_LIMIT = 1024;
+
+  // Cycles from detecting a window close at W = 4 on a back-to-back tap to
+  // the last safe start of a table read of the closed half. Its next
+  // writer, two windows on, starts about 8,450 cycles after the close.
+  localparam int CLOSED_HALF_CYCLES = 7800;
+
+  // CLOCKS
+  real clk_period = 0.941;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  int cycle = 0;
+
+  initial begin
+    real low;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.941;
+    low = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(low) clk = 1'b1;
+      #(clk_period - low) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DESIGN
+  logic         rst_n;
+  logic         hresetn = 1'b0;
+  logic         tap_valid;
+  logic         tap_sob;
+  logic [255:0] tap_data;
+  logic         cor_valid;
+  logic [63:0]  cor_data;
+  logic         cor_ready;
+  logic         hsel;
+  logic [12:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic         hready;
+  logic [31:0]  hwdata;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  tse dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .tap_valid (tap_valid),
+    .tap_sob   (tap_sob),
+    .tap_data  (tap_data),
+    .cor_valid (cor_valid),
+    .cor_data  (cor_data),
+    .cor_ready (cor_ready),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hready    (hready),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // BENCH COMPONENTS
+  tse_tb_tap tap (
+    .clk       (clk),
+    .cycle     (cycle),
+    .rst_n     (rst_n),
+    .tap_valid (tap_valid),
+    .tap_sob   (tap_sob),
+    .tap_data  (tap_data)
+  );
+
+  tse_tb_link link (
+    .clk       (clk),
+    .cycle     (cycle),
+    .rst_n     (rst_n),
+    .cor_valid (cor_valid),
+    .cor_data  (cor_data),
+    .cor_ready (cor_ready)
+  );
+
+  tse_tb_ahb ahb (
+    .hclk      (hclk),
+    .cycle     (cycle),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // TAP SLOTS
+  // Entry 0 is the slot count, so a missing file reads as empty
+  logic [15:0] tap_ids [0:SLOT_LIMIT];
+  int slot_count = 0;
+  int slot = 0;                // slot on the tap, or the next one
+  bit tap_done = 1'b0;
+
+  string test;
+  int errors = 0;
+  int start_cycle = 0;
+
+  task automatic fail(input string message);
+    $display("ERROR %.1f ns cycle %0d: %s", $realtime, cycle, message);
+    errors++;
+  endtask
+
+  task automatic load_vectors();
+    string prefix;
+    int blocks;
+    int beats;
+    prefix = {"tests/cases/", test};
+
+    tap.load("tests/cases/blocks.hex", blocks);
+    if (blocks == 0)
+      fail("tests/cases/blocks.hex is missing or short");
+
+    for (int i = 0; i <= SLOT_LIMIT; i++)
+      tap_ids[i] = 16'hffff;
+    $readmemh({prefix, "_tap.hex"}, tap_ids);
+    if (tap_ids[0] <= SLOT_LIMIT && (tap_ids[0] == 0 || tap_ids[tap_ids[0]] != 16'hffff))
+      slot_count = int'(tap_ids[0]);
+    else
+      fail({prefix, "_tap.hex is missing or short"});
+    for (int i = 1; i <= slot_count; i++)
+      if (32'(tap_ids[i]) >= blocks)
+        fail($sformatf("tap slot %0d names block %0d of %0d", i - 1, tap_ids[i], blocks));
+
+    ahb.load(prefix);
+    link.load({prefix, "_beats.hex"}, beats);
+    if (beats < 0)
+      fail({prefix, "_beats.hex is missing or short"});
+  endtask
+
+  // WAITING
+  task automatic wait_tap();
+    while (!tap_done)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_slot(input int target, input int beat);
+    while (slot < target || slot == target && tap.current_beat < beat)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_link();
+    int begin_cycle;
+    begin_cycle = cycle;
+    while (link.received < link.expected_count && cycle - begin_cycle < 20000)
+      @(negedge clk);
+    if (link.received < link.expected_count)
+      fail($sformatf("%0d of %0d correction beats received", link.received, link.expected_count));
+  endtask
+
+  // Tap drained, every set sent, pipeline and solver idle
+  task automatic wait_end();
+    wait_tap();
+    wait_link();
+    ahb.wait_quiet();
+  endtask
+
+  // TAP SCHEDULE
+  // Sends slots up to last with gap idle cycles after each one. The caller
+  // is at a falling edge of clk.
+  task automatic send_slots(input int last, input int gap);
+    while (slot <= last && slot < slot_count) begin
+      tap.send(int'(tap_ids[1 + slot]));
+      slot++;
+      if (gap > 0)
+        tap.idle(gap);
+    end
+  endtask
+
+  task automatic start_tap(input int last, input int gap);
+    tap_done = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        send_slots(last, gap);
+        tap_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // RESETS
+  task automatic start();
+    link.ready_limit = 1 << 30;
+    fork
+      tap.hold_reset(8);
+      begin
+        hresetn = 1'b0;
+        repeat (8) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    repeat (4) @(negedge hclk);
+  endtask
+
+  // Fabric reset of four hclk cycles during a read. Returns at the falling
+  // edge before the first cycle out of reset, with hresetn still low.
+  task automatic fabric_reset_during(input logic [12:0] addr, output logic [31:0] value, output int resp);
+    fork
+      ahb.read(addr, value, resp);
+      begin
+        @(posedge hclk iff htrans == 2'b10);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (4) @(negedge hclk);
+      end
+    join
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int detected;
+    int blocks;
+    int span;
+    ahb.configure(32'h0000_0401);
+    link.ready_pattern = 1'b1;
+    start_tap(slot_count - 1, 0);
+    for (int k = 1; k < ahb.table_checkpoints; k++) begin
+      ahb.wait_windows(k, detected);
+      ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    end
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    // Throughput from what the ports show: the tap offered a block every
+    // 256 cycles, and BLOCKS says how many of them were captured.
+    ahb.read_counter(BLOCKS, blocks);
+    span = tap.sob_cycles[tap.sob_cycles.size() - 1] + 256 - tap.sob_cycles[0];
+    if (blocks > 0) begin
+      $display("FIGURE block_cycles %0d", span / blocks);
+      if (span / blocks != 512)
+        fail($sformatf("%0d blocks captured in %0d cycles, one every %0d instead of 512", blocks, span, span / blocks));
+    end else
+      fail("no block captured");
+  endtask
+
+  task automatic run_quarter();
+    ahb.configure(32'h0000_0401);
+    start_tap(slot_count - 1, 4 * 512 - 256);
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
+  task automatic run_idle();
+    ahb.configure(32'h0000_0401);
+    @(negedge clk);
+    tap.idle(6000);
+    ahb.check_counts();
+  endtask
+
+  task automatic run_recovery();
+    ahb.configure(test == "recovery_skew" ? 32'h0000_0403 : 32'h0000_0401);
+    start_tap(slot_count - 1, 256);
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
+  task automatic expect_response(input string what, input int got, input int expected);
+    if (got != expected)
+      fail($sformatf("%s got %s, expected %s", what, ahb.name(got), ahb.name(expected)));
+  endtask
+
+  task automatic run_registers();
+    bit ready;
+    bit resp_seen;
+    logic [31:0] value;
+    int resp;
+
+    // Reset values and unmapped addresses
+    ahb.expect_reg(CTRL, 32'h0000_0400);
+    ahb.check_counts();
+    ahb.expect_reg(13'h018, 0);
+    ahb.expect_reg(13'h7fc, 0);
+    ahb.expect_reg(13'hffc, 0);
+
+    // W outside 4 to 16 leaves the whole register unchanged
+    ahb.write_reg(CTRL, 32'hffff_eaff, OKAY);
+    ahb.expect_reg(CTRL, 32'h0000_0a03);
+    ahb.write_reg(CTRL, 32'h0000_0300, ERROR);
+    ahb.expect_reg(CTRL, 32'h0000_0a03);
+    ahb.write_reg(CTRL, 32'h0000_1100, ERROR);
+    ahb.expect_reg(CTRL, 32'h0000_0a03);
+    ahb.write_reg(CTRL, 32'h0000_1f01, ERROR);
+    ahb.expect_reg(CTRL, 32'h0000_0a03);
+    ahb.write_reg(CTRL, 32'h0000_1000, OKAY);
+    ahb.expect_reg(CTRL, 32'h0000_1000);
+    ahb.write_reg(CTRL, 32'h0000_0400, OKAY);
+    ahb.expect_reg(CTRL, 32'h0000_0400);
+
+    // Size, alignment, read-only and table writes
+    ahb.write_sized(CTRL, 3'b001, 32'h0000_0501, resp);
+    expect_response("halfword write of CTRL", resp, ERROR);
+    ahb.write_sized(13'h002, 3'b010, 32'h0000_0501, resp);
+    expect_response("misaligned write of CTRL", resp, ERROR);
+    ahb.read_sized(STATUS, 3'b000, value, resp);
+    expect_response("byte read of STATUS", resp, ERROR);
+    ahb.expect_reg(CTRL, 32'h0000_0400);
+    ahb.write_reg(STATUS, 32'hffff_ffff, OKAY);
+    ahb.write_reg(BLOCKS, 32'h0000_1234, OKAY);
+    ahb.write_reg(13'h018, 32'hffff_ffff, OKAY);
+    ahb.write_reg(13'h1000, 32'h0000_0001, ERROR);
+    ahb.write_reg(ahb.table_addr(1, 1, 31, 7), 32'h0000_0001, ERROR);
+    ahb.unselected_write(CTRL, 32'h0000_0503);
+    ahb.expect_reg(CTRL, 32'h0000_0400);
+
+    // IDLE and BUSY get OKAY with no wait
+    ahb.idle_transfer(2'b00, ready, resp_seen);
+    if (!ready || resp_seen)
+      fail("IDLE transfer was not answered with OKAY at once");
+    ahb.idle_transfer(2'b01, ready, resp_seen);
+    if (!ready || resp_seen)
+      fail("BUSY transfer was not answered with OKAY at once");
+
+    // A block while disabled is neither captured nor counted
+    @(negedge clk);
+    send_slots(0, 600);
+    ahb.check_counts();
+
+    // After a long idle with the gates closed, stray tap activity is
+    // ignored and the next start-of-block is captured whole
+    ahb.configure(32'h0000_0401);
+    @(negedge clk);
+    tap.idle(4000);
+    tap.stray(int'(tap_ids[3]));
+    tap.idle(300);
+    send_slots(1, 700);
+    ahb.wait_quiet();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
+  // Window 0 closes and its set is held after two beats. In window 1 a
+  // content change is still crossing and a table read is waiting when a
+  // four-cycle compute reset cuts the block on the tap. The next block
+  // starts in the first cycle after the reset, and the window from there
+  // must use the new content.
+  localparam int COMPUTE_RESET_SLOT = 48;
+
+  task automatic run_reset_compute();
+    int detected;
+    logic [31:0] value;
+    int resp;
+    int tries;
+    logic [255:0] word_a;
+    logic [255:0] word_b;
+
+    ahb.configure(32'h0000_0401);
+    link.ready_limit = 2;
+    start_tap(slot_count - 1, 0);
+    ahb.wait_windows(1, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    word_a = ahb.expected_word(0, 0, 30);
+    word_b = ahb.expected_word(0, 1, 31);
+
+    wait_slot(COMPUTE_RESET_SLOT, 40);
+    if (link.received != 2 || cor_valid !== 1'b1)
+      fail($sformatf("set 0 not held after two beats before the reset (%0d beats)", link.received));
+    tap.reset_cycles = 4;
+    ahb.write_reg(CTRL, 32'h0000_0403, OKAY);
+    fork
+      ahb.read(ahb.table_addr(0, 0, 30, 0), value, resp);
+      begin
+        @(posedge hclk iff htrans == 2'b10);
+        repeat (2) @(posedge clk);
+        tap.reset_request = 1'b1;
+      end
+    join
+    $display("read in flight at the compute reset: %s", ahb.name(resp));
+    if (resp == OKAY && value !== word_a[31:0])
+      fail($sformatf("read cut by the compute reset returned %08h with OKAY, expected %08h", value, word_a[31:0]));
+    else if (resp != OKAY && resp != ERROR)
+      fail($sformatf("read cut by the compute reset got %s", ahb.name(resp)));
+
+    // The first read after the reset may still see the clk domain in
+    // reset, but an OKAY must carry the new address's data.
+    while (tap.resets_done < 2)
+      @(negedge hclk);
+    tries = 0;
+    do begin
+      ahb.read(ahb.table_addr(1, 0, 31, 0), value, resp);
+      tries++;
+      if (resp == OKAY && value !== word_b[31:0])
+        fail($sformatf("read after the compute reset returned %08h with OKAY, expected %08h", value, word_b[31:0]));
+      else if (resp != OKAY && resp != ERROR)
+        fail($sformatf("read after the compute reset got %s", ahb.name(resp)));
+    end while (resp != OKAY && tries < 8);
+    $display("first OKAY read after the compute reset on try %0d", tries);
+    for (int offset = 1; offset < 8; offset++) begin
+      ahb.read_reg(ahb.table_addr(1, 0, 31, offset), value);
+      if (value !== word_b[32*offset +: 32])
+        fail($sformatf("offset %0d after the compute reset reads %08h, expected %08h", offset, value,
+                       word_b[32*offset +: 32]));
+    end
+    link.ready_limit = 1 << 30;
+
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
+  // Window 0 closes. Five blocks into window 1 a fabric reset cuts a table
+  // read, and CTRL is written in the first hclk cycle after it. The tap
+  // then pauses and resumes. Window 1 keeps W = 4 and content 0, window 2
+  // takes the new W = 5 and content 1. A second fabric reset three blocks
+  // into window 3 is not followed by a write, so capture stops.
+  localparam int FABRIC_RESET_SLOT = 40;
+  localparam int FABRIC_PAUSE = 1500;
+  localparam int SECOND_RESET_SLOT = 131;
+
+  task automatic run_reset_fabric();
+    int detected;
+    logic [31:0] value;
+    int resp;
+    int waits;
+    logic [255:0] word_a;
+
+    ahb.configure(32'h0000_0401);
+    tap_done = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        send_slots(FABRIC_RESET_SLOT, 0);
+        tap.idle(FABRIC_PAUSE);
+        send_slots(slot_count - 1, 0);
+        tap_done = 1'b1;
+      end
+    join_none
+    ahb.wait_windows(1, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    word_a = ahb.expected_word(0, 0, 30);
+
+    wait_slot(FABRIC_RESET_SLOT, 40);
+    fabric_reset_during(ahb.table_addr(0, 0, 30, 0), value, resp);
+    $display("read in flight at the fabric reset: %s", ahb.name(resp));
+    if (resp == OKAY && value !== word_a[31:0])
+      fail($sformatf("read cut by the fabric reset returned %08h with OKAY, expected %08h", value, word_a[31:0]));
+    else if (resp == ERROR)
+      fail("read cut by the fabric reset ended with ERROR instead of ending with the reset");
+
+    // CTRL write in the first hclk cycle after the reset
+    hresetn = 1'b1;
+    ahb.address(CTRL, 1'b1, 3'b010);
+    ahb.data(32'h0000_0503, value, resp, waits);
+    expect_response("CTRL write in the first cycle after the fabric reset", resp, OKAY);
+    ahb.expect_reg(CTRL, 32'h0000_0503);
+    ahb.check_word(0, 1, 0, 31);
+    ahb.wait_enable(1'b1);
+    repeat (32) @(negedge hclk);
+    if (slot != FABRIC_RESET_SLOT + 1 || tap.current_beat >= 0)
+      fail("the tap resumed before the configuration was back");
+
+    ahb.wait_windows(2, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+
+    // Second fabric reset during a STATUS read, then a read in the first
+    // cycle after it
+    wait_slot(SECOND_RESET_SLOT, 40);
+    fabric_reset_during(STATUS, value, resp);
+    if (resp == ERROR)
+      fail("STATUS read cut by the fabric reset ended with ERROR");
+    hresetn = 1'b1;
+    ahb.address(CTRL, 1'b0, 3'b010);
+    ahb.data('0, value, resp, waits);
+    if (resp != OKAY || value !== 32'h0000_0400)
+      fail($sformatf("CTRL read in the first cycle after the fabric reset got %s %08h", ahb.name(resp), value));
+    ahb.wait_enable(1'b0);
+
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
+  // cor_ready stays low across the closes of windows 0 and 1, so set 0 is
+  // held and set 1 is dropped. Then a compute reset during idle clears
+  // every counter, and one more block is captured.
+  task automatic run_stall();
+    int detected;
+    int dropped;
+    int begin_cycle;
+    ahb.configure(32'h0000_0401);
+    link.ready_limit = 0;
+    start_tap(slot_count - 2, 0);
+    ahb.wait_windows(1, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.wait_windows(2, detected);
+    ahb.check_tables(detected + 5000);
+    begin_cycle = cycle;
+    do begin
+      ahb.read_counter(DROPPED_SETS, dropped);
+    end while (dropped == 0 && cycle - begin_cycle < 6000);
+    if (dropped != 1 || link.received != 0)
+      fail($sformatf("before release: %0d sets dropped, %0d beats taken", dropped, link.received));
+    $display("cor_valid held for %0d cycles", link.stalled_cycles);
+    link.ready_limit = 1 << 30;
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    @(negedge clk);
+    tap.hold_reset(4);
+    ahb.check_counts();
+
+    @(negedge clk);
+    tap.idle(100);
+    send_slots(slot_count - 1, 700);
+    ahb.wait_quiet();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("run %s, clk period %.3f ns", test, clk_period);
+    load_vectors();
+    start();
+    start_cycle = cycle;
+    case (test)
+      "workload": run_workload();
+      "quarter": run_quarter();
+      "idle": run_idle();
+      "registers": run_registers();
+      "recovery_skew": run_recovery();
+      "recovery_gain": run_recovery();
+      "reset_compute": run_reset_compute();
+      "reset_fabric": run_reset_fabric();
+      "stall": run_stall();
+      default: fail("unknown test name");
+    endcase
+    conclude();
+  end
+
+  task automatic conclude();
+    int total;
+    if (!ahb.all_used())
+      fail($sformatf("table checkpoints %0d of %0d and count checkpoints %0d of %0d used", ahb.table_checkpoint,
+                     ahb.table_checkpoints, ahb.count_checkpoint, ahb.count_checkpoints));
+    if (!link.done())
+      fail($sformatf("%0d of %0d correction beats received", link.received, link.expected_count));
+    total = errors + ahb.errors + link.errors;
+    $display("%0d clk cycles, %0d table words, %0d correction beats, %0d AHB transfers (longest wait %0d)",
+             cycle - start_cycle, ahb.words_compared, link.received, ahb.transfers, ahb.longest_wait);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #200000;
+    $display("BENCH FAIL: watchdog at %.1f ns, cycle %0d", $realtime, cycle);
+    $finish;
+  end
+
+endmodule
