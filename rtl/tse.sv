@@ -39,8 +39,6 @@ module tse #(
     logic hrst_q;
     logic rst_n_hclk;
     logic crst_hclk;
-    logic hresetn_echo;
-    logic hrst_echo;
 
     assign rst_port  = ~rst_n;
     assign hrst_port = ~hresetn;
@@ -69,15 +67,6 @@ module tse #(
     );
 
     assign crst_hclk = ~rst_n_hclk;
-
-    // The fabric side waits for this echo after its own reset.
-    tse_sync u_hrst_echo_sync (
-        .clk (hclk),
-        .d   (hresetn_clk),
-        .q   (hresetn_echo)
-    );
-
-    assign hrst_echo = ~hresetn_echo;
 
     // AHB SLAVE
     logic        ahb_gclk;
@@ -143,7 +132,6 @@ module tse #(
         .hclk         (hclk),
         .hrst         (hrst_port),
         .crst_hclk    (crst_hclk),
-        .hrst_echo    (hrst_echo),
         .ctrl_enable  (ctrl_enable),
         .ctrl_content (ctrl_content),
         .ctrl_w       (ctrl_w),
@@ -181,7 +169,6 @@ module tse #(
         .hclk         (hclk),
         .hrst         (hrst_port),
         .crst_hclk    (crst_hclk),
-        .hrst_echo    (hrst_echo),
         .read_wait    (read_wait),
         .read_addr    (read_addr),
         .read_done    (read_done),

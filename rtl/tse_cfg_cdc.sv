@@ -3,7 +3,6 @@ module tse_cfg_cdc (
     input  logic       hclk,
     input  logic       hrst,
     input  logic       crst_hclk,
-    input  logic       hrst_echo,
     input  logic       ctrl_enable,
     input  logic       ctrl_content,
     input  logic [4:0] ctrl_w,
@@ -23,7 +22,6 @@ module tse_cfg_cdc (
 
     logic       req_q;
     logic       pending_q;
-    logic       echo_seen_q;
     logic [6:0] held_q;
     logic       ack_hclk;
     logic       start;
@@ -33,26 +31,21 @@ module tse_cfg_cdc (
     logic       seen_low_q;
 
     // HCLK SIDE
-    // After a fabric reset no request is raised until the clk side is known to
-    // have seen that reset, so an acknowledge launched before it cannot be
-    // taken for the next request.
     tse_sync u_ack_sync (
         .clk (hclk),
         .d   (ack_q),
         .q   (ack_hclk)
     );
 
-    assign start = pending_q & ~req_q & ~ack_hclk & echo_seen_q & ~crst_hclk;
+    assign start = pending_q & ~req_q & ~ack_hclk & ~crst_hclk;
 
     always_ff @(posedge hclk) begin
         if (hrst) begin
-            req_q       <= 1'b0;
-            pending_q   <= 1'b0;
-            echo_seen_q <= 1'b0;
+            req_q     <= 1'b0;
+            pending_q <= 1'b0;
         end else begin
-            req_q       <= start | (req_q & ~ack_hclk & ~crst_hclk);
-            pending_q   <= ctrl_written | crst_hclk | (pending_q & ~start);
-            echo_seen_q <= echo_seen_q | hrst_echo;
+            req_q     <= start | (req_q & ~ack_hclk & ~crst_hclk);
+            pending_q <= ctrl_written | crst_hclk | (pending_q & ~start);
         end
     end
 

@@ -3,7 +3,6 @@ module tse_read_cdc (
     input  logic         hclk,
     input  logic         hrst,
     input  logic         crst_hclk,
-    input  logic         hrst_echo,
     input  logic         read_wait,
     input  logic [12:2]  read_addr,
     output logic         read_done,
@@ -26,7 +25,6 @@ module tse_read_cdc (
 );
 
     logic        req_q;
-    logic        echo_seen_q;
     logic [12:2] held_q;
     logic        ack_hclk;
     logic        start;
@@ -43,25 +41,23 @@ module tse_read_cdc (
     logic [31:0]  response_q;
 
     // HCLK SIDE
-    // The request drops as soon as the clk domain is seen in reset, and after a
-    // fabric reset none is raised until the clk side has seen that reset.
+    // An acknowledge launched just before a fabric reset has left the
+    // synchronizer before the first request after the reset can rise, given
+    // the four-cycle minimum reset.
     tse_sync u_ack_sync (
         .clk (hclk),
         .d   (ack_q),
         .q   (ack_hclk)
     );
 
-    assign start    = read_wait & ~req_q & ~ack_hclk & echo_seen_q & ~crst_hclk;
+    assign start    = read_wait & ~req_q & ~ack_hclk & ~crst_hclk;
     assign answered = req_q & ack_hclk;
 
     always_ff @(posedge hclk) begin
-        if (hrst) begin
-            req_q       <= 1'b0;
-            echo_seen_q <= 1'b0;
-        end else begin
-            req_q       <= start | (req_q & ~ack_hclk & ~crst_hclk);
-            echo_seen_q <= echo_seen_q | hrst_echo;
-        end
+        if (hrst)
+            req_q <= 1'b0;
+        else
+            req_q <= start | (req_q & ~ack_hclk & ~crst_hclk);
     end
 
     always_ff @(posedge hclk) begin
