@@ -27,7 +27,7 @@ module fakeram7_128x64 (
     // CHECKS
     always_ff @(posedge clk) begin
         if (ce_in === 1'b1)
-            assert (!$isunknown({we_in, addr_in}))
+            assert ((^{we_in, addr_in}) !== 1'bx)
                 else $error("fakeram7_128x64: unknown control with chip enable high");
     end
 
