@@ -22,24 +22,36 @@ module tse_pair_lane (
     assign neg_q = neg[15:8];
 
     // PRODUCTS
+    // Bit 1 of a square is always zero, so the squares are stored without it.
     logic signed [15:0] ac_q;
     logic signed [15:0] bd_q;
     logic signed [15:0] ad_q;
     logic signed [15:0] bc_q;
-    logic        [14:0] aa_q;
-    logic        [14:0] bb_q;
-    logic        [14:0] cc_q;
-    logic        [14:0] dd_q;
+    /* verilator lint_off UNUSEDSIGNAL */     // bit 1 is known zero
+    logic        [14:0] aa;
+    logic        [14:0] bb;
+    logic        [14:0] cc;
+    logic        [14:0] dd;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        [13:0] aa_q;
+    logic        [13:0] bb_q;
+    logic        [13:0] cc_q;
+    logic        [13:0] dd_q;
+
+    assign aa = 15'(pos_i * pos_i);
+    assign bb = 15'(pos_q * pos_q);
+    assign cc = 15'(neg_i * neg_i);
+    assign dd = 15'(neg_q * neg_q);
 
     always_ff @(posedge clk) begin
         ac_q <= pos_i * neg_i;
         bd_q <= pos_q * neg_q;
         ad_q <= pos_i * neg_q;
         bc_q <= pos_q * neg_i;
-        aa_q <= 15'(pos_i * pos_i);
-        bb_q <= 15'(pos_q * pos_q);
-        cc_q <= 15'(neg_i * neg_i);
-        dd_q <= 15'(neg_q * neg_q);
+        aa_q <= {aa[14:2], aa[0]};
+        bb_q <= {bb[14:2], bb[0]};
+        cc_q <= {cc[14:2], cc[0]};
+        dd_q <= {dd[14:2], dd[0]};
     end
 
     // SUMS
@@ -51,8 +63,8 @@ module tse_pair_lane (
     always_ff @(posedge clk) begin
         c_re_sum_q <= 17'(ac_q) - 17'(bd_q);
         c_im_sum_q <= 17'(ad_q) + 17'(bc_q);
-        p_pos_sum_q <= 16'(aa_q) + 16'(bb_q);
-        p_neg_sum_q <= 16'(cc_q) + 16'(dd_q);
+        p_pos_sum_q <= 16'({aa_q[13:1], 1'b0, aa_q[0]}) + 16'({bb_q[13:1], 1'b0, bb_q[0]});
+        p_neg_sum_q <= 16'({cc_q[13:1], 1'b0, cc_q[0]}) + 16'({dd_q[13:1], 1'b0, dd_q[0]});
     end
 
     // ROUNDING
@@ -74,13 +86,26 @@ module tse_pair_lane (
     end
 
     // SQUARES
+    /* verilator lint_off UNUSEDSIGNAL */     // bit 1 is known zero
+    logic [22:0] m_pos_full;
+    logic [22:0] m_neg_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [21:0] m_pos_q;
+    logic [21:0] m_neg_q;
+
+    assign m_pos_full = 23'(r_pos_q) * 23'(r_pos_q);
+    assign m_neg_full = 23'(r_neg_q) * 23'(r_neg_q);
+
     always_ff @(posedge clk) begin
         c_re <= c_re_round_q;
         c_im <= c_im_round_q;
         p_pos <= p_pos_round_q;
         p_neg <= p_neg_round_q;
-        m_pos <= 23'(r_pos_q) * 23'(r_pos_q);
-        m_neg <= 23'(r_neg_q) * 23'(r_neg_q);
+        m_pos_q <= {m_pos_full[22:2], m_pos_full[0]};
+        m_neg_q <= {m_neg_full[22:2], m_neg_full[0]};
     end
+
+    assign m_pos = {m_pos_q[21:1], 1'b0, m_pos_q[0]};
+    assign m_neg = {m_neg_q[21:1], 1'b0, m_neg_q[0]};
 
 endmodule
