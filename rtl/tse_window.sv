@@ -14,8 +14,9 @@ module tse_window (
     output logic        mrg_rd,
     output logic        mrg_wr,
     output logic [5:0]  mrg_addr,
+    output logic        merge_capture,
     output logic        merge_add,
-    output logic        merge_clear,
+    output logic        merge_keep,
     output logic        lanes_active,
     output logic        trees_active,
     output logic        merge_active,
@@ -65,13 +66,13 @@ module tse_window (
     end
 
     // PIPELINE CONTROL
-    // Stage k holds the control of the pair cycle whose operands are k cycles
-    // past its read: products at 2, lane outputs at 6, tree at 7, sum at 8.
+    // Stage k holds the control of the pair cycle read k cycles before:
+    // products load at 2, lane outputs at 6, tree at 7, sum at 8.
     logic [8:1] valid_q;
     logic [6:1] first_q;
-    logic [5:1] last_q;
-    logic [5:1] half_q;
-    logic [5:1] new_q;
+    logic [6:1] last_q;
+    logic [6:1] half_q;
+    logic [6:1] new_q;
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -88,11 +89,8 @@ module tse_window (
             new_q[1] <= tag_first;
         end
         for (int stage = 2; stage <= 6; stage++) begin
-            if (valid_q[stage-1])
-                first_q[stage] <= first_q[stage-1];
-        end
-        for (int stage = 2; stage <= 5; stage++) begin
             if (valid_q[stage-1]) begin
+                first_q[stage] <= first_q[stage-1];
                 last_q[stage] <= last_q[stage-1];
                 half_q[stage] <= half_q[stage-1];
                 new_q[stage] <= new_q[stage-1];
@@ -119,30 +117,34 @@ module tse_window (
 
     // MERGE SLOTS
     // A subband sum is complete for one cycle, eight cycles past the read of
-    // its last pair, so its word is read two cycles before and written one after.
+    // its last pair. The merge registers it then, so the table word is read
+    // one cycle before, added one cycle after and written the cycle after that.
     logic       merge_start;
     logic       merge_read_q;
     logic       merge_wait_q;
     logic       merge_add_q;
+    logic       merge_keep_q;
     logic       merge_write_q;
     logic [4:0] subband_q;          // next subband to merge
     logic [5:0] merge_addr_q;
     logic       merge_clear_q;
     logic       merge_last_q;
 
-    assign merge_start = valid_q[5] & last_q[5];
+    assign merge_start = valid_q[6] & last_q[6];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             merge_read_q <= 1'b0;
             merge_wait_q <= 1'b0;
             merge_add_q <= 1'b0;
+            merge_keep_q <= 1'b0;
             merge_write_q <= 1'b0;
             subband_q <= 5'd0;
         end else begin
             merge_read_q <= merge_start;
             merge_wait_q <= merge_read_q;
             merge_add_q <= merge_wait_q;
+            merge_keep_q <= merge_wait_q & ~merge_clear_q;
             merge_write_q <= merge_add_q;
             if (merge_start)
                 subband_q <= subband_q + 5'd1;
@@ -151,8 +153,8 @@ module tse_window (
 
     always_ff @(posedge clk) begin
         if (merge_start) begin
-            merge_addr_q <= {half_q[5], subband_q};
-            merge_clear_q <= new_q[5];
+            merge_addr_q <= {half_q[6], subband_q};
+            merge_clear_q <= new_q[6];
             merge_last_q <= subband_q == 5'd31;
         end
     end
@@ -160,8 +162,9 @@ module tse_window (
     assign mrg_rd = merge_read_q;
     assign mrg_wr = merge_write_q;
     assign mrg_addr = merge_addr_q;
+    assign merge_capture = merge_wait_q;
     assign merge_add = merge_add_q;
-    assign merge_clear = merge_clear_q;
+    assign merge_keep = merge_keep_q;
 
     // WINDOW CLOSE
     logic [15:0] window_last;

@@ -127,8 +127,9 @@ module tse_datapath #(
     logic       acc_load;
     logic       acc_add;
     logic       mrg_rd;
+    logic       merge_capture;
     logic       merge_add;
-    logic       merge_clear;
+    logic       merge_keep;
 
     tse_window u_window (
         .clk              (clk),
@@ -145,8 +146,9 @@ module tse_datapath #(
         .mrg_rd           (mrg_rd),
         .mrg_wr           (mrg_wr),
         .mrg_addr         (mrg_addr),
+        .merge_capture    (merge_capture),
         .merge_add        (merge_add),
-        .merge_clear      (merge_clear),
+        .merge_keep       (merge_keep),
         .lanes_active     (lanes_active),
         .trees_active     (trees_active),
         .merge_active     (merge_active),
@@ -233,17 +235,18 @@ module tse_datapath #(
 
         // MERGE AND TABLE
         tse_merge u_merge (
-            .clk   (merge_clk),
-            .add   (merge_add),
-            .clear (merge_clear),
-            .rdata (rdata[pol]),
-            .c_re  (c_re_sum),
-            .c_im  (c_im_sum),
-            .p_pos (p_pos_sum),
-            .p_neg (p_neg_sum),
-            .m_pos (m_pos_sum),
-            .m_neg (m_neg_sum),
-            .wdata (wdata[pol])
+            .clk     (merge_clk),
+            .capture (merge_capture),
+            .add     (merge_add),
+            .keep    (merge_keep),
+            .rdata   (rdata[pol]),
+            .c_re    (c_re_sum),
+            .c_im    (c_im_sum),
+            .p_pos   (p_pos_sum),
+            .p_neg   (p_neg_sum),
+            .m_pos   (m_pos_sum),
+            .m_neg   (m_neg_sum),
+            .wdata   (wdata[pol])
         );
 
         logic         table_ce;
