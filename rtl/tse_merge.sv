@@ -1,9 +1,8 @@
 // Read-add-write of one moment table word of a polarization per subband.
 module tse_merge (
     input  logic         clk,
-    input  logic         capture,   // the subband sums are complete
-    input  logic         add,       // the read word is in rdata
-    input  logic         keep,      // add to the read word, low for a window's first block
+    input  logic         add,       // the subband sums are complete, the word follows
+    input  logic         clear,     // first block of a window
     input  logic [255:0] rdata,
     input  logic [21:0]  c_re,
     input  logic [21:0]  c_im,
@@ -16,11 +15,17 @@ module tse_merge (
 
     // SUBBAND SUMS
     // The sums cross the floorplan from the accumulators, so they are
-    // registered here and then hold until the next subband.
+    // registered here in the cycle they complete and added in the next,
+    // when the table word is in rdata.
     logic [255:0] sums_q;
+    logic         adding_q;
 
     always_ff @(posedge clk) begin
-        if (capture)
+        adding_q <= add;
+    end
+
+    always_ff @(posedge clk) begin
+        if (add)
             sums_q <= {
                 48'(m_neg),
                 48'(m_pos),
@@ -37,11 +42,11 @@ module tse_merge (
     // window's first block.
     logic [255:0] old_word;
 
-    assign old_word = rdata & {256{keep}};
+    assign old_word = rdata & {256{adding_q & ~clear}};
 
     // FIELD ADDS
     always_ff @(posedge clk) begin
-        if (add) begin
+        if (adding_q) begin
             wdata[39:0] <= old_word[39:0] + sums_q[39:0];
             wdata[79:40] <= old_word[79:40] + sums_q[79:40];
             wdata[119:80] <= old_word[119:80] + sums_q[119:80];

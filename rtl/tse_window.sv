@@ -14,9 +14,8 @@ module tse_window (
     output logic        mrg_rd,
     output logic        mrg_wr,
     output logic [5:0]  mrg_addr,
-    output logic        merge_capture,
     output logic        merge_add,
-    output logic        merge_keep,
+    output logic        merge_clear,
     output logic        lanes_active,
     output logic        trees_active,
     output logic        merge_active,
@@ -123,7 +122,6 @@ module tse_window (
     logic       merge_read_q;
     logic       merge_wait_q;
     logic       merge_add_q;
-    logic       merge_keep_q;
     logic       merge_write_q;
     logic [4:0] subband_q;          // next subband to merge
     logic [5:0] merge_addr_q;
@@ -137,14 +135,12 @@ module tse_window (
             merge_read_q <= 1'b0;
             merge_wait_q <= 1'b0;
             merge_add_q <= 1'b0;
-            merge_keep_q <= 1'b0;
             merge_write_q <= 1'b0;
             subband_q <= 5'd0;
         end else begin
             merge_read_q <= merge_start;
             merge_wait_q <= merge_read_q;
             merge_add_q <= merge_wait_q;
-            merge_keep_q <= merge_wait_q & ~merge_clear_q;
             merge_write_q <= merge_add_q;
             if (merge_start)
                 subband_q <= subband_q + 5'd1;
@@ -162,9 +158,8 @@ module tse_window (
     assign mrg_rd = merge_read_q;
     assign mrg_wr = merge_write_q;
     assign mrg_addr = merge_addr_q;
-    assign merge_capture = merge_wait_q;
-    assign merge_add = merge_add_q;
-    assign merge_keep = merge_keep_q;
+    assign merge_add = merge_wait_q;
+    assign merge_clear = merge_clear_q;
 
     // WINDOW CLOSE
     logic [15:0] window_last;

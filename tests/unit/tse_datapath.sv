@@ -127,9 +127,8 @@ module tse_datapath #(
     logic       acc_load;
     logic       acc_add;
     logic       mrg_rd;
-    logic       merge_capture;
     logic       merge_add;
-    logic       merge_keep;
+    logic       merge_clear;
 
     tse_window u_window (
         .clk              (clk),
@@ -146,9 +145,8 @@ module tse_datapath #(
         .mrg_rd           (mrg_rd),
         .mrg_wr           (mrg_wr),
         .mrg_addr         (mrg_addr),
-        .merge_capture    (merge_capture),
         .merge_add        (merge_add),
-        .merge_keep       (merge_keep),
+        .merge_clear      (merge_clear),
         .lanes_active     (lanes_active),
         .trees_active     (trees_active),
         .merge_active     (merge_active),
@@ -236,9 +234,8 @@ module tse_datapath #(
         // MERGE AND TABLE
         tse_merge u_merge (
             .clk     (merge_clk),
-            .capture (merge_capture),
             .add     (merge_add),
-            .keep    (merge_keep),
+            .clear   (merge_clear),
             .rdata   (rdata[pol]),
             .c_re    (c_re_sum),
             .c_im    (c_im_sum),
