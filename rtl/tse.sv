@@ -35,7 +35,6 @@ module tse #(
     // RESETS
     logic rst_port;
     logic rst_q;
-    logic hresetn_clk;
     logic hrst_clk;
     logic hrst_clk_q;
     logic hrst_port;
@@ -55,13 +54,13 @@ module tse #(
         hrst_q <= hrst_port;
     end
 
+    // The registered fabric reset crosses, because the port's own input
+    // delay leaves too little of a clk period for the crossing.
     tse_sync u_hrst_sync (
         .clk (clk),
-        .d   (hresetn),
-        .q   (hresetn_clk)
+        .d   (hrst_q),
+        .q   (hrst_clk)
     );
-
-    assign hrst_clk = ~hresetn_clk;
 
     tse_sync u_crst_sync (
         .clk (hclk),
