@@ -45,7 +45,6 @@ module tse_cfg_cdc_tb;
     // RESETS AS IN THE TOP
     logic rst_port;
     logic rst_q;
-    logic hresetn_clk;
     logic hrst_clk;
     logic hrst_clk_q;
     logic hrst_port;
@@ -63,10 +62,9 @@ module tse_cfg_cdc_tb;
 
     always_ff @(posedge hclk) hrst_q <= hrst_port;
 
-    tse_sync u_hrst_sync (.clk(clk), .d(hresetn), .q(hresetn_clk));
+    tse_sync u_hrst_sync (.clk(clk), .d(hrst_q), .q(hrst_clk));
     tse_sync u_crst_sync (.clk(hclk), .d(rst_n), .q(rst_n_hclk));
 
-    assign hrst_clk  = ~hresetn_clk;
     assign crst_hclk = ~rst_n_hclk;
 
     // DUT

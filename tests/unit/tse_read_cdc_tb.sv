@@ -44,7 +44,6 @@ module tse_read_cdc_tb;
     // RESETS AS IN THE TOP
     logic rst_port;
     logic rst_q;
-    logic hresetn_clk;
     logic hrst_clk;
     logic hrst_port;
     logic hrst_q;
@@ -57,10 +56,9 @@ module tse_read_cdc_tb;
     always_ff @(posedge clk) rst_q <= rst_port;
     always_ff @(posedge hclk) hrst_q <= hrst_port;
 
-    tse_sync u_hrst_sync (.clk(clk), .d(hresetn), .q(hresetn_clk));
+    tse_sync u_hrst_sync (.clk(clk), .d(hrst_q), .q(hrst_clk));
     tse_sync u_crst_sync (.clk(hclk), .d(rst_n), .q(rst_n_hclk));
 
-    assign hrst_clk  = ~hresetn_clk;
     assign crst_hclk = ~rst_n_hclk;
 
     // DUT
