@@ -11,6 +11,7 @@ module tse_tb;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
+  localparam int ABORTED = 2;
 
   localparam int SLOT_LIMIT = 1024;
 
@@ -179,10 +180,18 @@ module tse_tb;
       @(negedge clk);
   endtask
 
+  // Waits for a beat of a slot, and fails if the tap has already passed it
   task automatic wait_slot(input int target, input int beat);
+    if (slot > target || slot == target && tap.current_beat > beat + 20)
+      fail($sformatf("the tap passed slot %0d beat %0d before the bench was ready", target, beat));
     while (slot < target || slot == target && tap.current_beat < beat)
       @(negedge clk);
   endtask
+
+  // Cycle of a slot's start-of-block on a back-to-back tap
+  function automatic int slot_start(input int target);
+    return tap.sob_cycles[0] + target * 256;
+  endfunction
 
   task automatic wait_link();
     int begin_cycle;
@@ -376,36 +385,39 @@ module tse_tb;
     ahb.check_counts();
   endtask
 
-  // Window 0 closes and its set is held after two beats. In window 1 a
-  // content change is still crossing and a table read is waiting when a
-  // four-cycle compute reset cuts the block on the tap. The next block
-  // starts in the first cycle after the reset, and the window from there
-  // must use the new content.
-  localparam int COMPUTE_RESET_SLOT = 48;
+  // Sets 0 and 1 arrive, set 1 is held after two beats. Seven blocks into
+  // window 2 a content change is still crossing and a table read waits
+  // when a four-cycle compute reset cuts the block on the tap. The next
+  // block starts in the first cycle after the reset, and the window from
+  // there must use the new content.
+  localparam int COMPUTE_RESET_SLOT = 76;
 
   task automatic run_reset_compute();
     int detected;
     logic [31:0] value;
     int resp;
     int tries;
+    int cut;
     logic [255:0] word_a;
     logic [255:0] word_b;
 
     ahb.configure(32'h0000_0401);
-    link.ready_limit = 2;
+    link.ready_limit = 6;
     start_tap(slot_count - 1, 0);
     ahb.wait_windows(1, detected);
     ahb.check_tables(detected + CLOSED_HALF_CYCLES);
-    word_a = ahb.expected_word(0, 0, 30);
-    word_b = ahb.expected_word(0, 1, 31);
+    ahb.wait_windows(2, detected);
+    ahb.check_tables(slot_start(COMPUTE_RESET_SLOT) - 400);
+    word_a = ahb.expected_word(1, 0, 30);
+    word_b = ahb.expected_word(1, 1, 31);
 
     wait_slot(COMPUTE_RESET_SLOT, 40);
-    if (link.received != 2 || cor_valid !== 1'b1)
-      fail($sformatf("set 0 not held after two beats before the reset (%0d beats)", link.received));
+    if (link.received != 6 || cor_valid !== 1'b1)
+      fail($sformatf("set 1 not held after two beats before the reset (%0d beats)", link.received));
     tap.reset_cycles = 4;
     ahb.write_reg(CTRL, 32'h0000_0403, OKAY);
     fork
-      ahb.read(ahb.table_addr(0, 0, 30, 0), value, resp);
+      ahb.read(ahb.table_addr(0, 1, 30, 0), value, resp);
       begin
         @(posedge hclk iff htrans == 2'b10);
         repeat (2) @(posedge clk);
@@ -424,7 +436,7 @@ module tse_tb;
       @(negedge hclk);
     tries = 0;
     do begin
-      ahb.read(ahb.table_addr(1, 0, 31, 0), value, resp);
+      ahb.read(ahb.table_addr(1, 1, 31, 0), value, resp);
       tries++;
       if (resp == OKAY && value !== word_b[31:0])
         fail($sformatf("read after the compute reset returned %08h with OKAY, expected %08h", value, word_b[31:0]));
@@ -433,32 +445,66 @@ module tse_tb;
     end while (resp != OKAY && tries < 8);
     $display("first OKAY read after the compute reset on try %0d", tries);
     for (int offset = 1; offset < 8; offset++) begin
-      ahb.read_reg(ahb.table_addr(1, 0, 31, offset), value);
+      ahb.read_reg(ahb.table_addr(1, 1, 31, offset), value);
       if (value !== word_b[32*offset +: 32])
         fail($sformatf("offset %0d after the compute reset reads %08h, expected %08h", offset, value,
                        word_b[32*offset +: 32]));
     end
+    ahb.check_word(1, 0, 1, 30);
     link.ready_limit = 1 << 30;
 
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
+
+    // Four-cycle compute resets with the tap quiet, each starting a
+    // different number of clk cycles after a table read's address phase.
+    // Half 1 still holds window 1.
+    cut = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        ahb.read(ahb.table_addr(0, 1, offset, 0), value, resp);
+        begin
+          @(posedge hclk iff htrans == 2'b10);
+          repeat (offset) @(posedge clk);
+          @(negedge clk);
+          tap.hold_reset(4);
+        end
+      join
+      word_a = ahb.expected_word(1, 0, offset);
+      cut += (resp == ERROR);
+      if (resp == OKAY && value !== word_a[31:0])
+        fail($sformatf("read %0d cycles before a compute reset returned %08h with OKAY, expected %08h", offset,
+                       value, word_a[31:0]));
+      tries = 0;
+      do begin
+        ahb.read(ahb.table_addr(1, 1, 31 - offset, 0), value, resp);
+        tries++;
+      end while (resp == ERROR && tries < 8);
+      word_b = ahb.expected_word(1, 1, 31 - offset);
+      if (resp != OKAY || value !== word_b[31:0])
+        fail($sformatf("read after a compute reset %0d cycles into the previous one got %s %08h, expected %08h",
+                       offset, ahb.name(resp), value, word_b[31:0]));
+    end
+    $display("compute reset sweep: %0d of 16 reads ended with ERROR", cut);
+    ahb.check_counts();
   endtask
 
-  // Window 0 closes. Five blocks into window 1 a fabric reset cuts a table
-  // read, and CTRL is written in the first hclk cycle after it. The tap
-  // then pauses and resumes. Window 1 keeps W = 4 and content 0, window 2
-  // takes the new W = 5 and content 1. A second fabric reset three blocks
-  // into window 3 is not followed by a write, so capture stops.
-  localparam int FABRIC_RESET_SLOT = 40;
+  // Seven blocks into window 2 a fabric reset cuts a table read, and CTRL
+  // is written in the first hclk cycle after it. The tap pauses and
+  // resumes. Window 2 keeps W = 4 and content 0, window 3 takes the new
+  // W = 5 and content 1. A second fabric reset three blocks into window 4
+  // is not followed by a write, so capture stops.
+  localparam int FABRIC_RESET_SLOT = 76;
   localparam int FABRIC_PAUSE = 1500;
-  localparam int SECOND_RESET_SLOT = 131;
+  localparam int SECOND_RESET_SLOT = 163;
 
   task automatic run_reset_fabric();
     int detected;
     logic [31:0] value;
     int resp;
     int waits;
+    int cut;
     logic [255:0] word_a;
 
     ahb.configure(32'h0000_0401);
@@ -474,10 +520,12 @@ module tse_tb;
     join_none
     ahb.wait_windows(1, detected);
     ahb.check_tables(detected + CLOSED_HALF_CYCLES);
-    word_a = ahb.expected_word(0, 0, 30);
+    ahb.wait_windows(2, detected);
+    ahb.check_tables(slot_start(FABRIC_RESET_SLOT) - 400);
+    word_a = ahb.expected_word(1, 0, 30);
 
     wait_slot(FABRIC_RESET_SLOT, 40);
-    fabric_reset_during(ahb.table_addr(0, 0, 30, 0), value, resp);
+    fabric_reset_during(ahb.table_addr(0, 1, 30, 0), value, resp);
     $display("read in flight at the fabric reset: %s", ahb.name(resp));
     if (resp == OKAY && value !== word_a[31:0])
       fail($sformatf("read cut by the fabric reset returned %08h with OKAY, expected %08h", value, word_a[31:0]));
@@ -490,14 +538,14 @@ module tse_tb;
     ahb.data(32'h0000_0503, value, resp, waits);
     expect_response("CTRL write in the first cycle after the fabric reset", resp, OKAY);
     ahb.expect_reg(CTRL, 32'h0000_0503);
-    ahb.check_word(0, 1, 0, 31);
+    ahb.check_word(1, 1, 1, 31);
     ahb.wait_enable(1'b1);
     repeat (32) @(negedge hclk);
     if (slot != FABRIC_RESET_SLOT + 1 || tap.current_beat >= 0)
       fail("the tap resumed before the configuration was back");
 
-    ahb.wait_windows(2, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.wait_windows(3, detected);
+    ahb.check_tables(0);
 
     // Second fabric reset during a STATUS read, then a read in the first
     // cycle after it
@@ -514,6 +562,31 @@ module tse_tb;
 
     wait_end();
     ahb.check_tables(0);
+    ahb.check_counts();
+
+    // Fabric resets each starting a different number of hclk cycles after
+    // a table read's address phase. Half 1 holds window 3.
+    cut = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        ahb.read(ahb.table_addr(0, 1, offset, 0), value, resp);
+        begin
+          @(posedge hclk iff htrans == 2'b10);
+          repeat (offset) @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 1'b0;
+          repeat (4) @(negedge hclk);
+        end
+      join
+      word_a = ahb.expected_word(3, 0, offset);
+      cut += (resp == ABORTED);
+      if (resp == OKAY && value !== word_a[31:0] || resp == ERROR)
+        fail($sformatf("read %0d cycles before a fabric reset got %s %08h, expected %08h", offset, ahb.name(resp),
+                       value, word_a[31:0]));
+      hresetn = 1'b1;
+      ahb.check_word(3, 1, 1, 31 - offset);
+    end
+    $display("fabric reset sweep: %0d of 8 reads ended by the reset", cut);
     ahb.check_counts();
   endtask
 
@@ -543,8 +616,11 @@ module tse_tb;
     ahb.check_tables(0);
     ahb.check_counts();
 
+    // The fabric side sees the compute reset end two to three hclk cycles
+    // late, and a read in that time may get ERROR.
     @(negedge clk);
     tap.hold_reset(4);
+    repeat (4) @(negedge hclk);
     ahb.check_counts();
 
     @(negedge clk);
@@ -596,6 +672,14 @@ module tse_tb;
   endtask
 
   // WATCHDOG
+  // Ends the run early once the errors pile up, which also bounds the time
+  // that a broken design spends in each run.
+  always @(negedge clk)
+    if (errors + ahb.errors + link.errors > 40) begin
+      $display("stopping after %0d errors", errors + ahb.errors + link.errors);
+      conclude();
+    end
+
   initial begin
     #200000;
     $display("BENCH FAIL: watchdog at %.1f ns, cycle %0d", $realtime, cycle);

@@ -58,7 +58,7 @@ module tse_tb_ahb #(
   // Sampled at the falling edge, where the slave outputs are settled.
   always @(negedge hclk) begin
     if (seen_reset && hresetn_sampled && $isunknown({hreadyout, hresp})) begin
-      $display("ERROR %0t ns ahb: hreadyout or hresp unknown after reset", $realtime);
+      $display("ERROR %.1f ns ahb: hreadyout or hresp unknown after reset", $realtime);
       errors++;
     end
   end
@@ -105,7 +105,7 @@ module tse_tb_ahb #(
         rdata = hrdata;
         resp = hresp ? ERROR : OKAY;
         if (hresp && !error_first) begin
-          $display("ERROR %0t ns ahb: ERROR response without its first cycle (haddr 0x%03h)", $realtime, haddr);
+          $display("ERROR %.1f ns ahb: ERROR response without its first cycle (haddr 0x%03h)", $realtime, haddr);
           errors++;
         end
         break;
@@ -113,7 +113,7 @@ module tse_tb_ahb #(
       if (hresp)
         error_first = 1'b1;
       else if (error_first) begin
-        $display("ERROR %0t ns ahb: hresp fell inside an ERROR response", $realtime);
+        $display("ERROR %.1f ns ahb: hresp fell inside an ERROR response", $realtime);
         errors++;
       end
       waits++;
@@ -122,11 +122,11 @@ module tse_tb_ahb #(
       @(negedge hclk);
     end
     if (resp == OKAY && waits > WAIT_LIMIT || resp == ERROR && waits > WAIT_LIMIT + 1) begin
-      $display("ERROR %0t ns ahb: %0d wait cycles at haddr 0x%03h, limit %0d", $realtime, waits, haddr, WAIT_LIMIT);
+      $display("ERROR %.1f ns ahb: %0d wait cycles at haddr 0x%03h, limit %0d", $realtime, waits, haddr, WAIT_LIMIT);
       errors++;
     end
     if (resp == TIMEOUT) begin
-      $display("ERROR %0t ns ahb: no response after %0d cycles at haddr 0x%03h", $realtime, waits, haddr);
+      $display("ERROR %.1f ns ahb: no response after %0d cycles at haddr 0x%03h", $realtime, waits, haddr);
       errors++;
     end
     if (waits > longest_wait)
@@ -141,7 +141,7 @@ module tse_tb_ahb #(
     address(addr, 1'b0, 3'b010);
     data('0, rdata, resp, waits);
     if (resp == OKAY && $isunknown(rdata)) begin
-      $display("ERROR %0t ns ahb: read of 0x%03h returned unknown bits %08h", $realtime, addr, rdata);
+      $display("ERROR %.1f ns ahb: read of 0x%03h returned unknown bits %08h", $realtime, addr, rdata);
       errors++;
     end
   endtask

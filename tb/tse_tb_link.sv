@@ -63,11 +63,11 @@ module tse_tb_link #(
 
     if (transfer) begin
       if (received >= expected_count) begin
-        $display("ERROR %0t ns cycle %0d link: unexpected beat %0d (%016h, %s)", $realtime, cycle,
+        $display("ERROR %.1f ns cycle %0d link: unexpected beat %0d (%016h, %s)", $realtime, cycle,
                  received, pending_data, fields(pending_data));
         errors++;
       end else if (pending_data !== expected[1 + received]) begin
-        $display("ERROR %0t ns cycle %0d link: beat %0d is %016h (%s), expected %016h (%s)", $realtime, cycle,
+        $display("ERROR %.1f ns cycle %0d link: beat %0d is %016h (%s), expected %016h (%s)", $realtime, cycle,
                  received, pending_data, fields(pending_data), expected[1 + received], fields(expected[1 + received]));
         errors++;
       end
@@ -76,17 +76,17 @@ module tse_tb_link #(
 
     if (seen_reset) begin
       if ((!rst_history[0] || !rst_history[1]) && cor_valid !== 1'b0) begin
-        $display("ERROR %0t ns cycle %0d link: cor_valid is %b in reset or the cycle after it", $realtime, cycle, cor_valid);
+        $display("ERROR %.1f ns cycle %0d link: cor_valid is %b in reset or the cycle after it", $realtime, cycle, cor_valid);
         errors++;
       end
       if (rst_history[1] && $isunknown(cor_valid)) begin
-        $display("ERROR %0t ns cycle %0d link: cor_valid unknown after reset", $realtime, cycle);
+        $display("ERROR %.1f ns cycle %0d link: cor_valid unknown after reset", $realtime, cycle);
         errors++;
       end
       if (pending_valid && !pending_ready && rst_history[0]) begin
         stalled_cycles++;
         if (cor_valid !== 1'b1 || cor_data !== pending_data) begin
-          $display("ERROR %0t ns cycle %0d link: beat changed while stalled, %b %016h after %016h", $realtime, cycle,
+          $display("ERROR %.1f ns cycle %0d link: beat changed while stalled, %b %016h after %016h", $realtime, cycle,
                    cor_valid, cor_data, pending_data);
           errors++;
         end

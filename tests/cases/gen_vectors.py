@@ -210,23 +210,25 @@ def recovery(library, name, prefix, content):
     return run
 
 
-# Matches run_reset_compute in tb/tse_tb.sv. Window 0 closes, its set is
-# held after two beats, and the compute reset cuts slot 48. Slot 49 starts
-# in the first cycle after it, and the window from there uses content 1.
-COMPUTE_RESET_SLOT = 48
+# Matches run_reset_compute in tb/tse_tb.sv. Windows 0 and 1 close, set 1
+# is held after two beats, and the compute reset cuts slot 76. Slot 77
+# starts in the first cycle after it, and the window from there uses
+# content 1.
+COMPUTE_RESET_SLOT = 76
 
 
 def reset_compute(library):
     run = Run("reset_compute", library)
-    pre_ids = windowed_ids(library, 2, lambda window, block: 3 * block + window + 1)
+    pre_ids = windowed_ids(library, 3, lambda window, block: 3 * block + window + 1)
     post_ids = windowed_ids(library, 1, lambda window, block: 5 * block + 4)
     run.slots = interleave(pre_ids, library["decoy"])[:COMPUTE_RESET_SLOT + 1]
     run.slots += interleave(post_ids, library["decoy"])
     captured, _ = capture_slots(back_to_back(COMPUTE_RESET_SLOT))
     estimator = tm.Estimator(w=4, content=0)
     results = estimator_results(run.blocks(captured), estimator)
-    run.closed(results[0])
-    run.beats.extend(results[0].beats[:2])
+    for result in results:
+        run.closed(result)
+    run.beats.extend(results[0].beats + results[1].beats[:2])
 
     estimator.reset()
     estimator.configure(content=1)
@@ -236,22 +238,23 @@ def reset_compute(library):
     run.closed(results[0])
     run.beats.extend(results[0].beats)
     run.count_checkpoint(status_word(True, 1, 1, 0), len(relative), len(dropped), 1, 0)
+    run.count_checkpoint(status_word(True, 0, 0, 0), 0, 0, 0, 0)
     return run
 
 
-# Matches run_reset_fabric in tb/tse_tb.sv. A fabric reset during slot 40,
+# Matches run_reset_fabric in tb/tse_tb.sv. A fabric reset during slot 76,
 # a CTRL write of W = 5 and content 1 in the first cycle after it, and a
-# pause before slot 41. A second fabric reset during slot 131 disables
+# pause before slot 77. A second fabric reset during slot 163 disables
 # capture for the rest of the tap.
-FABRIC_RESET_SLOT = 40
+FABRIC_RESET_SLOT = 76
 FABRIC_PAUSE = 1500
-SECOND_RESET_SLOT = 131
-FABRIC_SLOTS = 141
+SECOND_RESET_SLOT = 163
+FABRIC_SLOTS = 173
 
 
 def reset_fabric(library):
     run = Run("reset_fabric", library)
-    ids = windowed_ids(library, 5, lambda window, block: 7 * block + window)
+    ids = windowed_ids(library, 6, lambda window, block: 7 * block + window)
     run.slots = interleave(ids, library["decoy"])[:FABRIC_SLOTS]
     sob_cycles = [slot * CAPTURE_CYCLES + (FABRIC_PAUSE if slot > FABRIC_RESET_SLOT else 0) for slot in range(FABRIC_SLOTS)]
     disabled_from = sob_cycles[SECOND_RESET_SLOT] + 40
@@ -259,18 +262,19 @@ def reset_fabric(library):
 
     estimator = tm.Estimator(w=4, content=0)
     results = []
-    for number, slot in enumerate(captured):
-        if number == 21:
+    for slot in captured:
+        if slot == FABRIC_RESET_SLOT + 1:
             estimator.configure(w=5, content=1)
         result = estimator.add_block(run.blocks([slot])[0])
         if result is not None:
             results.append(result)
-    assert [result.w for result in results] == [4, 4, 5]
+    assert [result.w for result in results] == [4, 4, 4, 5]
     for result in results:
         run.closed(result)
         run.beats.extend(result.beats)
-    run.count_checkpoint(status_word(False, estimator.half, estimator.seq, estimator.count), len(captured),
-                         len(dropped), len(results), 0)
+    for _ in range(2):
+        run.count_checkpoint(status_word(False, estimator.half, estimator.seq, estimator.count), len(captured),
+                             len(dropped), len(results), 0)
     return run
 
 
@@ -372,11 +376,14 @@ def main():
         generate(arguments.out)
         return 0
 
+    import contextlib
     import filecmp
+    import io
     import tempfile
     with tempfile.TemporaryDirectory() as scratch:
         scratch = pathlib.Path(scratch)
-        generate(scratch)
+        with contextlib.redirect_stdout(io.StringIO()):
+            generate(scratch)
         stale = [path.name for path in sorted(scratch.glob("*.hex"))
                  if not (CASES / path.name).exists() or not filecmp.cmp(path, CASES / path.name, shallow=False)]
     for name in stale:
