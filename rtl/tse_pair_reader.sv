@@ -29,8 +29,6 @@ module tse_pair_reader #(
     // READ SEQUENCE
     logic                   reading_q;
     logic [COUNT_WIDTH-1:0] cycle_q;
-    logic [3:0]             read_ce_q;
-    logic [6:0]             step_q;
     logic                   subband_first_q;
     logic                   subband_last_q;
     logic                   block_first_q;
@@ -38,34 +36,20 @@ module tse_pair_reader #(
 
     logic                   advance;
     logic [COUNT_WIDTH-1:0] next_cycle;
-    logic [3:0]             next_ce;
-    logic [6:0]             next_step;
+    logic [6:0]             step;
 
     assign advance = analysis_start | (reading_q & ~block_last_q);
     assign next_cycle = analysis_start ? '0 : cycle_q + 1'b1;
 
-    if (LANES == 8) begin : g_read8
-        assign next_ce = 4'b1111;
-        assign next_step = next_cycle;
-    end else if (LANES == 4) begin : g_read4
-        assign next_ce = next_cycle[0] ? 4'b0110 : 4'b1001;
-        assign next_step = next_cycle[7:1];
-    end else begin : g_read2
-        assign next_ce = next_cycle[0] ? 4'b0000 : (next_cycle[1] ? 4'b0110 : 4'b1001);
-        assign next_step = next_cycle[8:2];
-    end
-
     always_ff @(posedge clk) begin
         if (rst) begin
             reading_q <= 1'b0;
-            read_ce_q <= 4'b0000;
             subband_first_q <= 1'b0;
             subband_last_q <= 1'b0;
             block_first_q <= 1'b0;
             block_last_q <= 1'b0;
         end else begin
             reading_q <= advance;
-            read_ce_q <= advance ? next_ce : 4'b0000;
             subband_first_q <= advance & ~|next_cycle[SUBBAND_BITS-1:0];
             subband_last_q <= advance & &next_cycle[SUBBAND_BITS-1:0];
             block_first_q <= advance & (next_cycle == 0);
@@ -74,15 +58,24 @@ module tse_pair_reader #(
     end
 
     always_ff @(posedge clk) begin
-        if (advance) begin
+        if (advance)
             cycle_q <= next_cycle;
-            step_q <= next_step;
-        end
     end
 
-    assign read_ce = read_ce_q;
-    assign read_pos_addr = step_q;
-    assign read_neg_addr = ~step_q;
+    // The chip enables pair pa with nb and pb with na.
+    if (LANES == 8) begin : g_read8
+        assign read_ce = {4{reading_q}};
+        assign step = cycle_q;
+    end else if (LANES == 4) begin : g_read4
+        assign read_ce = {~cycle_q[0], cycle_q[0], cycle_q[0], ~cycle_q[0]} & {4{reading_q}};
+        assign step = cycle_q[7:1];
+    end else begin : g_read2
+        assign read_ce = {~cycle_q[1], cycle_q[1], cycle_q[1], ~cycle_q[1]} & {4{reading_q & ~cycle_q[0]}};
+        assign step = cycle_q[8:2];
+    end
+
+    assign read_pos_addr = step;
+    assign read_neg_addr = ~step;
     assign pair_valid = reading_q;
     assign subband_first = subband_first_q;
     assign subband_last = subband_last_q;
@@ -100,7 +93,7 @@ module tse_pair_reader #(
             pair0_1_q <= 1'b0;
             pair0_2_q <= 1'b0;
         end else begin
-            loaded_q <= |read_ce_q;
+            loaded_q <= |read_ce;
             pair0_1_q <= block_first_q;
             pair0_2_q <= pair0_1_q;
         end
@@ -110,7 +103,7 @@ module tse_pair_reader #(
         logic second_q;     // the read was pb with na
 
         always_ff @(posedge clk) begin
-            second_q <= read_ce_q[1];
+            second_q <= read_ce[1];
         end
     end
 
