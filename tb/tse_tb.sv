@@ -193,19 +193,23 @@ module tse_tb;
     return tap.sob_cycles[0] + target * 256;
   endfunction
 
-  task automatic wait_link();
+  // Waits for the first beats of the run's expected beats, all of them by
+  // default
+  task automatic wait_link(input int beats = -1);
     int begin_cycle;
+    if (beats < 0)
+      beats = link.expected_count;
     begin_cycle = cycle;
-    while (link.received < link.expected_count && cycle - begin_cycle < 20000)
+    while (link.received < beats && cycle - begin_cycle < 20000)
       @(negedge clk);
-    if (link.received < link.expected_count)
-      fail($sformatf("%0d of %0d correction beats received", link.received, link.expected_count));
+    if (link.received < beats)
+      fail($sformatf("%0d of %0d correction beats received", link.received, beats));
   endtask
 
-  // Tap drained, every set sent, pipeline and solver idle
-  task automatic wait_end();
+  // Tap drained, the beats sent, pipeline and solver idle
+  task automatic wait_end(input int beats = -1);
     wait_tap();
-    wait_link();
+    wait_link(beats);
     ahb.wait_quiet();
   endtask
 
@@ -380,6 +384,29 @@ module tse_tb;
     tap.stray(int'(tap_ids[3]));
     tap.idle(300);
     send_slots(1, 700);
+    ahb.wait_quiet();
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    // A start-of-block during capture abandons the partial block
+    @(negedge clk);
+    tap.partial(int'(tap_ids[4]), 100);
+    slot = 4;
+    send_slots(4, 700);
+    ahb.wait_quiet();
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    // Disabled mid-window, then enabled with a new W and content. The open
+    // window keeps its own and closes after 16 blocks with content 0.
+    ahb.configure(32'h0000_0400);
+    @(negedge clk);
+    send_slots(5, 700);
+    ahb.check_counts();
+    ahb.configure(32'h0000_0603);
+    @(negedge clk);
+    send_slots(slot_count - 1, 256);
+    wait_link();
     ahb.wait_quiet();
     ahb.check_tables(0);
     ahb.check_counts();
@@ -631,6 +658,35 @@ module tse_tb;
     ahb.check_counts();
   endtask
 
+  // A W = 8 window of loud blocks reaches the high bits of every sum and of
+  // the block count. Four W = 4 windows follow back to back: one-sided
+  // blocks with silent subbands (content 1), mirrored blocks that put the
+  // gain and phase estimates at both limits, and silent blocks whose sums
+  // are all zero. The content is changed during the first of them, so it
+  // changes while that window's solver runs.
+  task automatic run_extremes();
+    int detected;
+    ahb.configure(32'h0000_0801);
+    start_tap(255, 256);
+    wait_end(4);
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    ahb.configure(32'h0000_0403);
+    start_tap(slot_count - 1, 256);
+    wait_slot(258, 0);
+    ahb.write_reg(CTRL, 32'h0000_0401, OKAY);
+    ahb.wait_windows(2, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.wait_windows(3, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.wait_windows(4, detected);
+    ahb.check_tables(0);
+    wait_end();
+    ahb.check_tables(0);
+    ahb.check_counts();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -649,6 +705,7 @@ module tse_tb;
       "reset_compute": run_reset_compute();
       "reset_fabric": run_reset_fabric();
       "stall": run_stall();
+      "extremes": run_extremes();
       default: fail("unknown test name");
     endcase
     conclude();

@@ -102,6 +102,21 @@ module tse_tb_tap #(
     current_beat = -1;
   endtask
 
+  // The first beats of a block only, so that the next block's
+  // start-of-block arrives during its capture
+  task automatic partial(input int id, input int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      if (beat == 0) begin
+        sob_cycles.push_back(cycle + 1);
+        sob_ids.push_back(id);
+      end
+      tap_valid <= 1'b1;
+      tap_sob <= (beat == 0);
+      tap_data <= beat_of(id, beat);
+      @(negedge clk);
+    end
+  endtask
+
   // Start-of-block with tap_valid low, then valid beats with no
   // start-of-block. Neither may start a capture.
   task automatic stray(input int id);

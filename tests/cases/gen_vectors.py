@@ -3,6 +3,8 @@ import argparse
 import pathlib
 import sys
 
+import numpy as np
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
@@ -55,7 +57,56 @@ def build_library():
     gain = tm.make_blocks(4, content=0, epsilon=(0.02, -0.02), phi=(0.03, -0.03), seed=31)
     for number, block in enumerate(gain):
         library.add(f"gain{number}", block)
+
+    rng = np.random.default_rng(41)
+    for number in range(4):
+        library.add(f"loud{number}", loud_block(rng))
+    library.add("one_sided", one_sided_block(rng))
+    library.add("mirror_plus", mirrored_block(rng, (1, 1j)))
+    library.add("mirror_minus", mirrored_block(rng, (-1, -1j)))
+    library.add("silent", np.zeros((2, tm.BINS, 2), dtype=np.int64))
     return library
+
+
+# Bins near full scale with random signs, for the high bits of the sums
+def loud_block(rng):
+    magnitude = rng.integers(100, 128, size=(2, tm.BINS, 2))
+    sign = rng.choice((-1, 1), size=(2, tm.BINS, 2))
+    return np.clip(magnitude * sign, -128, 127)
+
+
+# In most subbands only the negative half of X and only the positive half
+# of Y carry power, so their angles sit at pi / 4 and -pi / 4 and the skew
+# estimates near their limits. Subbands 28 and 29 are silent, 30 and 31
+# loud on both halves.
+def one_sided_block(rng):
+    block = loud_block(rng)
+    for subband in range(28):
+        pairs = np.arange(32 * subband, 32 * subband + 32)
+        block[0, pairs] = 0
+        block[1, tm.MIRROR_INDEX[pairs]] = 0
+    for subband in (28, 29):
+        pairs = np.arange(32 * subband, 32 * subband + 32)
+        block[:, pairs] = 0
+        block[:, tm.MIRROR_INDEX[pairs]] = 0
+    block[:, 0] = 0
+    return block
+
+
+# Each negative bin is a rotation k of the conjugate of its mirror, so
+# C = k P / 2 for every pair and the gain or phase estimate of the window
+# is at its limit of 2^15 in magnitude. Bin 0 and bin 1,024 are silent.
+def mirrored_block(rng, rotations):
+    block = np.zeros((2, tm.BINS, 2), dtype=np.int64)
+    for pol, k in enumerate(rotations):
+        positive = rng.integers(-127, 128, size=(tm.HALF, 2))
+        positive[0] = 0
+        block[pol, :tm.HALF] = positive
+        conjugate = positive[:, 0] - 1j * positive[:, 1]
+        mirrored = np.rint(k * conjugate)
+        block[pol, tm.MIRROR_INDEX[1:], 0] = mirrored.real[1:].astype(np.int64)
+        block[pol, tm.MIRROR_INDEX[1:], 1] = mirrored.imag[1:].astype(np.int64)
+    return block
 
 
 # CAPTURE RULES
@@ -182,17 +233,35 @@ def idle(library):
     return run
 
 
-# Slot 0 goes to the tap while disabled, slot 1 after a long idle, and the
-# block of slot 2 only supplies stray beats with no start-of-block.
+# Matches run_registers in tb/tse_tb.sv. Slot 0 goes to the tap while
+# disabled, slot 1 after a long idle, and the block of slot 2 only supplies
+# stray beats with no start-of-block. Slot 3 is cut after 100 beats by the
+# start-of-block of slot 4. Slot 5 goes to the tap while disabled, and
+# slots 6 to 19 complete the window after W and content were written.
 def registers(library):
     run = Run("registers", library)
-    run.slots = [library["payload0"], library["payload3"], library["decoy"]]
+    run.slots = [library["payload0"], library["payload3"], library["decoy"], library["decoy"], library["payload5"],
+                 library["payload1"]]
+    run.slots += [library[f"payload{(3 * block + 2) % 6}"] for block in range(14)]
     estimator = tm.Estimator(w=4, content=0)
+    run.count_checkpoint(status_word(False, 0, 0, 0), 0, 0, 0, 0)
+    run.count_checkpoint(status_word(False, 0, 0, 0), 0, 0, 0, 0)
+
     estimator.add_block(run.blocks([1])[0])
-    run.count_checkpoint(status_word(False, 0, 0, 0), 0, 0, 0, 0)
-    run.count_checkpoint(status_word(False, 0, 0, 0), 0, 0, 0, 0)
     run.open_half(estimator)
     run.count_checkpoint(status_word(True, 0, 0, 1), 1, 0, 0, 0)
+
+    estimator.add_block(run.blocks([4])[0])
+    run.open_half(estimator)
+    run.count_checkpoint(status_word(True, 0, 0, 2), 2, 1, 0, 0)
+    run.count_checkpoint(status_word(False, 0, 0, 2), 2, 1, 0, 0)
+
+    estimator.configure(w=6, content=1)
+    results = estimator_results(run.blocks(range(6, 20)), estimator)
+    assert len(results) == 1 and results[0].w == 4 and results[0].content == 0
+    run.closed(results[0])
+    run.beats.extend(results[0].beats)
+    run.count_checkpoint(status_word(True, 1, 1, 0), 16, 1, 1, 0)
     return run
 
 
@@ -311,6 +380,35 @@ def stall(library):
     return run
 
 
+# Matches run_extremes in tb/tse_tb.sv. A W = 8 window of loud blocks,
+# then back-to-back W = 4 windows of one-sided blocks (content 1), of
+# mirrored blocks at both signs (content 0), and of silent blocks. The
+# content changes while the one-sided window's solver runs.
+def extremes(library):
+    run = Run("extremes", library)
+    run.slots = [library[f"loud{(block * 3 + block // 4) % 4}"] for block in range(256)]
+    run.slots += [library["one_sided"]] * 16 + [library["mirror_plus"]] * 16
+    run.slots += [library["mirror_minus"]] * 16 + [library["silent"]] * 16
+    estimator = tm.Estimator(w=8, content=0)
+    results = estimator_results(run.blocks(range(256)), estimator)
+    run.closed(results[0])
+    run.count_checkpoint(status_word(True, 1, 1, 0), 256, 0, 1, 0)
+
+    estimator.configure(w=4, content=1)
+    results += estimator_results(run.blocks(range(256, 258)), estimator)
+    estimator.configure(content=0)
+    results += estimator_results(run.blocks(range(258, 320)), estimator)
+    assert [(result.w, result.content) for result in results] == [(8, 0), (4, 1), (4, 0), (4, 0), (4, 0)]
+    for result in results[1:]:
+        run.closed(result)
+    for result in results:
+        run.beats.extend(result.beats)
+    run.count_checkpoint(status_word(True, 1, 5, 0), 320, 0, 5, 0)
+    for result in results:
+        print(f"  extremes window {result.index}: estimates {result.estimates}")
+    return run
+
+
 # One window at LANES = 2 and 8, each block in the cycle the controller is
 # armed again. The sums do not depend on LANES.
 def lanes(library):
@@ -359,6 +457,7 @@ def generate(directory):
         reset_compute(library),
         reset_fabric(library),
         stall(library),
+        extremes(library),
         lanes(library),
     ]
     write_blocks(directory, library)
