@@ -658,17 +658,22 @@ module tse_tb;
     ahb.check_counts();
   endtask
 
-  // A W = 8 window of loud blocks reaches the high bits of every sum and of
-  // the block count. Four W = 4 windows follow back to back: one-sided
-  // blocks with silent subbands (content 1), mirrored blocks that put the
-  // gain and phase estimates at both limits, and silent blocks whose sums
-  // are all zero. The content is changed during the first of them, so it
-  // changes while that window's solver runs.
+  // Two W = 7 windows of loud blocks, at content 0 and 1, reach the high
+  // bits of every sum and of the block count. Four W = 4 windows follow
+  // back to back: one-sided blocks with silent subbands (content 1),
+  // mirrored blocks that put the gain and phase estimates at both limits,
+  // and silent blocks whose sums are all zero. Each content change is
+  // written during the window before, so it is taken while the solver
+  // works on that window.
   task automatic run_extremes();
     int detected;
-    ahb.configure(32'h0000_0801);
+    ahb.configure(32'h0000_0701);
     start_tap(255, 256);
-    wait_end(4);
+    wait_slot(2, 0);
+    ahb.write_reg(CTRL, 32'h0000_0703, OKAY);
+    ahb.wait_windows(1, detected);
+    ahb.check_tables(0);
+    wait_end(8);
     ahb.check_tables(0);
     ahb.check_counts();
 
@@ -676,11 +681,11 @@ module tse_tb;
     start_tap(slot_count - 1, 256);
     wait_slot(258, 0);
     ahb.write_reg(CTRL, 32'h0000_0401, OKAY);
-    ahb.wait_windows(2, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
     ahb.wait_windows(3, detected);
     ahb.check_tables(detected + CLOSED_HALF_CYCLES);
     ahb.wait_windows(4, detected);
+    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.wait_windows(5, detected);
     ahb.check_tables(0);
     wait_end();
     ahb.check_tables(0);
@@ -738,7 +743,7 @@ module tse_tb;
     end
 
   initial begin
-    #200000;
+    #400000;
     $display("BENCH FAIL: watchdog at %.1f ns, cycle %0d", $realtime, cycle);
     $finish;
   end

@@ -410,7 +410,7 @@ module tse_tb_ahb #(
       read_counter(WINDOWS, windows);
       if (windows >= target)
         break;
-      if (cycle - start > 40000) begin
+      if (cycle - start > 150000) begin
         fail($sformatf("WINDOWS stays %0d, waiting for %0d", windows, target));
         break;
       end

@@ -380,32 +380,30 @@ def stall(library):
     return run
 
 
-# Matches run_extremes in tb/tse_tb.sv. A W = 8 window of loud blocks,
-# then back-to-back W = 4 windows of one-sided blocks (content 1), of
-# mirrored blocks at both signs (content 0), and of silent blocks. The
-# content changes while the one-sided window's solver runs.
+# Matches run_extremes in tb/tse_tb.sv. Two W = 7 windows of loud blocks,
+# at content 0 and 1, then back-to-back W = 4 windows of one-sided blocks
+# (content 1), of mirrored blocks at both signs (content 0), and of silent
+# blocks. Both content changes are written during the window before.
 def extremes(library):
     run = Run("extremes", library)
     run.slots = [library[f"loud{(block * 3 + block // 4) % 4}"] for block in range(256)]
     run.slots += [library["one_sided"]] * 16 + [library["mirror_plus"]] * 16
     run.slots += [library["mirror_minus"]] * 16 + [library["silent"]] * 16
-    estimator = tm.Estimator(w=8, content=0)
-    results = estimator_results(run.blocks(range(256)), estimator)
-    run.closed(results[0])
-    run.count_checkpoint(status_word(True, 1, 1, 0), 256, 0, 1, 0)
+    estimator = tm.Estimator(w=7, content=0)
+    results = estimator_results(run.blocks(range(2)), estimator)
+    estimator.configure(content=1)
+    results += estimator_results(run.blocks(range(2, 256)), estimator)
+    run.count_checkpoint(status_word(True, 0, 2, 0), 256, 0, 2, 0)
 
     estimator.configure(w=4, content=1)
     results += estimator_results(run.blocks(range(256, 258)), estimator)
     estimator.configure(content=0)
     results += estimator_results(run.blocks(range(258, 320)), estimator)
-    assert [(result.w, result.content) for result in results] == [(8, 0), (4, 1), (4, 0), (4, 0), (4, 0)]
-    for result in results[1:]:
+    assert [(result.w, result.content) for result in results] == [(7, 0), (7, 1), (4, 1), (4, 0), (4, 0), (4, 0)]
+    for result in results:
         run.closed(result)
-    for result in results:
         run.beats.extend(result.beats)
-    run.count_checkpoint(status_word(True, 1, 5, 0), 320, 0, 5, 0)
-    for result in results:
-        print(f"  extremes window {result.index}: estimates {result.estimates}")
+    run.count_checkpoint(status_word(True, 0, 6, 0), 320, 0, 6, 0)
     return run
 
 
