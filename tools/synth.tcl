@@ -1,0 +1,43 @@
+set sources [lassign $argv out lanes threads sdc]
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out
+set_thread_count $threads
+
+# LIBRARIES
+# LVT comes first, so it gives the flops. The SRAM views come last because
+# the first library sets the time unit.
+set libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend libs $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend libs {*}[glob $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+}
+set libs [lsearch -all -inline -not $libs *_250407.lib.gz]
+lappend libs $kit/fakeram7_128x64.lib $kit/fakeram7_64x256.lib
+read_liberty {*}$libs
+read_lef -tech $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# CELL CHOICE
+# Every flop must have a scan twin (DFFHQN to SDFH), and only LVT flops are used.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ASYNC_* DFFASRHQN* ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx6p67DC* ICGx2p67DC* ICGx5p33DC* ICGx4DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R}
+set_dont_use {DFFHQN*_R DFFHQN*_SL}
+set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_design_rules -same_polarity -keep_tap_names
+
+# REGISTERS AND CLOCK GATES
+# Registers stay as written so that the sign-off equivalence pairs them by name.
+set_register_policy keep
+set_keep_registers
+set_clock_gating -cells ICGx4DC_ASAP7_75t_SL -max_bits 32
+
+# DESIGN
+read_rtl -top tse -parameter LANES=$lanes {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/hints
+write_hints $out/hints
+write_netlist $out/tse.v
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt

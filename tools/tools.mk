@@ -1,0 +1,14 @@
+# SYNTHESIS: gatesyn
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_RUN      = gatesyn $(TSE_ROOT)/tools/synth.tcl
+
+# PLACE AND ROUTE: laypnr in OpenROAD-flow-scripts
+PNR_VERSION   := $(shell /usr/local/bin/laypnr -version 2>/dev/null)
+PNR_FLOW_VARS  = OPENROAD_EXE=/usr/local/bin/laypnr
+
+# EQUIVALENCE: eqcheck
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_RUN      = $(TSE_ROOT)/tools/equivalence.sh
+
+.PHONY: eqcheck
+eqcheck: equivalence
