@@ -1,0 +1,260 @@
+Verification
+============
+
+The top-level testbench ``tse_tb`` (``tb/tse_tb.sv``) checks the estimator
+through its ports alone. It drives the tap and the AHB-Lite slave, receives
+the correction link, and compares what it reads and receives with vectors that
+the reference model (``model/tse_model.py``) wrote beforehand. It instantiates
+the design once, as ``dut`` with the default ``LANES`` of 4, and uses no DPI
+and writes no file. We wrote it from the specification and the interface
+description, without reading the RTL.
+
+Bench structure
+---------------
+
+=========================  ==================================================
+file                       contents
+=========================  ==================================================
+``tb/tse_tb.sv``           clocks, resets, the design, and the runs
+``tb/tse_tb_tap.sv``       tap driver, which sends blocks from the vectors
+                           and can cut one with a compute reset
+``tb/tse_tb_ahb.sv``       AHB-Lite master with the register, table and
+                           counter checks
+``tb/tse_tb_link.sv``      correction link receiver and its checks
+``tb/tse_lanes_tb.sv``     bench at ``LANES`` = 2 and 8
+``tb/tse_lanes_unit.sv``   one design and its bench components for that bench
+=========================  ==================================================
+
+``clk`` takes its period from ``+period_ns`` (0.941 ns by default) and
+``hclk`` runs at 2.5 ns with an offset, so the two clocks drift against each
+other. The bench drives every input at the falling edge of its clock and
+samples every output there. This keeps it free of races with the design's
+rising-edge flops in any simulator and on a netlist without delays.
+
+Some checks run in every run, whatever the run's stimulus:
+
+- Every correction beat transferred is compared, in order, with the run's
+  expected beats, and beats beyond them are errors.
+- While ``cor_valid`` is high and ``cor_ready`` low, ``cor_valid`` and
+  ``cor_data`` must hold until the transfer or a compute reset.
+- ``cor_valid`` is low in every cycle in which ``rst_n`` is asserted and in the
+  first cycle after it, and never unknown after the first reset.
+- An OKAY response comes after at most 16 wait cycles, an ERROR response has
+  its two cycles, and ``hreadyout``, ``hresp`` and the read data of an OKAY
+  read are never unknown after reset.
+
+Table words are read through offsets 0 to 7 and compared field by field.
+Counters and STATUS are compared whole, except where a vector masks a field
+that the run leaves free.
+
+Vectors
+-------
+
+``tests/cases/gen_vectors.py`` writes every vector file from the model. It
+builds a small library of blocks, then for each run mirrors the run's tap
+schedule, applies the capture rules of the specification to decide which
+slots are captured, and passes those blocks to the model. The library holds
+23 blocks:
+
+- six payload blocks with small gain and phase errors, and a decoy for the
+  slots that the estimator must drop
+- four blocks of diagonal training with injected skew, and four payload
+  blocks with injected gain and phase errors, all from the model's generator
+- four near full-scale blocks, a one-sided block, two mirrored blocks and a
+  silent block for the ``extremes`` run
+
+Each run has four files:
+
+==================  =========================================================
+file                entries after the count
+==================  =========================================================
+``RUN_tap.hex``     block number for each tap slot
+``RUN_tables.hex``  per checkpoint: the half, then 64 table words (X, then Y)
+``RUN_beats.hex``   correction beats in the order of transfer
+``RUN_counts.hex``  per checkpoint: STATUS mask and value, BLOCKS,
+                    DROPPED_BLOCKS, WINDOWS, DROPPED_SETS
+==================  =========================================================
+
+The blocks are in ``blocks.hex``. The first entry of every file is its count,
+and the bench fails a run whose file is missing or short. ``gen_vectors.py
+--check`` regenerates the files in a scratch folder and reports any that
+differ from the committed ones.
+
+Runs
+----
+
+The runs are selected with ``+test=NAME``. Each ends with ``BENCH PASS`` as
+its last line, or prints ``BENCH FAIL`` with the count of errors. A watchdog
+ends a run after 400 us of simulated time, and a run stops early after 40
+errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 16 10
+
+   * - run
+     - stimulus and checks
+     - findings
+     - clk cycles
+   * - ``workload``
+     - W = 4 and content 0 on a back-to-back tap for three windows, so every
+       other block arrives during analysis and is dropped. Tables at every
+       window close, every correction set (with a pseudo-random
+       ``cor_ready``) and the counters against the model. Prints
+       ``FIGURE block_cycles``. Gives the activity for full-load power.
+     - DR-1
+     - 36,451
+   * - ``quarter``
+     - One block every four block periods for one W = 4 window. Tables, set
+       and counters. Gives the activity for quarter-load power.
+     - DR-11
+     - 43,305
+   * - ``idle``
+     - Enabled, with no tap activity for 6,000 cycles. The counters stay zero
+       and no beat appears. Gives the activity for idle power.
+     -
+     - 6,209
+   * - ``registers``
+     - Reset values, unmapped addresses, W = 3, 17 and 31 rejected with ERROR
+       and CTRL unchanged, bad size and alignment, writes to read-only
+       registers and to the tables, IDLE and BUSY transfers, and a transfer
+       with ``hsel`` low. A block while disabled is neither captured nor
+       counted. After 4,000 idle cycles, a start-of-block with ``tap_valid``
+       low and valid beats with no start-of-block are ignored, and the next
+       block is captured whole. A start-of-block 100 beats into a block
+       abandons it and counts it. The estimator is then disabled mid-window
+       and enabled again with W = 6 and content 1, and the open window still
+       closes after 16 blocks with content 0.
+     - DR-11, DR-13
+     - 48,730
+   * - ``recovery_skew``
+     - One W = 4 window of diagonal training blocks with a Q-lane skew of
+       0.05 and -0.03 sample. The set is compared bit for bit with the model,
+       with gain and phase fields zero.
+     - DR-15
+     - 20,024
+   * - ``recovery_gain``
+     - One W = 4 window of payload blocks with gain errors of 0.02 and -0.02
+       and phase errors of 0.03 and -0.03 radian. The set is compared bit for
+       bit, with the skew field zero.
+     - DR-15
+     - 20,024
+   * - ``reset_compute``
+     - Windows 0 and 1 close and set 1 is held after two beats. Seven blocks
+       into window 2 a content change is crossing and a table read waits when
+       a four-cycle ``rst_n`` cuts the block on the tap. The next block
+       starts in the first cycle after the reset and must be captured. The
+       cut read ends with ERROR or with its own data, and a read of another
+       word right after the reset must never return the old word with OKAY.
+       The next window must use content 1, and its set starts at lane 0 with
+       sequence number 0. A sweep of 16 more compute resets, each a different
+       number of clk cycles after a table read's address phase, ends the run.
+     - DR-2, DR-3, DR-14, DR-16, DR-17
+     - 40,308
+   * - ``reset_fabric``
+     - ``hresetn`` during a table read seven blocks into window 2, then a
+       CTRL write of W = 5 and content 1 in the first hclk cycle after it,
+       which must apply whole: window 2 keeps W = 4, and window 3 closes
+       after 32 blocks with content 1. A table read after the reset returns
+       its own word. A second ``hresetn`` during a STATUS read, followed by a
+       CTRL read in its first cycle, must reset the clk copy, so STATUS shows
+       the enable low and later blocks are neither captured nor counted. A
+       sweep of eight more fabric resets during table reads ends the run.
+     - DR-2, DR-3, DR-19
+     - 57,920
+   * - ``stall``
+     - ``cor_ready`` low across the closes of windows 0 and 1, so set 0 is
+       held for about 12,000 cycles and set 1 is dropped. After the release,
+       sets 0 and 2 arrive whole and in order, and DROPPED_SETS matches the
+       model. Then ``rst_n`` during idle with every counter non-zero, after
+       which every status register reads its reset value, and one more block
+       is captured.
+     - DR-4, DR-5
+     - 48,037
+   * - ``extremes``
+     - Two W = 7 windows of near full-scale blocks, at content 0 and 1, which
+       reach the high bits of every sum and of the block count. Then four
+       W = 4 windows back to back: one-sided blocks with silent subbands at
+       content 1, which put the subband angles at their limits and give zero
+       angles, blocks whose negative half mirrors the positive half, which
+       put the gain and phase estimates at 2^15 of both signs, and silent
+       blocks, whose sums and estimates are zero. Each content change is
+       written during the window before it and taken while that window is
+       being solved.
+     -
+     - 188,374
+
+The ten runs take 1.8 s together in Verilator on the current RTL, after a
+build of about 40 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
+timing findings, covered by runs of the flow and sign-off.
+
+Throughput figure
+-----------------
+
+The tap offers a block every 256 cycles in the workload run, and the run
+reads BLOCKS at the end. ``block_cycles`` is the span of the tap, from the
+first start-of-block to the end of the last block, divided by the number of
+captured blocks. A capture loop one cycle longer than 512 would miss every
+second re-arm and give 768. The run fails unless the figure is 512, and the
+tables and sets confirm which blocks were captured.
+
+Table reads at a window close
+-----------------------------
+
+A table word takes eight AHB reads, about 190 clk cycles, so a whole half
+takes about 12,000 cycles. On a back-to-back tap at W = 4 a closed half is
+overwritten about 8,450 cycles after its close, by the first block two
+windows on. At such a close the bench therefore stops starting reads 7,800
+cycles after it saw WINDOWS advance, and starts each checkpoint at a
+different word so that the partial checks cover both tables between them.
+The last checkpoint of each run is read whole after the tap has stopped.
+
+Bench at LANES = 2 and 8
+------------------------
+
+``tse_lanes_tb`` instantiates the design at ``LANES`` = 2 and 8, each with its
+own bench components, and sends both one W = 4 window in which every block
+starts in the cycle the controller is armed again (768 and 384 cycles
+apart). Tables, set and counters are compared with the same vectors
+(``lanes_*.hex``), because the sums do not depend on ``LANES``. This covers
+DR-9. The sign-off bench cannot override parameters, so this bench runs from
+``make lanes-test``, not from sign-off. Both halves take 0.1 s.
+
+The vectors take 0.7 MB.
+
+Running
+-------
+
+We regenerate the vectors after a change of the model or of a run's
+schedule::
+
+    python3 tests/cases/gen_vectors.py
+    python3 tests/cases/gen_vectors.py --check
+
+A run in Verilator, from the project root::
+
+    verilator --binary --timing -Wno-fatal --top-module tse_tb -Mdir build/bench/obj \
+        rtl/models/*.sv rtl/*.sv tb/tse_tb_ahb.sv tb/tse_tb_tap.sv tb/tse_tb_link.sv tb/tse_tb.sv
+    build/bench/obj/Vtse_tb +test=workload +period_ns=0.941
+
+The same files run in the four-state simulator (``tools/README.rst``) with
+the same results. ``make lanes-test`` builds and runs ``tse_lanes_tb`` from
+``tb/tse_tb_ahb.sv``, ``tb/tse_tb_tap.sv``, ``tb/tse_tb_link.sv``,
+``tb/tse_lanes_unit.sv`` and ``tb/tse_lanes_tb.sv`` in the same way.
+
+What is not checked
+-------------------
+
+- The ``stall`` vectors place each solver finish 1,000 cycles after its
+  close, not at the 1,282 cycles that the specification gives. The run
+  depends only on the order of the finishes and the release of
+  ``cor_ready``. The bench releases it once DROPPED_SETS shows set 1
+  dropped, and at least 3,000 cycles before set 2 can finish.
+- A read cut by a compute reset may end with ERROR or with correct data, and
+  the bench accepts either. The sweeps show both outcomes.
+- The divider's saturation at 2^17 - 1 cannot be reached. A cross-correlation
+  sum is at most half the summed powers, so the gain and phase estimates stay
+  within 2^15, and each subband angle is within pi / 4, so the skew estimate
+  stays below about 24,700.
+- Table checkpoints at a close on a back-to-back W = 4 tap are partial, as
+  described above. The last checkpoint of each run is read whole.
