@@ -1,6 +1,7 @@
 # SYNTHESIS: gatesyn
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_RUN      = gatesyn $(TSE_ROOT)/tools/synth.tcl
+synth_summary  = grep -h -E 'FLOW-040|^ +[0-9]+ +[0-9.]+ cells$$' $(1)/synth.log $(1)/cells.rpt
 
 # PLACE AND ROUTE: laypnr in OpenROAD-flow-scripts
 PNR_VERSION   := $(shell /usr/local/bin/laypnr -version 2>/dev/null)
