@@ -1,0 +1,111 @@
+TSE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TSE_ROOT)/tools/tools.mk
+
+LANES        ?= 8
+FLOW_THREADS ?= 8
+FLOW_BUILD   ?= $(TSE_ROOT)/build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL          := $(sort $(wildcard $(TSE_ROOT)/rtl/*.sv))
+FUNC_SDC     := $(TSE_ROOT)/constraints/func.sdc
+SYNTH_DIR    := $(FLOW_BUILD)/synth
+NETLIST      := $(SYNTH_DIR)/tse.v
+RESULTS      := $(FLOW_BUILD)/results
+LOGS         := $(FLOW_BUILD)/logs
+REPORTS      := $(FLOW_BUILD)/reports
+PLACED_DEF   := $(RESULTS)/3_place.def
+
+# Cells that have no scan twin, clock gates other than the SLVT ICGx4DC and
+# ICGx8DC, flops other than LVT, and the platform's own bars. The platform overrides this variable
+# unless it is given on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ASYNC_* DFFASRHQN* SDFL* \
+                 ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx2p67DC* ICGx5p33DC* ICGx6p67DC* \
+                 ICGx4DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R \
+                 DFFHQN*_R DFFHQN*_SL SDFH*_R SDFH*_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(TSE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+       RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(FLOW_BUILD)/objects \
+       TSE_ROOT=$(TSE_ROOT) TSE_NETLIST=$(NETLIST) NUM_CORES=$(FLOW_THREADS) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR_FLOW_VARS)
+
+# A stamp changes only when the content of its inputs does, so a stage reruns
+# only then.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Constraints that match nothing leave these warnings in a stage log.
+define no_unmatched_constraints
+	@! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1) || \
+	  { echo "A constraint matches nothing."; false; }
+endef
+
+.PHONY: synth floorplan place floorplan-check equivalence outline picture FORCE
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(RTL) $(FUNC_SDC) $(TSE_ROOT)/tools/synth.tcl,$(LANES) $(SYNTH_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/hints $(NETLIST)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(FLOW_THREADS) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -30 $(SYNTH_DIR)/synth.log; false; }
+	$(call synth_summary,$(SYNTH_DIR))
+
+outline: $(NETLIST)
+	TSE_NETLIST=$(NETLIST) openroad -exit -no_splash $(TSE_ROOT)/flow/outline.tcl | tail -4
+
+# FLOORPLAN: outline, pins, scan flops, macros, taps and grid
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(TSE_ROOT)/flow/config.mk \
+                    $(addprefix $(TSE_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(FLOW_BUILD)/floorplan.sha: $(NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(FLOW_DONT_USE))
+
+$(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sha
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/objects
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call no_unmatched_constraints,$(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log)
+
+# PLACEMENT: scan stitch after global placement, then detailed placement
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.sha $(addprefix $(TSE_ROOT)/flow/,scan_stitch.tcl place_check.tcl)
+
+place: $(RESULTS)/3_place.odb
+
+$(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.sha FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.sha
+	rm -f $(RESULTS)/3_* $(LOGS)/3_*
+	$(ORFS) do-place
+	$(call no_unmatched_constraints,$(LOGS)/3_3_place_gp.log)
+	cat $(REPORTS)/3_place_wns.rpt
+
+picture: $(REPORTS)/3_place.png
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
+	TSE_DEF=$(PLACED_DEF) TSE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(TSE_ROOT)/flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	test -s $@
+
+# CHECKS
+floorplan-check: $(RESULTS)/3_place.odb
+	TSE_DEF=$(PLACED_DEF) TSE_CONFIG=$(TSE_ROOT)/flow/config.mk \
+	  openroad -exit -no_splash $(TSE_ROOT)/scripts/check_floorplan.tcl
+
+equivalence: $(FLOW_BUILD)/equivalence.pass
+
+$(FLOW_BUILD)/equivalence.pass: $(RESULTS)/3_place.odb $(NETLIST)
+	rm -f $@
+	$(EQUIV_RUN) $(FLOW_BUILD)/equivalence $(RESULTS)/3_place.v $(SYNTH_DIR)/hints $(LANES) $(FLOW_THREADS) $(RTL)
+	touch $@
