@@ -34,6 +34,10 @@ set_clock_gating -cells ICGx4DC_ASAP7_75t_SL -max_bits 32
 # DESIGN
 read_rtl -top tse -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+# Paths are built 5% longer than the constraints say, because placement
+# loses about that much against the estimate. At 8 lanes this took placed
+# WNS from -63 to -37 ps for 3% more cells.
+set_layout_estimate -figures {derate 0.05}
 
 synthesize -stages $out/hints
 write_hints $out/hints
