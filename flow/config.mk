@@ -22,6 +22,7 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 # The outline is derived in doc/physical.rst from 54% utilization and 3:2.
 export DIE_AREA            = 0 0 191.700 128.520
 export CORE_AREA           = 1.080 1.080 190.620 127.440
+export PRE_FLOORPLAN_TCL   = $(TSE_ROOT)/flow/dont_use.tcl
 export FOOTPRINT_TCL       = $(TSE_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TSE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TSE_ROOT)/flow/macros.tcl

@@ -62,7 +62,7 @@ outline: $(NETLIST)
 
 # FLOORPLAN: outline, pins, scan flops, macros, taps and grid
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(TSE_ROOT)/flow/config.mk \
-                    $(addprefix $(TSE_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
+                    $(addprefix $(TSE_ROOT)/flow/,dont_use.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
