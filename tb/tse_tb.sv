@@ -292,9 +292,45 @@ module tse_tb;
       fail("no block captured");
   endtask
 
+  // Reads STATUS once the given cycle has passed and checks its capture
+  // state bits and the blocks merged since the start (seq * 16 + count at
+  // W = 4). The snapshot is taken a few cycles after the request.
+  task automatic expect_status_at(input int target, input logic [3:0] state, input int merged);
+    logic [31:0] status;
+    while (cycle < target)
+      @(negedge clk);
+    ahb.read_reg(STATUS, status);
+    if (status[3:0] !== state || int'(status[15:8]) * 16 + int'(status[31:16]) != merged)
+      fail($sformatf("STATUS %08h after cycle %0d, expected state %b and %0d blocks merged", status, target, state,
+                     merged));
+  endtask
+
+  // Each block of the quarter run is followed through STATUS: capturing,
+  // analysing, the pipeline draining and the block merged. Near the end
+  // of the analysis reads the snapshot may show either side of the merge,
+  // but analysing must stay high until the count has advanced.
   task automatic run_quarter();
+    logic [31:0] status;
+    int first;
+    int merged;
     ahb.configure(32'h0000_0401);
     start_tap(slot_count - 1, 4 * 512 - 256);
+    while (tap.sob_cycles.size() == 0)
+      @(negedge clk);
+    first = tap.sob_cycles[0];
+    for (int k = 0; k < slot_count; k++) begin
+      int start;
+      start = first + k * 2048;
+      expect_status_at(start + 100, 4'b0101, k);
+      expect_status_at(start + 400, 4'b1001, k);
+      while (cycle < start + 495 + 3 * (k % 8))
+        @(negedge clk);
+      ahb.read_reg(STATUS, status);
+      merged = int'(status[15:8]) * 16 + int'(status[31:16]);
+      if (status[2] !== 1'b0 || merged != (status[3] ? k : k + 1))
+        fail($sformatf("STATUS %08h at the end of block %0d: analysing and the count disagree", status, k));
+      expect_status_at(start + 1200, 4'b0011, k + 1);
+    end
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
@@ -307,9 +343,19 @@ module tse_tb;
     ahb.check_counts();
   endtask
 
+  // W and content are written again while the window's first block is
+  // being analysed, after its tag. The window must keep the values that
+  // its first block took.
   task automatic run_recovery();
-    ahb.configure(test == "recovery_skew" ? 32'h0000_0403 : 32'h0000_0401);
+    logic [31:0] value;
+    value = test == "recovery_skew" ? 32'h0000_0403 : 32'h0000_0401;
+    ahb.configure(value);
     start_tap(slot_count - 1, 256);
+    while (tap.sob_cycles.size() == 0)
+      @(negedge clk);
+    while (cycle < tap.sob_cycles[0] + 300)
+      @(negedge clk);
+    ahb.write_reg(CTRL, value ^ 32'h0000_0102, OKAY);
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
@@ -332,6 +378,14 @@ module tse_tb;
     ahb.expect_reg(13'h018, 0);
     ahb.expect_reg(13'h7fc, 0);
     ahb.expect_reg(13'hffc, 0);
+
+    // Unmapped addresses with one address bit set neither read nor write
+    // a register
+    for (int bit_index = 5; bit_index < 12; bit_index++) begin
+      ahb.write_reg(13'(1 << bit_index), 32'h0000_0a03, OKAY);
+      ahb.expect_reg(13'(1 << bit_index), 0);
+    end
+    ahb.expect_reg(CTRL, 32'h0000_0400);
 
     // W outside 4 to 16 leaves the whole register unchanged
     ahb.write_reg(CTRL, 32'hffff_eaff, OKAY);
@@ -398,12 +452,20 @@ module tse_tb;
     ahb.check_counts();
 
     // Disabled mid-window, then enabled with a new W and content. The open
-    // window keeps its own and closes after 16 blocks with content 0.
-    ahb.configure(32'h0000_0400);
+    // window keeps its own and closes after 16 blocks with content 0. Each
+    // change is the last of a burst of CTRL writes, which the clk copy
+    // must end with.
+    ahb.write_burst(CTRL, '{32'h0000_0403, 32'h0000_0a01, 32'h0000_0400, 32'h0000_0601, 32'h0000_0400});
+    ahb.expect_reg(CTRL, 32'h0000_0400);
+    ahb.wait_enable(1'b0);
+    repeat (32) @(negedge hclk);
     @(negedge clk);
     send_slots(5, 700);
     ahb.check_counts();
-    ahb.configure(32'h0000_0603);
+    ahb.write_burst(CTRL, '{32'h0000_0601, 32'h0000_0400, 32'h0000_0a03, 32'h0000_0400, 32'h0000_0603});
+    ahb.expect_reg(CTRL, 32'h0000_0603);
+    ahb.wait_enable(1'b1);
+    repeat (32) @(negedge hclk);
     @(negedge clk);
     send_slots(slot_count - 1, 256);
     wait_link();

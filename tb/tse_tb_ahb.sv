@@ -84,18 +84,22 @@ module tse_tb_ahb #(
   endtask
 
   // DATA PHASE
-  // Returns at the falling edge before the rising edge that ends the
-  // transfer, so a following address phase can be driven at once.
+  // hwdata follows the rising edge that takes the address phase by 0.1 ns,
+  // as from a real master, because the slave may answer a CTRL write from
+  // hwdata within the cycle. Returns at the falling edge before the rising
+  // edge that ends the transfer.
   task automatic data(input logic [31:0] wdata, output logic [31:0] rdata, output int resp, output int waits);
     bit error_first;
     error_first = 1'b0;
     waits = 0;
     resp = TIMEOUT;
     rdata = 'x;
+    @(posedge hclk);
+    #0.1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = wdata;
     @(negedge hclk);
-    hsel <= 1'b0;
-    htrans <= 2'b00;
-    hwdata <= wdata;
     forever begin
       if (!hresetn_sampled) begin
         resp = ABORTED;
@@ -167,6 +171,33 @@ module tse_tb_ahb #(
     @(negedge hclk);
     address(addr, 1'b0, size);
     data('0, rdata, resp, waits);
+  endtask
+
+  // Writes that follow each other with no idle cycle, each address phase in
+  // the data phase of the one before. Every transfer must end with OKAY
+  // and no wait, as a CTRL write does.
+  task automatic write_burst(input logic [12:0] addr, input logic [31:0] values [$]);
+    @(negedge hclk);
+    address(addr, 1'b1, 3'b010);
+    for (int i = 0; i < values.size(); i++) begin
+      @(posedge hclk);
+      #0.1;
+      hwdata = values[i];
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        $display("ERROR %.1f ns ahb: write %0d of a burst to 0x%03h got hreadyout %b hresp %b", $realtime, i, addr,
+                 hreadyout, hresp);
+        errors++;
+      end
+      if (i + 1 < values.size())
+        address(addr, 1'b1, 3'b010);
+      else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+        hwrite <= 1'b0;
+      end
+      transfers++;
+    end
   endtask
 
   // Drives one IDLE or BUSY cycle with hsel high and returns the response
