@@ -29,7 +29,10 @@ file                       contents
 ``hclk`` runs at 2.5 ns with an offset, so the two clocks drift against each
 other. The bench drives every input at the falling edge of its clock and
 samples every output there. This keeps it free of races with the design's
-rising-edge flops in any simulator and on a netlist without delays.
+rising-edge flops in any simulator and on a netlist without delays. The one
+exception is ``hwdata``, which follows the rising edge of the address phase
+by 0.1 ns as it would from a real master, because the slave answers a CTRL
+write from ``hwdata`` within the data phase.
 
 Some checks run in every run, whatever the run's stimulus:
 
@@ -105,8 +108,11 @@ errors.
      - DR-1
      - 36,451
    * - ``quarter``
-     - One block every four block periods for one W = 4 window. Tables, set
-       and counters. Gives the activity for quarter-load power.
+     - One block every four block periods for one W = 4 window. STATUS is
+       read four times a block (in capture, in analysis, at the end of the
+       analysis reads and after the merge), and analysing must stay high
+       until the block count has advanced. Tables, set and counters. Gives
+       the activity for quarter-load power.
      - DR-11
      - 43,305
    * - ``idle``
@@ -123,20 +129,24 @@ errors.
        low and valid beats with no start-of-block are ignored, and the next
        block is captured whole. A start-of-block 100 beats into a block
        abandons it and counts it. The estimator is then disabled mid-window
-       and enabled again with W = 6 and content 1, and the open window still
-       closes after 16 blocks with content 0.
+       and enabled again with W = 6 and content 1, each by the last of five
+       CTRL writes sent back to back, and the open window still closes after
+       16 blocks with content 0. Unmapped addresses with one address bit set
+       read as zero and do not write CTRL.
      - DR-11, DR-13
-     - 48,730
+     - 48,863
    * - ``recovery_skew``
      - One W = 4 window of diagonal training blocks with a Q-lane skew of
        0.05 and -0.03 sample. The set is compared bit for bit with the model,
-       with gain and phase fields zero.
+       with gain and phase fields zero. W and content are written again while
+       the first block is analysed, and the window must keep its own.
      - DR-15
      - 20,024
    * - ``recovery_gain``
      - One W = 4 window of payload blocks with gain errors of 0.02 and -0.02
        and phase errors of 0.03 and -0.03 radian. The set is compared bit for
-       bit, with the skew field zero.
+       bit, with the skew field zero. W and content are written again as in
+       ``recovery_skew``.
      - DR-15
      - 20,024
    * - ``reset_compute``
@@ -161,7 +171,7 @@ errors.
        the enable low and later blocks are neither captured nor counted. A
        sweep of eight more fabric resets during table reads ends the run.
      - DR-2, DR-3, DR-19
-     - 57,920
+     - 57,901
    * - ``stall``
      - ``cor_ready`` low across the closes of windows 0 and 1, so set 0 is
        held for about 12,000 cycles and set 1 is dropped. After the release,
@@ -184,7 +194,7 @@ errors.
      -
      - 188,374
 
-The ten runs take 1.8 s together in Verilator on the current RTL, after a
+The ten runs take 1.1 s together in Verilator on the current RTL, after a
 build of about 40 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
 timing findings, covered by runs of the flow and sign-off.
 
