@@ -1,0 +1,346 @@
+Physical design
+===============
+
+The estimator is hardened flat as one ASAP7 macro. Data enters on the west
+edge, crosses the die in the order of the data flow and leaves on the east
+edge. The eight capture SRAMs stand in two columns with the lane street
+between them, the two moment tables stand east of the merge logic, and the
+solver and the correction link sit at the east edge. The AHB slave, both
+clocks, both resets and the scan ports enter at mid-south.
+
+.. image:: tse_place.png
+   :alt: Placement density of the placed design with the ten SRAMs
+
+The picture shows cell density after detailed placement in 3 um bins, with
+the SRAMs in dark red.
+
+Outline
+-------
+
+The outline follows from 54% utilization of the first synthesized netlist,
+counting cells and macros over the core, with a 3:2 core. We took the figures
+from the netlist at ``LANES`` = 8, the lane count that comes nearest the
+planned 51,000 placed cells. ``flow/outline.tcl`` repeats the calculation on
+any netlist (``make outline``).
+
+================================  ==============
+quantity                          value
+================================  ==============
+cells in the netlist              45,088
+cell area                         6,933 um2
+macro area (8 x 361, 2 x 1,556)   6,001 um2
+core area at 54%                  23,953 um2
+core                              189.54 x 126.36 um
+die (four rows all round)         191.70 x 128.52 um
+================================  ==============
+
+The core width is a whole number of sites (0.054 um) and the height a whole
+number of rows (0.27 um). The outline is frozen at these figures. Synthesis
+with the 5% layout derate later gave 7,052 um2 of cells, 54.5% on this core,
+and the outline was not grown.
+
+Macro placement
+---------------
+
+Macros keep R0 or MY. A rotated macro would turn its M4 supply pins along
+the M5 straps of the macro grid. Every fakeram has its pins on its west edge,
+so MY faces them east.
+
+==========  ===========  ===================  ===========
+macro       instance     lower left (um)      orientation
+==========  ===========  ===================  ===========
+X pa        capture 0    1.080, 105.840       MY
+X pb        capture 1    1.080, 84.240        MY
+Y pa        capture 4    1.080, 22.992        MY
+Y pb        capture 5    1.080, 1.104         MY
+X nb        capture 3    87.912, 105.840      R0
+X na        capture 2    87.912, 84.240       R0
+Y nb        capture 7    87.912, 22.992       R0
+Y na        capture 6    87.912, 1.104        R0
+table X     table 0      131.166, 80.496      R0
+table Y     table 1      131.166, 1.104       R0
+==========  ===========  ===================  ===========
+
+The columns follow the data flow:
+
+- The positive capture macros stand flush with the west core edge, mirrored,
+  so their pins face the lane street. Rows under 14 um beside a macro get no
+  taps, and flush placement avoids such rows.
+- The negative capture macros face them across the street. A lane reads
+  ``pa`` with ``nb`` and ``pb`` with ``na``, so ``nb`` stands level with
+  ``pa`` and ``na`` level with ``pb``. X sits north of Y in both columns.
+- The street holds the tap register, the capture controller, the pair reader,
+  the lanes, the twelve moment trees and the accumulators. These units hold
+  73% of the flops (7,549 of 10,372) but less of the area. The street is 0.37 of the core
+  width (70.1 um). At 60% it holds 5,300 um2, two thirds of the placed cell
+  area. After placement it held 4,300 um2 at 48.6%.
+- The merge, the table ports, the window logic, the crossings, the status
+  counters and the AHB slave hold 18% of the flops. They get a column of
+  0.14 of the core width (26.5 um) between the negative macros and the
+  tables.
+- The tables stand east of that column with their pins facing west, X flush
+  north and Y flush south. The solver and the result buffer use the 32.6 um
+  between the tables and the 26.2 um strip east of them, beside the link
+  pins.
+
+Only the subband sums cross the negative column, on M6 over the macros. The
+896 lane outputs stay inside the street.
+
+``flow/macros.tcl`` places the macros by role, found from their instance
+names. ``place_macro`` puts the pins on tracks, which can lift a macro past
+the core edge by up to 0.3 um, so the script steps it back a row and stacks
+the next macro below the one actually placed. It stops the flow on an
+orientation other than R0 or MY, a macro outside the core or two macros that
+overlap.
+
+Pins
+----
+
+=====================================  =========  =====  ====================
+ports                                  edge       layer  position
+=====================================  =========  =====  ====================
+tap_data[0:127], X                     west       M6     north half
+tap_valid, tap_sob                     west       M6     middle
+tap_data[128:255], Y                   west       M6     south half
+cor_valid, cor_ready, cor_data[63:0]   east       M6     32 um at mid-height
+AHB inputs, clocks, resets, AHB        south      M5     centred on the die
+outputs                                                  at a 0.384 um pitch
+scan_in[15:0], scan_en                 south      M5     west of the AHB group
+scan_out[15:0]                         south      M5     east of the AHB group
+=====================================  =========  =====  ====================
+
+Tap bit 0 is northmost, so the X bits face the X macros and the Y bits the Y
+macros. The tap pins run on M6 over the positive column. The clocks and
+resets stand in the middle of the south group (``rst_n``, ``clk``, ``hclk``,
+``hresetn``).
+
+Channels and blockages
+----------------------
+
+- Rows stop 2.16 um from every macro (``MACRO_ROWS_HALO``), and the SRAM grid
+  keeps a 1.08 um halo.
+- Each macro has a 3 um strip along its pin edge that global placement keeps
+  free, so that the 64-bit and 256-bit buses can reach their pins. The strips
+  are soft blockages because tap cells stand in them and repair may later put
+  buffers there. A partial blockage there made detailed placement refuse the
+  fixed taps under it.
+- A gap of under 10 um between a macro and its neighbour or the core edge
+  gets a soft blockage too. The stacked capture macros leave gaps of 0 and
+  0.29 um, which hold no rows.
+- The lane street is held under 60% by the global placement density (0.58).
+  After detailed placement it measured 48.6%.
+
+Power grid
+----------
+
+There is one supply pair, VDD and VSS.
+
+======  ===========  ==========  ===========  =====================
+layer   direction    width (um)  pitch (um)   role
+======  ===========  ==========  ===========  =====================
+M1, M2  horizontal   0.018       0.54         cell rails
+M5      vertical     0.12        5.4          core straps
+M5      vertical     0.12        2.7          SRAM grid over M4 pins
+M6      horizontal   0.288       5.4          core straps
+M7      vertical     0.544       10.8         joins M6 to M8
+M8      horizontal   1.6         10.8         top mesh
+M9      vertical     1.6         10.8         top mesh, supply pins
+======  ===========  ==========  ===========  =====================
+
+Pitches are for one net, with the other net beside it. M6 and M8 both run
+horizontally, so without the M7 straps the core grid would be cut off from
+the supply pins. The M7 straps take about 13% of the M7 tracks from signal
+routing. The V6 arrays use a cut pitch of 0.08 um and the V8 arrays 0.114 um,
+because the default arrays break the spacing rules of those cuts at sign-off.
+M8 and M9 carry nothing else. The supply pins are the M9 straps.
+
+IR drop
+~~~~~~~
+
+We size the grid at SS (0.63 V, 100 C), where 2% is 12.6 mV. We take the
+block at about 75 mW, of which the macros draw 34 mW (3 mW for each
+128x64 and 5 mW for each 64x256 macro). That is 119 mA in all and 54 mA in
+the macros, over 0.0246 mm2, or 4.8 uA/um2 on average.
+
+The feed points stand on the M9 straps under an assumed bump array, with each
+rail's bumps 40 um apart and 16 um pads. Each bump then feeds a 40 um square,
+7.7 mA on average. Two stacked 128x64 macros put 9.6 mA into 722 um2, so the
+worst square carries about 12.7 mA. Sheet resistances are taken as 0.4 ohm
+a square on M7 to M9 and 0.38 and 0.46 on M6 and M5.
+
+- M8 and M9 mesh. Straps of 1.6 um every 10.8 um give 2.7 ohm a square for
+  each direction. Spreading 12.7 mA from a 16 um pad over a 40 um square
+  drops about 3.3 mV.
+- M7. A strap carries 0.05 mA/um between M8 crossings 10.8 um apart, at
+  0.74 ohm/um, which drops 0.6 mV.
+- M6. A strap carries 0.026 mA/um between M7 straps 10.8 um apart, at
+  1.32 ohm/um, which drops 0.5 mV.
+- Rails. M1 and M2 together carry 2.6 uA/um between M5 straps 5.4 um apart,
+  which drops 0.3 mV.
+- SRAM grid. A 128x64 macro draws 4.8 mA through six M5 straps of each net,
+  fed from M6 every 5.4 um, which drops 0.5 mV.
+
+The sum is about 5.2 mV, 0.8% of the supply, which leaves room for the vias
+and for the share of the limit that the chip level takes. This is an estimate
+from a strap model. Sign-off's static IR check on the routed design is the
+measurement.
+
+Clock tree and gating
+---------------------
+
+The insertion cap of 350 ps binds the latest sink at SS with the 5% late
+derate on clock cells and nets, so the nominal budget is 333 ps.
+
+================  =====
+part              ps
+================  =====
+trunk             95
+unit gate         40
+branch            115
+group gate        40
+leaf              40
+total             330
+================  =====
+
+The unit gates (20 ICGx8DC_ASAP7_75t_SL, instantiated in the RTL for the
+units and the SRAM clocks) sit where a branch buffer would be. Synthesis
+infers the group gates (147 ICGx4DC_ASAP7_75t_SL at 8 lanes) from register
+enables, at most 32 bits each, as leaf drivers. Both kinds are SLVT, which is
+the main use of SLVT in the design. Inferred gates come with their test
+enable tied low, and the scan swap ties it to ``scan_en``. Tracing each flop's
+clock back to its port, 10,293 of the 10,372 flops are behind a gate (99.2%).
+
+Clock nets route on M5 to M7. The SRAM clock pins should join the register
+tree after it is built, and the insertion and skew are read with derates by
+our own script after the tree. Neither is done yet.
+
+Stage budget
+------------
+
+A stage has about 700 ps of logic and wire at SS:
+
+==============================================  =====
+item                                            ps
+==============================================  =====
+period                                          941
+setup uncertainty                               -28
+clock to output of an SDFH flop                 -100
+setup of an SDFH flop                           -30
+5% late derate on the data path                 -40
+OCV on 250 ps of clock path not shared          -25
+logic and wire                                  718
+==============================================  =====
+
+At placement the SDFHx1 setup read 37 to 50 ps rather than 30, and its clock
+to output 63 to 85 ps, so the two together stay near the 130 ps planned.
+
+Scan
+----
+
+After the floorplan every DFFHQN becomes the SDFH of the same drive and
+threshold. Both drive QN from D, so D, CLK and QN keep their nets and the
+function is unchanged while ``scan_en`` is low. After global placement the
+flops are stitched into 16 chains by location. Chains 0 to 14 hold the clk
+flops and chain 15 the hclk flops, as the constraints assume.
+
+- The clk flops are split into 15 stripes of equal count from west to east.
+  A chain runs north through the west half of its stripe and back south
+  through the east half, so it starts and ends near the scan pins.
+- A chain never ends on the first stage of a synchronizer.
+- Each scan pin gets a port buffer. The RTL's tie cell on each scan output is
+  removed.
+- Repair builds a buffer tree on ``scan_en``.
+
+At 8 lanes the clk chains hold 686 flops and the hclk chain 82.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts with our hooks in ``flow/`` and the settings
+in ``flow/config.mk``. ``flow/flow.mk`` gives the targets, and each one reruns
+only when the content of its inputs changes. Tool versions and commands are in
+``tools/``.
+
+=================  ===================================================  ========
+target             builds                                               time (s)
+=================  ===================================================  ========
+synth              ``build/flow/synth/tse.v``                           7
+floorplan          outline, pins, scan flops, macros, taps, grid        10
+place              global placement (timing driven), scan chains,       18
+                   repair of slew and load, detailed placement
+equivalence        placed netlist proved equal to the RTL               16
+floorplan-check    ``scripts/check_floorplan.tcl`` on the placed DEF    27
+picture            ``build/flow/reports/3_place.png``                   2
+=================  ===================================================  ========
+
+Times are for 8 threads. Sign-off's early run on the placed DEF adds about
+90 s. Every stage writes its database as ODB and DEF in
+``build/flow/results``.
+
+The flow stops on:
+
+- a constraint that matches nothing, found in the stage logs;
+- an unconstrained endpoint after detailed placement;
+- a macro that is rotated, outside the core or on another macro;
+- a supply pin of a cell on no net, or a grid shape cut off from the rest,
+  after the grid and again after detailed placement;
+- a flop without a scan twin, a scan flop on no chain, or an unbuffered
+  ``scan_en``.
+
+Each of the first four was seen to stop the flow once on a deliberately
+broken copy of the constraints or hooks. ``scripts/check_floorplan.tcl`` failed
+on a DEF with one table turned to R180, and the equivalence check refused a
+netlist with one AND2 changed into an OR2.
+
+Results at placement
+--------------------
+
+Figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV and
+28 ps of setup uncertainty, with placement parasitics. The SRAM timing rests
+on a typical-only view with a 10% derate, so paths through the SRAMs are
+estimates.
+
+================================  ==================
+figure                            value
+================================  ==================
+cells after synthesis             46,311
+cells placed (without taps)       48,305
+tap cells                         3,317
+flops                             10,372, all SDFH
+clock gates                       167
+SLVT share of cells               4.7%
+utilization (cells and macros)    58.3%
+lane street density               48.6%
+WNS (clk)                         -37.0 ps
+TNS                               -90.3 ps
+violating endpoints               4
+hclk and crossings                met
+================================  ==================
+
+The WNS is within 5% of the period (47 ps). The late paths are RTL stages
+over the 700 ps budget:
+
+- ``g_pol[1].g_lane[4].u_lane.p_neg[7]`` to ``g_pol[1].u_tree_p_neg.sum[16..18]``
+  (-37.0, -34.9 and -14.7 ps). The eight-lane P_neg tree uses 828 ps of logic
+  and wire after 85 ps of clock to output. Its first three full adders each
+  see 160 to 180 ps of slew, because the lane outputs come from across the
+  street.
+- ``g_pol[0].g_lane[1].u_lane.r_neg_q[0]`` to ``u_lane.m_neg_q[21]``
+  (-3.7 ps). The 12x12 square of the rounded power uses about 850 ps.
+
+Without the 5% synthesis derate the worst stage missed by 63 ps and the TNS
+was -651 ps. The AHB path from ``hwdata`` to ``hreadyout`` and
+``hresp`` is combinational. It meets the 2.5 ns period at placement with
+164 ps to spare, but its 1.1 ns budgets at both ends leave it only 300 ps,
+and synthesis with the extra derate missed it by 9 ps. The crossings meet
+their 941 ps bound with at least 444 ps to spare.
+
+Open items
+----------
+
+- Clock tree, timing repair, routing and the insertion and skew script are
+  not done. The SRAM clock pins are still on the flow's default tree.
+- Hold and the fast corner were not looked at. The flow SDC holds
+  ``scan_en`` low, so shift paths get no hold repair from it.
+- The IR figure is an estimate, and the grid has not been through sign-off's
+  grid and drop checks.
