@@ -20,7 +20,7 @@ read_lef -tech $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # CELL CHOICE
 # Every flop must have a scan twin (DFFHQN to SDFH), and only LVT flops are used.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ASYNC_* DFFASRHQN* ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx6p67DC* ICGx2p67DC* ICGx5p33DC* ICGx4DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx6p67DC* ICGx2p67DC* ICGx5p33DC* ICGx4DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R}
 set_dont_use {DFFHQN*_R DFFHQN*_SL}
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_design_rules -same_polarity -keep_tap_names
