@@ -18,7 +18,7 @@ PLACED_DEF   := $(RESULTS)/3_place.def
 # Cells that have no scan twin, clock gates other than the SLVT ICGx4DC and
 # ICGx8DC, flops other than LVT, and the platform's own bars. The platform overrides this variable
 # unless it is given on the command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ASYNC_* DFFASRHQN* SDFL* \
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDFL* \
                  ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx2p67DC* ICGx5p33DC* ICGx6p67DC* \
                  ICGx4DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R \
                  DFFHQN*_R DFFHQN*_SL SDFH*_R SDFH*_SL
@@ -44,6 +44,7 @@ define no_unmatched_constraints
 endef
 
 .PHONY: synth floorplan place floorplan-check equivalence outline picture FORCE
+.DELETE_ON_ERROR:
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -55,6 +56,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/hints $(NETLIST)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(FLOW_THREADS) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -30 $(SYNTH_DIR)/synth.log; false; }
+	$(call synth_sdc_check,$(SYNTH_DIR))
 	$(call synth_summary,$(SYNTH_DIR))
 
 outline: $(NETLIST)

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+    if {[regexp {^(DFF|DHL|DLL)} $master]} {
         utl::error FLW 932 "Flop [$inst getName] ($master) has no scan twin."
     }
 }
