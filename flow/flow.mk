@@ -16,8 +16,8 @@ REPORTS      := $(FLOW_BUILD)/reports
 PLACED_DEF   := $(RESULTS)/3_place.def
 
 # Cells that have no scan twin, clock gates other than the SLVT ICGx4DC and
-# ICGx8DC, flops other than LVT, and the platform's own bars. The platform overrides this variable
-# unless it is given on the command line.
+# ICGx8DC, flops other than LVT, and the platform's own bars. The platform
+# overrides this variable unless it is given on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDFL* \
                  ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx2p67DC* ICGx5p33DC* ICGx6p67DC* \
                  ICGx4DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R \
