@@ -17,10 +17,23 @@ the SRAMs in dark red.
 Outline
 -------
 
+We synthesized the design at each legal lane count to choose ``LANES``.
+
+=======  =====================  =========
+LANES    cells after synthesis  flops
+=======  =====================  =========
+2        22,158                 5,465
+4        29,834                 7,018
+8        46,311                 10,372
+=======  =====================  =========
+
+Placement adds port buffers, repair buffers and the ``scan_en`` tree, about
+2,000 cells at 8 lanes, and 3,317 tap cells. Eight lanes come nearest the
+planned 51,000 placed cells.
+
 The outline follows from 54% utilization of the first synthesized netlist,
 counting cells and macros over the core, with a 3:2 core. We took the figures
-from the netlist at ``LANES`` = 8, the lane count that comes nearest the
-planned 51,000 placed cells. ``flow/outline.tcl`` repeats the calculation on
+from the first netlist at ``LANES`` = 8. ``flow/outline.tcl`` repeats the calculation on
 any netlist (``make outline``).
 
 ================================  ==============
@@ -265,11 +278,11 @@ only when the content of its inputs changes. Tool versions and commands are in
 target             builds                                               time (s)
 =================  ===================================================  ========
 synth              ``build/flow/synth/tse.v``                           7
-floorplan          outline, pins, scan flops, macros, taps, grid        10
-place              global placement (timing driven), scan chains,       18
+floorplan          outline, pins, scan flops, macros, taps, grid        8
+place              global placement (timing driven), scan chains,       17
                    repair of slew and load, detailed placement
-equivalence        placed netlist proved equal to the RTL               16
-floorplan-check    ``scripts/check_floorplan.tcl`` on the placed DEF    27
+equivalence        placed netlist proved equal to the RTL               17
+floorplan-check    ``scripts/check_floorplan.tcl`` on the placed DEF    43
 picture            ``build/flow/reports/3_place.png``                   2
 =================  ===================================================  ========
 
