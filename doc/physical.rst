@@ -348,6 +348,11 @@ was -651 ps. The AHB path from ``hwdata`` to ``hreadyout`` and
 and synthesis with the extra derate missed it by 9 ps. The crossings meet
 their 941 ps bound with at least 444 ps to spare.
 
+A trial global route of the placed design, without a clock tree and outside
+the flow, ended with 3 tracks of overflow on M6. It used 20% of the routing
+resources, with M4 (32%) and M6 (31%) the busiest. M6 carries the tap bits
+over the positive column and the subband sums over the negative one.
+
 Open items
 ----------
 
