@@ -33,8 +33,8 @@ planned 51,000 placed cells.
 
 The outline follows from 54% utilization of the first synthesized netlist,
 counting cells and macros over the core, with a 3:2 core. We took the figures
-from the first netlist at ``LANES`` = 8. ``flow/outline.tcl`` repeats the calculation on
-any netlist (``make outline``).
+from the first netlist at ``LANES`` = 8. ``flow/outline.tcl`` repeats the
+calculation on any netlist (``make outline``).
 
 ================================  ==============
 quantity                          value
@@ -84,9 +84,9 @@ The columns follow the data flow:
   ``pa`` and ``na`` level with ``pb``. X sits north of Y in both columns.
 - The street holds the tap register, the capture controller, the pair reader,
   the lanes, the twelve moment trees and the accumulators. These units hold
-  73% of the flops (7,549 of 10,372) but less of the area. The street is 0.37 of the core
-  width (70.1 um). At 60% it holds 5,300 um2, two thirds of the placed cell
-  area. After placement it held 4,300 um2 at 48.6%.
+  73% of the flops (7,549 of 10,372) but less of the area. The street is
+  0.37 of the core width (70.1 um). At 60% it holds 5,300 um2, two thirds of
+  the placed cell area. After placement it held 4,300 um2 at 48.6%.
 - The merge, the table ports, the window logic, the crossings, the status
   counters and the AHB slave hold 18% of the flops. They get a column of
   0.14 of the core width (26.5 um) between the negative macros and the
@@ -97,11 +97,11 @@ The columns follow the data flow:
   pins.
 
 Only the subband sums cross the negative column, on M6 over the macros. The
-896 lane outputs stay inside the street.
+1,792 lane outputs of 8 lanes stay inside the street.
 
 ``flow/macros.tcl`` places the macros by role, found from their instance
 names. ``place_macro`` puts the pins on tracks, which can lift a macro past
-the core edge by up to 0.3 um, so the script steps it back a row and stacks
+the core edge by a fraction of a row, so the script steps it back a row and stacks
 the next macro below the one actually placed. It stops the flow on an
 orientation other than R0 or MY, a macro outside the core or two macros that
 overlap.
@@ -301,8 +301,8 @@ The flow stops on:
   ``scan_en``.
 
 Each of the first four was seen to stop the flow once on a deliberately
-broken copy of the constraints or hooks. ``scripts/check_floorplan.tcl`` failed
-on a DEF with one table turned to R180, and the equivalence check refused a
+broken copy of the constraints or hooks. ``scripts/check_floorplan.tcl``
+failed on a DEF with one table turned to R180, and the equivalence check refused a
 netlist with one AND2 changed into an OR2.
 
 Results at placement
@@ -333,13 +333,15 @@ hclk and crossings                met
 The WNS is within 5% of the period (47 ps). The late paths are RTL stages
 over the 700 ps budget:
 
-- ``g_pol[1].g_lane[4].u_lane.p_neg[7]`` to ``g_pol[1].u_tree_p_neg.sum[16..18]``
+- ``g_pol[1].g_lane[4].u_lane.p_neg[7]`` to
+  ``g_pol[1].u_tree_p_neg.sum[16..18]``
   (-37.0, -34.9 and -14.7 ps). The eight-lane P_neg tree uses 828 ps of logic
-  and wire after 85 ps of clock to output. Its first three full adders each
-  see 160 to 180 ps of slew, because the lane outputs come from across the
-  street.
+  and wire after 85 ps of clock to output. Its first two full adders each
+  drive about 5 fF of wire with 177 and 186 ps of slew, so the cells of the
+  tree stand far apart.
 - ``g_pol[0].g_lane[1].u_lane.r_neg_q[0]`` to ``u_lane.m_neg_q[21]``
-  (-3.7 ps). The 12x12 square of the rounded power uses about 850 ps.
+  (-3.7 ps). The 12x12 square of the rounded power uses 801 ps after 83 ps
+  of clock to output.
 
 Without the 5% synthesis derate the worst stage missed by 63 ps and the TNS
 was -651 ps. The AHB path from ``hwdata`` to ``hreadyout`` and
@@ -357,7 +359,8 @@ Open items
 ----------
 
 - Clock tree, timing repair, routing and the insertion and skew script are
-  not done. The SRAM clock pins are still on the flow's default tree.
+  not done, and the SRAM clock pins are not yet moved onto the register
+  tree.
 - Hold and the fast corner were not looked at. The flow SDC holds
   ``scan_en`` low, so shift paths get no hold repair from it.
 - The IR figure is an estimate, and the grid has not been through sign-off's
