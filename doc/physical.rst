@@ -101,8 +101,8 @@ Only the subband sums cross the negative column, on M6 over the macros. The
 
 ``flow/macros.tcl`` places the macros by role, found from their instance
 names. ``place_macro`` puts the pins on tracks, which can lift a macro past
-the core edge by a fraction of a row, so the script steps it back a row and stacks
-the next macro below the one actually placed. It stops the flow on an
+the core edge by a fraction of a row, so the script steps it back a row and
+stacks the next macro below the one actually placed. It stops the flow on an
 orientation other than R0 or MY, a macro outside the core or two macros that
 overlap.
 
@@ -302,8 +302,8 @@ The flow stops on:
 
 Each of the first four was seen to stop the flow once on a deliberately
 broken copy of the constraints or hooks. ``scripts/check_floorplan.tcl``
-failed on a DEF with one table turned to R180, and the equivalence check refused a
-netlist with one AND2 changed into an OR2.
+failed on a DEF with one table turned to R180, and the equivalence check
+refused a netlist with one AND2 changed into an OR2.
 
 Results at placement
 --------------------
