@@ -417,6 +417,19 @@ module tse_tb;
     ahb.unselected_write(CTRL, 32'h0000_0503);
     ahb.expect_reg(CTRL, 32'h0000_0400);
 
+    // Two CTRL writes at every spacing up to 15 hclk cycles, the first
+    // turning the enable on and the second off again. Wherever the first
+    // one's handshake stands, the clk copy must end with the second.
+    for (int gap = 0; gap < 16; gap++) begin
+      ahb.write_reg(CTRL, 32'h0000_0401, OKAY);
+      repeat (gap) @(negedge hclk);
+      ahb.write_reg(CTRL, 32'h0000_0400, OKAY);
+      repeat (40) @(negedge hclk);
+      ahb.read_reg(STATUS, value);
+      if (value[0] !== 1'b0)
+        fail($sformatf("STATUS enable is %b after two CTRL writes %0d cycles apart", value[0], gap));
+    end
+
     // IDLE and BUSY get OKAY with no wait
     ahb.idle_transfer(2'b00, ready, resp_seen);
     if (!ready || resp_seen)
@@ -721,12 +734,18 @@ module tse_tb;
   endtask
 
   // Two W = 7 windows of loud blocks, at content 0 and 1, reach the high
-  // bits of every sum and of the block count. Four W = 4 windows follow
-  // back to back: one-sided blocks with silent subbands (content 1),
-  // mirrored blocks that put the gain and phase estimates at both limits,
-  // and silent blocks whose sums are all zero. Each content change is
-  // written during the window before, so it is taken while the solver
-  // works on that window.
+  // bits of every sum and of the block count. Six W = 4 windows follow back
+  // to back: one-sided blocks with silent subbands (content 1), mirrored
+  // blocks that put the gain and phase estimates at both limits and between
+  // them, leaning training blocks (content 1), and silent blocks whose sums
+  // are all zero. Each content change is written during the window before,
+  // so it is taken while the solver works on that window.
+  task automatic write_content_between(input logic [31:0] value, input int first_slot, input int last_slot);
+    if (slot < first_slot || slot > last_slot)
+      fail($sformatf("CTRL %08h written at slot %0d, outside slots %0d to %0d", value, slot, first_slot, last_slot));
+    ahb.write_reg(CTRL, value, OKAY);
+  endtask
+
   task automatic run_extremes();
     int detected;
     ahb.configure(32'h0000_0701);
@@ -742,12 +761,18 @@ module tse_tb;
     ahb.configure(32'h0000_0403);
     start_tap(slot_count - 1, 256);
     wait_slot(258, 0);
-    ahb.write_reg(CTRL, 32'h0000_0401, OKAY);
+    write_content_between(32'h0000_0401, 257, 270);
     ahb.wait_windows(3, detected);
     ahb.check_tables(detected + CLOSED_HALF_CYCLES);
     ahb.wait_windows(4, detected);
     ahb.check_tables(detected + CLOSED_HALF_CYCLES);
     ahb.wait_windows(5, detected);
+    ahb.check_tables(detected + 6000);
+    write_content_between(32'h0000_0403, 305, 318);
+    ahb.wait_windows(6, detected);
+    ahb.check_tables(detected + 6000);
+    write_content_between(32'h0000_0401, 321, 334);
+    ahb.wait_windows(7, detected);
     ahb.check_tables(0);
     wait_end();
     ahb.check_tables(0);

@@ -34,6 +34,9 @@ class Library:
         self.names = {}
 
     def add(self, name, block):
+        block = np.asarray(block, dtype=np.int64)
+        if block.shape != (2, tm.BINS, 2) or block.min() < -128 or block.max() > 127:
+            raise ValueError(f"block {name} does not fit the tap")
         self.names[name] = len(self.blocks)
         self.blocks.append(block)
         return self.names[name]
@@ -64,6 +67,8 @@ def build_library():
     library.add("one_sided", one_sided_block(rng))
     library.add("mirror_plus", mirrored_block(rng, (1, 1j)))
     library.add("mirror_minus", mirrored_block(rng, (-1, -1j)))
+    library.add("mirror_turned", mirrored_block(rng, (np.exp(1j), np.exp(2.4j))))
+    library.add("leaning", leaning_block(rng))
     library.add("silent", np.zeros((2, tm.BINS, 2), dtype=np.int64))
     return library
 
@@ -93,6 +98,20 @@ def one_sided_block(rng):
     return block
 
 
+# Diagonal training whose negative half is weaker by a different factor in
+# each subband, so the subband angles and the skew estimate take values
+# between zero and their limits
+def leaning_block(rng):
+    block = loud_block(rng)
+    block[:, :, 1] = block[:, :, 0]
+    for subband in range(tm.SUBBANDS):
+        mirrors = tm.MIRROR_INDEX[np.arange(32 * subband, 32 * subband + 32)]
+        block[0, mirrors] = block[0, mirrors] * (subband + 1) // 40
+        block[1, mirrors] = block[1, mirrors] * (32 - subband) // 48
+    block[:, 0] = 0
+    return block
+
+
 # Each negative bin is a rotation k of the conjugate of its mirror, so
 # C = k P / 2 for every pair and the gain or phase estimate of the window
 # is at its limit of 2^15 in magnitude. Bin 0 and bin 1,024 are silent.
@@ -104,6 +123,7 @@ def mirrored_block(rng, rotations):
         block[pol, :tm.HALF] = positive
         conjugate = positive[:, 0] - 1j * positive[:, 1]
         mirrored = np.rint(k * conjugate)
+        mirrored = np.clip(mirrored.real, -128, 127) + 1j * np.clip(mirrored.imag, -128, 127)
         block[pol, tm.MIRROR_INDEX[1:], 0] = mirrored.real[1:].astype(np.int64)
         block[pol, tm.MIRROR_INDEX[1:], 1] = mirrored.imag[1:].astype(np.int64)
     return block
@@ -382,13 +402,18 @@ def stall(library):
 
 # Matches run_extremes in tb/tse_tb.sv. Two W = 7 windows of loud blocks,
 # at content 0 and 1, then back-to-back W = 4 windows of one-sided blocks
-# (content 1), of mirrored blocks at both signs (content 0), and of silent
-# blocks. Both content changes are written during the window before.
+# (content 1), of mirrored blocks at both signs and turned (content 0), of
+# leaning training blocks (content 1), and of silent blocks (content 0).
+# Each content change is written during the window before.
+EXTREMES_CONTENT_WRITES = ((258, 0), (306, 1), (322, 0))
+
+
 def extremes(library):
     run = Run("extremes", library)
     run.slots = [library[f"loud{(block * 3 + block // 4) % 4}"] for block in range(256)]
     run.slots += [library["one_sided"]] * 16 + [library["mirror_plus"]] * 16
-    run.slots += [library["mirror_minus"]] * 16 + [library["silent"]] * 16
+    run.slots += [library["mirror_minus"]] * 16 + [library["mirror_turned"]] * 16
+    run.slots += [library["leaning"]] * 16 + [library["silent"]] * 16
     estimator = tm.Estimator(w=7, content=0)
     results = estimator_results(run.blocks(range(2)), estimator)
     estimator.configure(content=1)
@@ -396,14 +421,18 @@ def extremes(library):
     run.count_checkpoint(status_word(True, 0, 2, 0), 256, 0, 2, 0)
 
     estimator.configure(w=4, content=1)
-    results += estimator_results(run.blocks(range(256, 258)), estimator)
-    estimator.configure(content=0)
-    results += estimator_results(run.blocks(range(258, 320)), estimator)
-    assert [(result.w, result.content) for result in results] == [(7, 0), (7, 1), (4, 1), (4, 0), (4, 0), (4, 0)]
+    first = 256
+    for slot, content in EXTREMES_CONTENT_WRITES:
+        results += estimator_results(run.blocks(range(first, slot)), estimator)
+        estimator.configure(content=content)
+        first = slot
+    results += estimator_results(run.blocks(range(first, 352)), estimator)
+    assert [(result.w, result.content) for result in results] == [(7, 0), (7, 1), (4, 1), (4, 0), (4, 0), (4, 0),
+                                                                   (4, 1), (4, 0)]
     for result in results:
         run.closed(result)
         run.beats.extend(result.beats)
-    run.count_checkpoint(status_word(True, 0, 6, 0), 320, 0, 6, 0)
+    run.count_checkpoint(status_word(True, 0, 8, 0), 352, 0, 8, 0)
     return run
 
 
