@@ -124,7 +124,8 @@ with ``hreadyout`` low, as AHB-Lite requires.
 =====================  ===========================================
 access                 response
 =====================  ===========================================
-CTRL read or write     OKAY, no wait (ERROR for a bad W)
+CTRL read              OKAY, no wait
+CTRL write             OKAY after one wait state (ERROR for a bad W)
 unmapped register      OKAY, no wait
 STATUS, counters,      waits for the clk domain, at most 16 hclk
 table read             cycles, then OKAY with data, or ERROR while

@@ -59,16 +59,27 @@ module tse_ahb (
     assign bad        = ~legal | (is_table & hwrite);
 
     // W CHECK
-    // hresp and hreadyout depend on hwdata in the same cycle, because a bad W
-    // must turn the first data-phase cycle into an ERROR while a good one
-    // completes with no wait.
+    // A CTRL write takes one wait state, so that the W range check is
+    // registered before it decides between OKAY and ERROR.
     logic [4:0] write_w;
     logic       w_bad;
+    logic       check_bad;
     logic       write_ok;
+    logic       ctrl_check_q;
+    logic       w_bad_q;
+    logic [6:0] ctrl_data_q;    // {W, content, enable}
 
-    assign write_w  = hwdata[12:8];
-    assign w_bad    = ctrl_write_q & ((write_w < 5'd4) | (write_w > 5'd16));
-    assign write_ok = ctrl_write_q & ~w_bad;
+    assign write_w   = hwdata[12:8];
+    assign w_bad     = (write_w < 5'd4) | (write_w > 5'd16);
+    assign check_bad = ctrl_check_q & w_bad_q;
+    assign write_ok  = ctrl_check_q & ~w_bad_q;
+
+    always_ff @(posedge reg_clk) begin
+        if (ctrl_write_q) begin
+            w_bad_q     <= w_bad;
+            ctrl_data_q <= {write_w, hwdata[1:0]};
+        end
+    end
 
     // TRANSFER STATE
     logic read_error_now;
@@ -78,14 +89,16 @@ module tse_ahb (
     always_ff @(posedge hclk) begin
         if (rst) begin
             ctrl_write_q   <= 1'b0;
+            ctrl_check_q   <= 1'b0;
             read_wait_q    <= 1'b0;
             error_first_q  <= 1'b0;
             error_second_q <= 1'b0;
         end else begin
             ctrl_write_q   <= accept & ~bad & is_ctrl & hwrite;
+            ctrl_check_q   <= ctrl_write_q;
             read_wait_q    <= (accept & ~bad & ~hwrite & (is_table | is_counter)) | (read_wait_q & ~read_done);
             error_first_q  <= (accept & bad) | read_error_now;
-            error_second_q <= error_first_q | w_bad;
+            error_second_q <= error_first_q | check_bad;
         end
     end
 
@@ -96,9 +109,9 @@ module tse_ahb (
             ctrl_content <= 1'b0;
             ctrl_w       <= W_RESET;
         end else if (write_ok) begin
-            ctrl_enable  <= hwdata[0];
-            ctrl_content <= hwdata[1];
-            ctrl_w       <= write_w;
+            ctrl_enable  <= ctrl_data_q[0];
+            ctrl_content <= ctrl_data_q[1];
+            ctrl_w       <= ctrl_data_q[6:2];
         end
     end
 
@@ -110,7 +123,7 @@ module tse_ahb (
     logic [31:0] ctrl_next_word;
 
     assign ctrl_word      = {19'd0, ctrl_w, 6'd0, ctrl_content, ctrl_enable};
-    assign ctrl_next_word = write_ok ? {19'd0, write_w, 6'd0, hwdata[1:0]} : ctrl_word;
+    assign ctrl_next_word = write_ok ? {19'd0, ctrl_data_q[6:2], 6'd0, ctrl_data_q[1:0]} : ctrl_word;
 
     always_ff @(posedge reg_clk) begin
         if (rst)
@@ -128,12 +141,12 @@ module tse_ahb (
 
     // OUTPUTS
     assign hrdata    = hrdata_q;
-    assign hreadyout = ~(read_wait_q | error_first_q | w_bad);
-    assign hresp     = error_first_q | error_second_q | w_bad;
+    assign hreadyout = ~(read_wait_q | error_first_q | ctrl_write_q | check_bad);
+    assign hresp     = error_first_q | error_second_q | check_bad;
 
     assign read_wait = read_wait_q;
     assign read_addr = addr_q;
 
-    assign active = accept | ctrl_write_q | read_wait_q;
+    assign active = accept | ctrl_write_q | ctrl_check_q | read_wait_q;
 
 endmodule

@@ -154,7 +154,7 @@ module tse_ahb_tb;
         expect_response("CTRL reset value", r, 0, 32'h0000_0400, 1, 0);
 
         ahb_one(word_write(13'h000, 32'h0000_0a03), r);
-        expect_response("CTRL write", r, 0, 0, 0, 0);
+        expect_response("CTRL write", r, 0, 0, 0, 1);
         ahb_one(word_read(13'h000), r);
         expect_response("CTRL read back", r, 0, 32'h0000_0a03, 1, 0);
         if (!ctrl_enable || !ctrl_content || ctrl_w != 5'd10)
@@ -172,7 +172,7 @@ module tse_ahb_tb;
             previous = r.rdata;
             legal = w >= 4 && w <= 16;
             ahb_one(word_write(13'h000, {19'd0, 5'(w), 8'h01}), r);
-            expect_response($sformatf("W = %0d", w), r, !legal, 0, 0, legal ? 0 : 1);
+            expect_response($sformatf("W = %0d", w), r, !legal, 0, 0, legal ? 1 : 2);
             ahb_one(word_read(13'h000), r);
             expect_response($sformatf("CTRL after W = %0d", w), r, 0,
                             legal ? {19'd0, 5'(w), 8'h01} : previous, 1, 0);
@@ -239,12 +239,12 @@ module tse_ahb_tb;
                  word_write(13'h000, 32'h0000_1100), word_read(13'h000),
                  word_write(13'h000, 32'h0000_0500), word_read(13'h000)};
         ahb_run(list, rs);
-        expect_response("pipelined write", rs[0], 0, 0, 0, 0);
+        expect_response("pipelined write", rs[0], 0, 0, 0, 1);
         expect_response("read right behind a write", rs[1], 0, 32'h0000_0c01, 1, 0);
         expect_response("counter read behind a CTRL read", rs[2], 0, {21'h1a5a5a, 11'h001}, 1, -1);
-        expect_response("bad W behind a read", rs[3], 1, 0, 0, 1);
+        expect_response("bad W behind a read", rs[3], 1, 0, 0, 2);
         expect_response("read right behind a bad W", rs[4], 0, 32'h0000_0c01, 1, 0);
-        expect_response("write behind an ERROR", rs[5], 0, 0, 0, 0);
+        expect_response("write behind an ERROR", rs[5], 0, 0, 0, 1);
         expect_response("read behind it", rs[6], 0, 32'h0000_0500, 1, 0);
 
         // TRANSFERS NOT TAKEN
@@ -299,7 +299,7 @@ module tse_ahb_tb;
         // FIRST CYCLE AFTER RESET
         list = '{word_write(13'h000, 32'h0000_1003), word_read(13'h000)};
         reset_then_run(4, list, rs);
-        expect_response("first write after reset", rs[0], 0, 0, 0, 0);
+        expect_response("first write after reset", rs[0], 0, 0, 0, 1);
         expect_response("its read back", rs[1], 0, 32'h0000_1003, 1, 0);
 
         list = '{word_read(13'h010)};
@@ -308,7 +308,7 @@ module tse_ahb_tb;
 
         list = '{word_write(13'h000, 32'h0000_1103), word_read(13'h000)};
         reset_then_run(4, list, rs);
-        expect_response("bad W in the first cycle after reset", rs[0], 1, 0, 0, 1);
+        expect_response("bad W in the first cycle after reset", rs[0], 1, 0, 0, 2);
         expect_response("CTRL kept", rs[1], 0, 32'h0000_0400, 1, 0);
 
         repeat (4) @(posedge hclk);
