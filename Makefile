@@ -1,0 +1,35 @@
+include flow/flow.mk
+
+PYTHON       ?= python3
+SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
+LANES_BUILD  := $(TSE_ROOT)/build/lanes
+
+.PHONY: test model-test bench lanes-test early signoff
+
+# CI: the model, the bench in sign-off, the other lane counts, and the flow
+# through placement with its checks.
+test: model-test bench lanes-test place floorplan-check equivalence early
+
+model-test:
+	$(PYTHON) -m pytest tests/model -q
+
+bench:
+	signoff run signoff/tse.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+lanes-test:
+	mkdir -p $(LANES_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module tse_lanes_tb \
+	  -Mdir $(LANES_BUILD) -o tse_lanes_tb \
+	  $(RTL) rtl/models/*.sv tb/tse_tb_tap.sv tb/tse_tb_ahb.sv tb/tse_tb_link.sv \
+	  tb/tse_lanes_unit.sv tb/tse_lanes_tb.sv > $(LANES_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(LANES_BUILD)/build.log; false; }
+	$(LANES_BUILD)/tse_lanes_tb > $(LANES_BUILD)/run.log 2>&1
+	grep -E '^LANES|^BENCH' $(LANES_BUILD)/run.log
+	grep -qx 'BENCH PASS' $(LANES_BUILD)/run.log
+	! grep -q 'BENCH FAIL' $(LANES_BUILD)/run.log
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+signoff:
+	signoff run signoff/tse.toml --out $(SIGNOFF_OUT)/tse
