@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS
+(setup) and FF (hold), in ps. A dash is a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area (um2)
+   * - 01_lanes
+     - 63d81be
+     - synthesis at LANES 2, 4, 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,839 (cells, 8 lanes)
+   * - 02_first_placement
+     - c425c91
+     - detailed placement
+     - -37.0
+     - -90.3
+     - -
+     - -
+     - -
+     - 13,980 (cells and macros, 58.3%)
