@@ -68,24 +68,56 @@ module tse_pair_lane (
     end
 
     // ROUNDING
-    // Powers stay below 2^15 + 1, so the rounded value fits 12 bits.
+    // The rounded power (P + 8) >> 4 is 64 * high + low with high = P[15:10]
+    // and low = P[9:4] + P[3], at most 64. Its square is split into the
+    // partial squares formed here and their sum in the next stage, because
+    // the whole 12x12 square does not fit one stage.
     logic [16:0] c_re_round_q;
     logic [16:0] c_im_round_q;
     logic [15:0] p_pos_round_q;
     logic [15:0] p_neg_round_q;
-    logic [11:0] r_pos_q;
-    logic [11:0] r_neg_q;
+    logic [5:0]  high_pos;
+    logic [5:0]  high_neg;
+    logic [6:0]  low_pos;
+    logic [6:0]  low_neg;
+    /* verilator lint_off UNUSEDSIGNAL */     // bit 1 is known zero
+    logic [11:0] high_square_pos;
+    logic [11:0] high_square_neg;
+    logic [12:0] low_square_pos;
+    logic [12:0] low_square_neg;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [10:0] high_square_pos_q;
+    logic [10:0] high_square_neg_q;
+    logic [11:0] cross_pos_q;             // at most 63 * 64
+    logic [11:0] cross_neg_q;
+    logic [11:0] low_square_pos_q;
+    logic [11:0] low_square_neg_q;
+
+    assign high_pos = p_pos_sum_q[15:10];
+    assign high_neg = p_neg_sum_q[15:10];
+    assign low_pos = 7'(p_pos_sum_q[9:4]) + 7'(p_pos_sum_q[3]);
+    assign low_neg = 7'(p_neg_sum_q[9:4]) + 7'(p_neg_sum_q[3]);
+    assign high_square_pos = 12'(high_pos) * 12'(high_pos);
+    assign high_square_neg = 12'(high_neg) * 12'(high_neg);
+    assign low_square_pos = 13'(low_pos) * 13'(low_pos);
+    assign low_square_neg = 13'(low_neg) * 13'(low_neg);
 
     always_ff @(posedge clk) begin
         c_re_round_q <= c_re_sum_q;
         c_im_round_q <= c_im_sum_q;
         p_pos_round_q <= p_pos_sum_q;
         p_neg_round_q <= p_neg_sum_q;
-        r_pos_q <= p_pos_sum_q[15:4] + 12'(p_pos_sum_q[3]);
-        r_neg_q <= p_neg_sum_q[15:4] + 12'(p_neg_sum_q[3]);
+        high_square_pos_q <= {high_square_pos[11:2], high_square_pos[0]};
+        high_square_neg_q <= {high_square_neg[11:2], high_square_neg[0]};
+        cross_pos_q <= 12'(high_pos) * 12'(low_pos);
+        cross_neg_q <= 12'(high_neg) * 12'(low_neg);
+        low_square_pos_q <= {low_square_pos[12:2], low_square_pos[0]};
+        low_square_neg_q <= {low_square_neg[12:2], low_square_neg[0]};
     end
 
     // SQUARES
+    // The rounded power is at most 2,048, so the square fits 23 bits and the
+    // sum is taken modulo 2^23.
     /* verilator lint_off UNUSEDSIGNAL */     // bit 1 is known zero
     logic [22:0] m_pos_full;
     logic [22:0] m_neg_full;
@@ -93,8 +125,12 @@ module tse_pair_lane (
     logic [21:0] m_pos_q;
     logic [21:0] m_neg_q;
 
-    assign m_pos_full = 23'(r_pos_q) * 23'(r_pos_q);
-    assign m_neg_full = 23'(r_neg_q) * 23'(r_neg_q);
+    assign m_pos_full = 23'({high_square_pos_q[10:1], 1'b0, high_square_pos_q[0], 12'd0})
+                      + 23'({cross_pos_q, 7'd0})
+                      + 23'({low_square_pos_q[11:1], 1'b0, low_square_pos_q[0]});
+    assign m_neg_full = 23'({high_square_neg_q[10:1], 1'b0, high_square_neg_q[0], 12'd0})
+                      + 23'({cross_neg_q, 7'd0})
+                      + 23'({low_square_neg_q[11:1], 1'b0, low_square_neg_q[0]});
 
     always_ff @(posedge clk) begin
         c_re <= c_re_round_q;
