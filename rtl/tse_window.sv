@@ -66,18 +66,19 @@ module tse_window (
 
     // PIPELINE CONTROL
     // Stage k holds the control of the pair cycle read k cycles before:
-    // products load at 2, lane outputs at 6, tree at 7, sum at 8.
-    logic [8:1] valid_q;
-    logic [6:1] first_q;
-    logic [6:1] last_q;
-    logic [6:1] half_q;
-    logic [6:1] new_q;
+    // products load at 2, lane outputs at 6, carry-save vectors at 7, tree
+    // at 8, sum at 9.
+    logic [9:1] valid_q;
+    logic [7:1] first_q;
+    logic [7:1] last_q;
+    logic [7:1] half_q;
+    logic [7:1] new_q;
 
     always_ff @(posedge clk) begin
         if (rst)
             valid_q <= '0;
         else
-            valid_q <= {valid_q[7:1], pair_valid};
+            valid_q <= {valid_q[8:1], pair_valid};
     end
 
     always_ff @(posedge clk) begin
@@ -87,7 +88,7 @@ module tse_window (
             half_q[1] <= tag_half;
             new_q[1] <= tag_first;
         end
-        for (int stage = 2; stage <= 6; stage++) begin
+        for (int stage = 2; stage <= 7; stage++) begin
             if (valid_q[stage-1]) begin
                 first_q[stage] <= first_q[stage-1];
                 last_q[stage] <= last_q[stage-1];
@@ -106,8 +107,8 @@ module tse_window (
             acc_load_q <= 1'b0;
             acc_add_q <= 1'b0;
         end else begin
-            acc_load_q <= valid_q[6] & first_q[6];
-            acc_add_q <= valid_q[6] & ~first_q[6];
+            acc_load_q <= valid_q[7] & first_q[7];
+            acc_add_q <= valid_q[7] & ~first_q[7];
         end
     end
 
@@ -115,7 +116,7 @@ module tse_window (
     assign acc_add = acc_add_q;
 
     // MERGE SLOTS
-    // A subband sum is complete for one cycle, eight cycles past the read of
+    // A subband sum is complete for one cycle, nine cycles past the read of
     // its last pair. The merge registers it then, so the table word is read
     // one cycle before, added one cycle after and written the cycle after that.
     logic       merge_start;
@@ -128,7 +129,7 @@ module tse_window (
     logic       merge_clear_q;
     logic       merge_last_q;
 
-    assign merge_start = valid_q[6] & last_q[6];
+    assign merge_start = valid_q[7] & last_q[7];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -149,8 +150,8 @@ module tse_window (
 
     always_ff @(posedge clk) begin
         if (merge_start) begin
-            merge_addr_q <= {half_q[6], subband_q};
-            merge_clear_q <= new_q[6];
+            merge_addr_q <= {half_q[7], subband_q};
+            merge_clear_q <= new_q[7];
             merge_last_q <= subband_q == 5'd31;
         end
     end
@@ -206,8 +207,8 @@ module tse_window (
 
     // GATE ENABLES
     assign lanes_active = rst | (|valid_q[5:2]);
-    assign trees_active = rst | valid_q[6] | valid_q[7];
-    assign merge_active = rst | valid_q[8] | merge_add_q;
+    assign trees_active = rst | (|valid_q[8:6]);
+    assign merge_active = rst | valid_q[9] | merge_add_q;
 
     // STATUS
     assign open_half = open_half_q;

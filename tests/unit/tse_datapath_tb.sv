@@ -6,7 +6,7 @@ module tse_datapath_tb;
     parameter int LANES = 4;
     localparam int READS = 1024 / LANES;
     localparam int PERIOD = 256 + READS;
-    localparam int MERGE_LATENCY = READS + 10;     // beat 255 to the last merge write
+    localparam int MERGE_LATENCY = READS + 11;     // beat 255 to the last merge write
 
     logic         clk = 1'b0;
     logic         rst = 1'b1;

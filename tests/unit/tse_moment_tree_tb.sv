@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Moment tree: sums of signed and unsigned lane values, one cycle late.
+// Moment tree: sums of signed and unsigned lane values, two cycles late.
 module tse_moment_tree_tb;
 
     parameter int LANES = 4;
@@ -11,8 +11,8 @@ module tse_moment_tree_tb;
     logic [23*LANES-1:0]     unsigned_lanes = '0;
     logic [17+GROW-1:0]      signed_sum;
     logic [23+GROW-1:0]      unsigned_sum;
-    longint                  signed_expected;
-    longint                  unsigned_expected;
+    longint                  signed_expected [2];     // by cycle, modulo 2
+    longint                  unsigned_expected [2];
     int                      errors = 0;
     int                      checks = 0;
 
@@ -33,19 +33,19 @@ module tse_moment_tree_tb;
     initial begin
         for (int cycle = 0; cycle < 5000; cycle++) begin
             @(negedge clk);
-            if (cycle > 0) begin
+            if (cycle > 1) begin
                 checks += 2;
-                if (longint'(signed'(signed_sum)) != signed_expected) begin
+                if (longint'(signed'(signed_sum)) != signed_expected[cycle % 2]) begin
                     errors++;
-                    $display("ERROR: signed sum %0d, expected %0d", signed'(signed_sum), signed_expected);
+                    $display("ERROR: signed sum %0d, expected %0d", signed'(signed_sum), signed_expected[cycle % 2]);
                 end
-                if (longint'(unsigned_sum) != unsigned_expected) begin
+                if (longint'(unsigned_sum) != unsigned_expected[cycle % 2]) begin
                     errors++;
-                    $display("ERROR: unsigned sum %0d, expected %0d", unsigned_sum, unsigned_expected);
+                    $display("ERROR: unsigned sum %0d, expected %0d", unsigned_sum, unsigned_expected[cycle % 2]);
                 end
             end
-            signed_expected = 0;
-            unsigned_expected = 0;
+            signed_expected[cycle % 2] = 0;
+            unsigned_expected[cycle % 2] = 0;
             for (int lane = 0; lane < LANES; lane++) begin
                 logic [16:0] value_s;
                 logic [22:0] value_u;
@@ -65,8 +65,8 @@ module tse_moment_tree_tb;
                 endcase
                 signed_lanes[17*lane +: 17] = value_s;
                 unsigned_lanes[23*lane +: 23] = value_u;
-                signed_expected += longint'(signed'(value_s));
-                unsigned_expected += longint'(value_u);
+                signed_expected[cycle % 2] += longint'(signed'(value_s));
+                unsigned_expected[cycle % 2] += longint'(value_u);
             end
         end
         $display("%0d passed, %0d failed", checks - errors, errors);
