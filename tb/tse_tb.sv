@@ -5,8 +5,6 @@ module tse_tb;
   localparam logic [12:0] CTRL = 13'h000;
   localparam logic [12:0] STATUS = 13'h004;
   localparam logic [12:0] BLOCKS = 13'h008;
-  localparam logic [12:0] DROPPED_BLOCKS = 13'h00c;
-  localparam logic [12:0] WINDOWS = 13'h010;
   localparam logic [12:0] DROPPED_SETS = 13'h014;
 
   localparam int OKAY = 0;
@@ -188,9 +186,10 @@ module tse_tb;
       @(negedge clk);
   endtask
 
-  // Cycle of a slot's start-of-block on a back-to-back tap
-  function automatic int slot_start(input int target);
-    return tap.sob_cycles[0] + target * 256;
+  // Cycle of a slot's start-of-block on a back-to-back tap, counted from an
+  // earlier slot that has started
+  function automatic int slot_start(input int target, input int reference = 0);
+    return tap.sob_cycles[reference] + (target - reference) * 256;
   endfunction
 
   // Waits for the first beats of the run's expected beats, all of them by
@@ -468,14 +467,14 @@ module tse_tb;
     // window keeps its own and closes after 16 blocks with content 0. Each
     // change is the last of a burst of CTRL writes, which the clk copy
     // must end with.
-    ahb.write_burst(CTRL, '{32'h0000_0403, 32'h0000_0a01, 32'h0000_0400, 32'h0000_0601, 32'h0000_0400});
+    ahb.write_burst(CTRL, '{32'h0000_0403, 32'h0000_0a01, 32'h0000_0400, 32'h0000_0601, 32'h0000_0400}, 1);
     ahb.expect_reg(CTRL, 32'h0000_0400);
     ahb.wait_enable(1'b0);
     repeat (32) @(negedge hclk);
     @(negedge clk);
     send_slots(5, 700);
     ahb.check_counts();
-    ahb.write_burst(CTRL, '{32'h0000_0601, 32'h0000_0400, 32'h0000_0a03, 32'h0000_0400, 32'h0000_0603});
+    ahb.write_burst(CTRL, '{32'h0000_0601, 32'h0000_0400, 32'h0000_0a03, 32'h0000_0400, 32'h0000_0603}, 1);
     ahb.expect_reg(CTRL, 32'h0000_0603);
     ahb.wait_enable(1'b1);
     repeat (32) @(negedge hclk);
@@ -490,9 +489,10 @@ module tse_tb;
   // Sets 0 and 1 arrive, set 1 is held after two beats. Seven blocks into
   // window 2 a content change is still crossing and a table read waits
   // when a four-cycle compute reset cuts the block on the tap. The next
-  // block starts in the first cycle after the reset, and the window from
+  // block starts in the first cycle after the reset, and the windows from
   // there must use the new content.
   localparam int COMPUTE_RESET_SLOT = 76;
+  localparam int ANALYSIS_RESET_SLOT = 118;
 
   task automatic run_reset_compute();
     int detected;
@@ -555,17 +555,25 @@ module tse_tb;
     ahb.check_word(1, 0, 1, 30);
     link.ready_limit = 1 << 30;
 
+    // The window after the reset closes. Five blocks into the next one, a
+    // second compute reset falls in the analysis of a block, with merges
+    // in flight, and the window after it must start clean.
+    ahb.wait_windows(1, detected);
+    ahb.check_tables(slot_start(ANALYSIS_RESET_SLOT, COMPUTE_RESET_SLOT + 1) - 400);
+    wait_slot(ANALYSIS_RESET_SLOT, 100);
+    tap.reset_request = 1'b1;
+
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
 
     // Four-cycle compute resets with the tap quiet, each starting a
     // different number of clk cycles after a table read's address phase.
-    // Half 1 still holds window 1.
+    // Half 0 holds the last window.
     cut = 0;
     for (int offset = 0; offset < 16; offset++) begin
       fork
-        ahb.read(ahb.table_addr(0, 1, offset, 0), value, resp);
+        ahb.read(ahb.table_addr(0, 0, offset, 0), value, resp);
         begin
           @(posedge hclk iff htrans == 2'b10);
           repeat (offset) @(posedge clk);
@@ -573,17 +581,17 @@ module tse_tb;
           tap.hold_reset(4);
         end
       join
-      word_a = ahb.expected_word(1, 0, offset);
+      word_a = ahb.expected_word(3, 0, offset);
       cut += (resp == ERROR);
       if (resp == OKAY && value !== word_a[31:0])
         fail($sformatf("read %0d cycles before a compute reset returned %08h with OKAY, expected %08h", offset,
                        value, word_a[31:0]));
       tries = 0;
       do begin
-        ahb.read(ahb.table_addr(1, 1, 31 - offset, 0), value, resp);
+        ahb.read(ahb.table_addr(1, 0, 31 - offset, 0), value, resp);
         tries++;
       end while (resp == ERROR && tries < 8);
-      word_b = ahb.expected_word(1, 1, 31 - offset);
+      word_b = ahb.expected_word(3, 1, 31 - offset);
       if (resp != OKAY || value !== word_b[31:0])
         fail($sformatf("read after a compute reset %0d cycles into the previous one got %s %08h, expected %08h",
                        offset, ahb.name(resp), value, word_b[31:0]));
@@ -639,6 +647,8 @@ module tse_tb;
     ahb.address(CTRL, 1'b1, 3'b010);
     ahb.data(32'h0000_0503, value, resp, waits);
     expect_response("CTRL write in the first cycle after the fabric reset", resp, OKAY);
+    if (waits != 1)
+      fail($sformatf("CTRL write in the first cycle after the fabric reset took %0d wait cycles", waits));
     ahb.expect_reg(CTRL, 32'h0000_0503);
     ahb.check_word(1, 1, 1, 31);
     ahb.wait_enable(1'b1);
@@ -658,8 +668,9 @@ module tse_tb;
     hresetn = 1'b1;
     ahb.address(CTRL, 1'b0, 3'b010);
     ahb.data('0, value, resp, waits);
-    if (resp != OKAY || value !== 32'h0000_0400)
-      fail($sformatf("CTRL read in the first cycle after the fabric reset got %s %08h", ahb.name(resp), value));
+    if (resp != OKAY || value !== 32'h0000_0400 || waits != 0)
+      fail($sformatf("CTRL read in the first cycle after the fabric reset got %s %08h after %0d waits",
+                     ahb.name(resp), value, waits));
     ahb.wait_enable(1'b0);
 
     wait_end();

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module tse_tb_ahb #(
-  parameter int CHECKPOINT_LIMIT = 16
+  parameter int CHECKPOINT_LIMIT = 32
 ) (
   input  logic        hclk,
   input  int          cycle,
@@ -36,6 +36,7 @@ module tse_tb_ahb #(
   int errors = 0;
   int transfers = 0;
   int longest_wait = 0;
+  int last_waits = 0;
   logic hresetn_sampled = 1'b0;
   bit seen_reset = 1'b0;
 
@@ -135,6 +136,7 @@ module tse_tb_ahb #(
     end
     if (waits > longest_wait)
       longest_wait = waits;
+    last_waits = waits;
     transfers++;
   endtask
 
@@ -174,29 +176,42 @@ module tse_tb_ahb #(
   endtask
 
   // Writes that follow each other with no idle cycle, each address phase in
-  // the data phase of the one before. Every transfer must end with OKAY
-  // and no wait, as a CTRL write does.
-  task automatic write_burst(input logic [12:0] addr, input logic [31:0] values [$]);
+  // the data phase of the one before and held through its wait states.
+  // Every transfer must end with OKAY after the given number of waits.
+  task automatic write_burst(input logic [12:0] addr, input logic [31:0] values [$], input int expected_waits);
+    int present;
+    int current;
+    int waits;
+    present = 0;
+    current = -1;
+    waits = 0;
     @(negedge hclk);
-    address(addr, 1'b1, 3'b010);
-    for (int i = 0; i < values.size(); i++) begin
-      @(posedge hclk);
-      #0.1;
-      hwdata = values[i];
-      @(negedge hclk);
-      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-        $display("ERROR %.1f ns ahb: write %0d of a burst to 0x%03h got hreadyout %b hresp %b", $realtime, i, addr,
-                 hreadyout, hresp);
-        errors++;
-      end
-      if (i + 1 < values.size())
+    while (present < values.size() || current >= 0) begin
+      if (present < values.size())
         address(addr, 1'b1, 3'b010);
       else begin
         hsel <= 1'b0;
         htrans <= 2'b00;
         hwrite <= 1'b0;
       end
-      transfers++;
+      if (hreadyout === 1'b1) begin
+        if (current >= 0 && (hresp !== 1'b0 || waits != expected_waits)) begin
+          $display("ERROR %.1f ns ahb: write %0d of a burst to 0x%03h ended with hresp %b after %0d waits", $realtime,
+                   current, addr, hresp, waits);
+          errors++;
+        end
+        if (current >= 0)
+          transfers++;
+        current = present < values.size() ? present : -1;
+        present += (present < values.size());
+        waits = 0;
+        @(posedge hclk);
+        #0.1;
+        if (current >= 0)
+          hwdata = values[current];
+      end else
+        waits++;
+      @(negedge hclk);
     end
   endtask
 
@@ -268,11 +283,23 @@ module tse_tb_ahb #(
   endfunction
 
   // REGISTERS
+  // A CTRL write takes one wait state, and a CTRL read or an access to an
+  // unmapped register none. Other accesses wait for the clk domain.
+  function automatic bit wait_ok(input logic [12:0] addr, input bit write_access, input int waits);
+    if (addr[12] || addr[11:0] inside {12'h004, 12'h008, 12'h00c, 12'h010, 12'h014})
+      return 1'b1;
+    if (addr[11:0] == 12'h000 && write_access)
+      return waits == 1;
+    return waits == 0;
+  endfunction
+
   task automatic write_reg(input logic [12:0] addr, input logic [31:0] value, input int expected);
     int resp;
     write(addr, value, resp);
     if (resp != expected)
       fail($sformatf("write of %08h to 0x%03h got %s, expected %s", value, addr, name(resp), name(expected)));
+    else if (resp == OKAY && !wait_ok(addr, 1'b1, last_waits))
+      fail($sformatf("write of %08h to 0x%03h took %0d wait cycles", value, addr, last_waits));
   endtask
 
   task automatic read_reg(input logic [12:0] addr, output logic [31:0] value);
@@ -290,6 +317,8 @@ module tse_tb_ahb #(
       fail($sformatf("read of 0x%03h got %s", addr, name(resp)));
     else if (got !== value)
       fail($sformatf("0x%03h reads %08h, expected %08h", addr, got, value));
+    else if (!wait_ok(addr, 1'b0, last_waits))
+      fail($sformatf("read of 0x%03h took %0d wait cycles", addr, last_waits));
   endtask
 
   task automatic read_counter(input logic [12:0] addr, output int value);

@@ -220,18 +220,23 @@ def estimator_results(blocks, estimator):
     return [result for result in (estimator.add_block(block) for block in blocks) if result is not None]
 
 
-# Three W = 4 windows on a back-to-back tap. Every other block arrives
+# W = 4 windows on a back-to-back tap, enough of them for the sequence
+# number to pass 16. Every other block arrives
 # during analysis and is dropped, and a decoy stands in those slots.
+WORKLOAD_WINDOWS = 17
+
+
 def workload(library):
     run = Run("workload", library)
-    captured_ids = windowed_ids(library, 3, lambda window, block: block * (window + 1) + window)
+    choice = np.random.default_rng(51).integers(0, 6, size=WORKLOAD_WINDOWS * 16)
+    captured_ids = windowed_ids(library, WORKLOAD_WINDOWS, lambda window, block: int(choice[16 * window + block]))
     run.slots = interleave(captured_ids, library["decoy"])
     captured, dropped = capture_slots(back_to_back(len(run.slots)))
     results = estimator_results(run.blocks(captured), tm.Estimator(w=4, content=0))
     for result in results:
         run.closed(result)
         run.beats.extend(result.beats)
-    run.count_checkpoint(status_word(True, 1, 3, 0), len(captured), len(dropped), len(results), 0)
+    run.count_checkpoint(status_word(True, 1, WORKLOAD_WINDOWS, 0), len(captured), len(dropped), len(results), 0)
     return run
 
 
@@ -301,17 +306,23 @@ def recovery(library, name, prefix, content):
 
 # Matches run_reset_compute in tb/tse_tb.sv. Windows 0 and 1 close, set 1
 # is held after two beats, and the compute reset cuts slot 76. Slot 77
-# starts in the first cycle after it, and the window from there uses
-# content 1.
+# starts in the first cycle after it, and the windows from there use
+# content 1. The first of them closes, and a second compute reset cuts slot
+# 118, a dropped slot during the analysis of slot 117. Slot 119 starts the
+# last window.
 COMPUTE_RESET_SLOT = 76
+ANALYSIS_RESET_SLOT = 118
 
 
 def reset_compute(library):
     run = Run("reset_compute", library)
     pre_ids = windowed_ids(library, 3, lambda window, block: 3 * block + window + 1)
-    post_ids = windowed_ids(library, 1, lambda window, block: 5 * block + 4)
+    middle_ids = windowed_ids(library, 2, lambda window, block: 5 * block + 4 + window)[:21]
+    post_ids = windowed_ids(library, 1, lambda window, block: 5 * block + 2)
     run.slots = interleave(pre_ids, library["decoy"])[:COMPUTE_RESET_SLOT + 1]
+    run.slots += interleave(middle_ids, library["decoy"])
     run.slots += interleave(post_ids, library["decoy"])
+    assert len(run.slots) == ANALYSIS_RESET_SLOT + 1 + 32
     captured, _ = capture_slots(back_to_back(COMPUTE_RESET_SLOT))
     estimator = tm.Estimator(w=4, content=0)
     results = estimator_results(run.blocks(captured), estimator)
@@ -321,7 +332,12 @@ def reset_compute(library):
 
     estimator.reset()
     estimator.configure(content=1)
-    post_slots = range(COMPUTE_RESET_SLOT + 1, len(run.slots))
+    results = estimator_results(run.blocks(range(COMPUTE_RESET_SLOT + 1, ANALYSIS_RESET_SLOT - 1, 2)), estimator)
+    run.closed(results[0])
+    run.beats.extend(results[0].beats)
+
+    estimator.reset()
+    post_slots = range(ANALYSIS_RESET_SLOT + 1, len(run.slots))
     relative, dropped = capture_slots(back_to_back(len(post_slots)))
     results = estimator_results(run.blocks([post_slots[i] for i in relative]), estimator)
     run.closed(results[0])
