@@ -31,8 +31,7 @@ other. The bench drives every input at the falling edge of its clock and
 samples every output there. This keeps it free of races with the design's
 rising-edge flops in any simulator and on a netlist without delays. The one
 exception is ``hwdata``, which follows the rising edge of the address phase
-by 0.1 ns as it would from a real master, because the slave answers a CTRL
-write from ``hwdata`` within the data phase.
+by 0.1 ns, as it would from a real master.
 
 Some checks run in every run, whatever the run's stimulus:
 
@@ -44,7 +43,8 @@ Some checks run in every run, whatever the run's stimulus:
   first cycle after it, and never unknown after the first reset.
 - An OKAY response comes after at most 16 wait cycles, an ERROR response has
   its two cycles, and ``hreadyout``, ``hresp`` and the read data of an OKAY
-  read are never unknown after reset.
+  read are never unknown after reset. A CTRL write takes exactly one wait
+  state, and a CTRL read or an access to an unmapped register none.
 
 Table words are read through offsets 0 to 7 and compared field by field.
 Counters and STATUS are compared whole, except where a vector masks a field
@@ -100,13 +100,14 @@ errors.
      - findings
      - clk cycles
    * - ``workload``
-     - W = 4 and content 0 on a back-to-back tap for three windows, so every
-       other block arrives during analysis and is dropped. Tables at every
-       window close, every correction set (with a pseudo-random
-       ``cor_ready``) and the counters against the model. Prints
-       ``FIGURE block_cycles``. Gives the activity for full-load power.
+     - W = 4 and content 0 on a back-to-back tap for 17 windows, so every
+       other block arrives during analysis and is dropped and the sequence
+       number passes 16. Tables at every window close, every correction set
+       (with a pseudo-random ``cor_ready``) and the counters against the
+       model. Prints ``FIGURE block_cycles``. Gives the activity for
+       full-load power.
      - DR-1
-     - 36,451
+     - 151,145
    * - ``quarter``
      - One block every four block periods for one W = 4 window. STATUS is
        read four times a block (in capture, in analysis, at the end of the
@@ -132,9 +133,10 @@ errors.
        and enabled again with W = 6 and content 1, each by the last of five
        CTRL writes sent back to back, and the open window still closes after
        16 blocks with content 0. Unmapped addresses with one address bit set
-       read as zero and do not write CTRL.
+       read as zero and do not write CTRL. Pairs of CTRL writes at every
+       spacing up to 15 hclk cycles must leave the clk copy at the second.
      - DR-11, DR-13
-     - 48,863
+     - 51,432
    * - ``recovery_skew``
      - One W = 4 window of diagonal training blocks with a Q-lane skew of
        0.05 and -0.03 sample. The set is compared bit for bit with the model,
@@ -157,10 +159,13 @@ errors.
        cut read ends with ERROR or with its own data, and a read of another
        word right after the reset must never return the old word with OKAY.
        The next window must use content 1, and its set starts at lane 0 with
-       sequence number 0. A sweep of 16 more compute resets, each a different
-       number of clk cycles after a table read's address phase, ends the run.
+       sequence number 0. Five blocks into the window after it, a second
+       compute reset falls in the analysis of a block, with merges in flight,
+       and the window after that must start clean. A sweep of 16 more compute
+       resets, each a different number of clk cycles after a table read's
+       address phase, ends the run.
      - DR-2, DR-3, DR-14, DR-16, DR-17
-     - 40,308
+     - 50,927
    * - ``reset_fabric``
      - ``hresetn`` during a table read seven blocks into window 2, then a
        CTRL write of W = 5 and content 1 in the first hclk cycle after it,
@@ -194,7 +199,7 @@ errors.
      -
      - 188,374
 
-The ten runs take 1.1 s together in Verilator on the current RTL, after a
+The ten runs take 2.4 s together in Verilator on the current RTL, after a
 build of about 40 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
 timing findings, covered by runs of the flow and sign-off.
 
@@ -267,4 +272,7 @@ What is not checked
   within 2^15, and each subband angle is within pi / 4, so the skew estimate
   stays below about 24,700.
 - Table checkpoints at a close on a back-to-back W = 4 tap are partial, as
-  described above. The last checkpoint of each run is read whole.
+  described above, and so is the one before the second reset of
+  ``reset_compute``. The last checkpoint of each run is read whole.
+- The sequence number is not run past 16, nor the counters past a few
+  hundred, so their wrap at 256 and 2^16 is not checked.
