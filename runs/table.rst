@@ -34,3 +34,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - -
      - -
      - 13,980 (cells and macros, 58.3%)
+   * - 03_pipelined_trees
+     - 422f8a6
+     - detailed placement
+     - +28.8
+     - 0
+     - -
+     - -
+     - -
+     - 60.5% utilization
