@@ -616,6 +616,7 @@ module tse_tb;
     int waits;
     int cut;
     logic [255:0] word_a;
+    logic [255:0] word_b;
 
     ahb.configure(32'h0000_0401);
     tap_done = 1'b0;
@@ -678,28 +679,36 @@ module tse_tb;
     ahb.check_counts();
 
     // Fabric resets each starting a different number of hclk cycles after
-    // a table read's address phase. Half 1 holds window 3.
+    // a table read's address phase, and lasting four to six cycles. The
+    // next read starts in the first cycle after the reset. Half 1 holds
+    // window 3.
     cut = 0;
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 24; offset++) begin
       fork
         ahb.read(ahb.table_addr(0, 1, offset, 0), value, resp);
         begin
           @(posedge hclk iff htrans == 2'b10);
-          repeat (offset) @(posedge hclk);
+          repeat (offset % 8) @(posedge hclk);
           @(negedge hclk);
           hresetn = 1'b0;
-          repeat (4) @(negedge hclk);
+          repeat (4 + offset / 8) @(negedge hclk);
         end
       join
-      word_a = ahb.expected_word(3, 0, offset);
+      word_a = ahb.expected_word(3, 0, offset % 32);
       cut += (resp == ABORTED);
       if (resp == OKAY && value !== word_a[31:0] || resp == ERROR)
-        fail($sformatf("read %0d cycles before a fabric reset got %s %08h, expected %08h", offset, ahb.name(resp),
-                       value, word_a[31:0]));
+        fail($sformatf("read %0d cycles before a fabric reset got %s %08h, expected %08h", offset % 8,
+                       ahb.name(resp), value, word_a[31:0]));
       hresetn = 1'b1;
-      ahb.check_word(3, 1, 1, 31 - offset);
+      ahb.address(ahb.table_addr(1, 1, 31 - offset % 32, 0), 1'b0, 3'b010);
+      ahb.data('0, value, resp, waits);
+      word_b = ahb.expected_word(3, 1, 31 - offset % 32);
+      if (resp != OKAY || value !== word_b[31:0])
+        fail($sformatf("read in the first cycle after a fabric reset got %s %08h, expected %08h", ahb.name(resp),
+                       value, word_b[31:0]));
+      ahb.check_word(3, 1, 1, 31 - offset % 32);
     end
-    $display("fabric reset sweep: %0d of 8 reads ended by the reset", cut);
+    $display("fabric reset sweep: %0d of 24 reads ended by the reset", cut);
     ahb.check_counts();
   endtask
 
