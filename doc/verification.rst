@@ -174,9 +174,11 @@ errors.
        its own word. A second ``hresetn`` during a STATUS read, followed by a
        CTRL read in its first cycle, must reset the clk copy, so STATUS shows
        the enable low and later blocks are neither captured nor counted. A
-       sweep of eight more fabric resets during table reads ends the run.
+       sweep of 24 more fabric resets during table reads, at eight delays
+       and three lengths, each followed by a table read in the first hclk
+       cycle after it, ends the run.
      - DR-2, DR-3, DR-19
-     - 57,901
+     - 61,432
    * - ``stall``
      - ``cor_ready`` low across the closes of windows 0 and 1, so set 0 is
        held for about 12,000 cycles and set 1 is dropped. After the release,
