@@ -32,7 +32,7 @@ A cover marked *open* does not exist yet.
      - A table read in flight when one domain resets alone. A stale response
        matches the next request and returns the wrong word with OKAY.
      - Four-phase handshakes, reset on both sides by either reset.
-     - bench run ``reset_compute``, ``reset_fabric``
+     - bench runs ``reset_compute``, ``reset_fabric``
    * - DR-3
      - serious
      - A fabric reset alone leaves the clk side enabled with the old W, a
@@ -46,7 +46,8 @@ A cover marked *open* does not exist yet.
      - A reset during idle leaves flops behind closed gates at old values.
      - A registered copy of each reset is ORed into every gate enable of its
        domain. Interface control flops stay ungated. Resets last four cycles.
-     - bench run ``reset_idle``; four-state simulation after reset
+     - bench run ``stall`` (reset during idle, every status register at its
+       reset value); four-state reset check (``make reset-check``)
    * - DR-5
      - serious
      - ``cor_ready`` held low across several windows tears a set, clears an
@@ -87,7 +88,8 @@ A cover marked *open* does not exist yet.
      - With the capture gate off while armed, a start-of-block after idle
        loses beat 0.
      - The tap register and capture controller stay ungated.
-     - bench run ``idle`` (start-of-block after a long idle, captured whole)
+     - bench run ``registers`` (start-of-block after 4,000 idle cycles,
+       captured whole)
    * - DR-12
      - minor
      - The IR budget was derived at 0.7 V.
@@ -114,7 +116,9 @@ A cover marked *open* does not exist yet.
        (Q repeats I), whose mirrored power imbalance is sin(2 pi f tau). The
        content bit in CTRL tells the solver which, and the fields the content
        cannot show are sent as zero.
-     - model tests ``test_recovery_*``; bench run ``recovery``
+     - model tests ``test_skew_recovery`` and
+       ``test_gain_and_phase_recovery``; bench runs ``recovery_skew`` and
+       ``recovery_gain``
    * - DR-16
      - serious
      - A four-cycle compute reset while a table read waits. The clk side
