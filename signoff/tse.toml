@@ -1,11 +1,14 @@
-include = "signoff/tse.limits.toml"
+include = ["signoff/tse.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/tse.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/synth/tse.v"
+def = "$flow/results/6_final.def"
+gds = "$flow/results/6_final.gds"
 
 # MODES
 [[mode]]
