@@ -42,3 +42,15 @@ export POST_DETAIL_PLACE_TCL  = $(TSE_ROOT)/flow/place_check.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
+
+# CLOCK TREE
+# The tree is built from LVT buffers. Timing is repaired in the finishing
+# hook, after the constraints are read again with the tree in place, with
+# setup at SS and hold at FF.
+export PRE_CTS_TCL            = $(TSE_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(TSE_ROOT)/flow/cts_finish.tcl
+export TSE_SDC                = $(TSE_ROOT)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 5
+

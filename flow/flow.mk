@@ -43,7 +43,7 @@ define no_unmatched_constraints
 	  { echo "A constraint matches nothing."; false; }
 endef
 
-.PHONY: synth floorplan place floorplan-check equivalence outline picture FORCE
+.PHONY: synth floorplan place cts floorplan-check equivalence outline picture FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -92,6 +92,19 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.sha
 	$(ORFS) do-place
 	$(call no_unmatched_constraints,$(LOGS)/3_3_place_gp.log)
 	cat $(REPORTS)/3_place_wns.rpt
+
+# CLOCK TREE: tree, SRAM clocks, clock net rule, repair with the tree
+CTS_INPUTS := $(FLOW_BUILD)/place.sha $(addprefix $(TSE_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(FLOW_BUILD)/cts.sha: $(FLOW_BUILD)/place.sha FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(PNR_VERSION))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_BUILD)/cts.sha
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(ORFS) do-cts
+	cat $(REPORTS)/4_cts_wns.rpt
 
 picture: $(REPORTS)/3_place.png
 
