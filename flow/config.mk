@@ -54,3 +54,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 5
 
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(TSE_ROOT)/flow/grt_finish.tcl
+
+# DETAILED ROUTE AND FILL
+# The fill cells are the platform's fillers and decaps.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+# The kit has no layout of the two SRAMs, so they stay empty cells in the GDS.
+export PRE_FINAL_REPORT_TCL  = $(TSE_ROOT)/flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TSE_ROOT)/flow/final_finish.tcl
+export GDS_ALLOW_EMPTY       = fakeram7_.*

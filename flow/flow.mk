@@ -43,7 +43,7 @@ define no_unmatched_constraints
 	  { echo "A constraint matches nothing."; false; }
 endef
 
-.PHONY: synth floorplan place cts floorplan-check equivalence outline picture FORCE
+.PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -105,6 +105,40 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_BUILD)/cts.sha
 	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
 	$(ORFS) do-cts
 	cat $(REPORTS)/4_cts_wns.rpt
+
+# GLOBAL ROUTE: repair on global routes, then the route guides
+GRT_INPUTS := $(FLOW_BUILD)/cts.sha $(TSE_ROOT)/flow/grt_finish.tcl
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(FLOW_BUILD)/grt.sha: $(FLOW_BUILD)/cts.sha FORCE
+	$(call content_stamp,$(GRT_INPUTS),$(PNR_VERSION))
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW_BUILD)/grt.sha
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
+	$(ORFS) do-grt
+	cat $(REPORTS)/5_1_grt_wns.rpt
+
+# DETAILED ROUTE: routing, antenna repair and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "router violations: $$(grep -c 'violation type' $(REPORTS)/5_route_drc.rpt)"
+
+# FINISHING: final DEF, netlist and parasitics, then the GDS
+FINAL_INPUTS := $(addprefix $(TSE_ROOT)/flow/,final_prepare.tcl final_finish.tcl)
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINAL_INPUTS)
+	rm -f $(RESULTS)/6_* $(LOGS)/6_*
+	$(ORFS) do-finish
+	cat $(REPORTS)/6_final_wns.rpt
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
 
 picture: $(REPORTS)/3_place.png
 

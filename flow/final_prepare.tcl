@@ -1,0 +1,4 @@
+# M8 and M9 carry no resistance in the platform, and the grid analysis of
+# the final report needs one. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
