@@ -43,7 +43,8 @@ define no_unmatched_constraints
 	  { echo "A constraint matches nothing."; false; }
 endef
 
-.PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture FORCE
+.PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture \
+        clock-report clock-report-cts FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -146,6 +147,19 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
 	TSE_DEF=$(PLACED_DEF) TSE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(TSE_ROOT)/flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	test -s $@
+
+# CLOCK FIGURES
+# Insertion, skew, gated flops and SLVT share at SS. The script exits
+# non-zero on a miss.
+clock_report = TSE_DEF=$(1) TSE_SPEF=$(2) TSE_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_splash $(TSE_ROOT)/scripts/clock_report.tcl > $(3) 2>&1; \
+	  status=$$?; sed -n '/^Clock report/,$$p' $(3) | grep -v '^\['; exit $$status
+
+clock-report: $(RESULTS)/6_final.def
+	$(call clock_report,$(RESULTS)/6_final.def,$(RESULTS)/6_final.spef,$(REPORTS)/clock_final.rpt)
+
+clock-report-cts: $(RESULTS)/4_cts.odb
+	$(call clock_report,$(RESULTS)/4_cts.def,,$(REPORTS)/clock_cts.rpt)
 
 # CHECKS
 floorplan-check: $(RESULTS)/3_place.odb
