@@ -1,0 +1,29 @@
+include $(TSE_ROOT)/tools/simulation.mk
+
+PYTHON         ?= python3
+TARGETS_BUILD  ?= $(TSE_ROOT)/build/targets
+TARGET_STAGE   ?= 3_place
+TARGET_NETLIST ?= $(RESULTS)/$(TARGET_STAGE).v
+TARGET_DEF     ?= $(RESULTS)/$(TARGET_STAGE).def
+TARGET_SPEF    ?=
+TARGET_SDC     ?= $(FUNC_SDC)
+
+.PHONY: targets scan-flush reset-check power-ratios
+
+targets: scan-flush reset-check power-ratios
+
+# SCAN SHIFT
+scan-flush:
+	$(PYTHON) $(TSE_ROOT)/scripts/scan_flush.py --netlist $(TARGET_NETLIST) \
+	  --out $(TARGETS_BUILD)/scan_flush --simulator '$(SIM_RUN)'
+
+# FOUR-STATE RESET
+reset-check:
+	$(PYTHON) $(TSE_ROOT)/scripts/reset_check.py --lanes $(LANES) \
+	  --out $(TARGETS_BUILD)/reset_check --simulator '$(SIM_RUN)'
+
+# POWER AT IDLE, QUARTER AND FULL LOAD
+power-ratios:
+	$(PYTHON) $(TSE_ROOT)/scripts/power_ratios.py --netlist $(TARGET_NETLIST) --def $(TARGET_DEF) \
+	  --sdc $(TARGET_SDC) $(if $(TARGET_SPEF),--spef $(TARGET_SPEF)) --lanes $(LANES) \
+	  --out $(TARGETS_BUILD)/power_ratios --simulator '$(SIM_RUN)'
