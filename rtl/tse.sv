@@ -1,6 +1,6 @@
 // Transmitter skew and imbalance estimator.
 module tse #(
-    parameter int LANES = 4
+    parameter int LANES = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,

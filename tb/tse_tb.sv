@@ -13,10 +13,26 @@ module tse_tb;
 
   localparam int SLOT_LIMIT = 1024;
 
-  // Cycles from detecting a window close at W = 4 on a back-to-back tap to
-  // the last safe start of a table read of the closed half. Its next
-  // writer, two windows on, starts about 8,450 cycles after the close.
-  localparam int CLOSED_HALF_CYCLES = 7800;
+  // BLOCK TIMING
+  localparam int LANES = 8;                          // the design's default
+  localparam int CAPTURE_CYCLES = 256;
+  localparam int ANALYSIS_CYCLES = 1024 / LANES;
+  localparam int BLOCK_PERIOD = CAPTURE_CYCLES + ANALYSIS_CYCLES;
+  localparam int MERGE_CYCLES = 11;                  // last analysis read to the block boundary
+
+  // A continuous tap of whole blocks offers a start-of-block every 256
+  // cycles, so it captures one block in each block period rounded up to
+  // whole blocks.
+  localparam int TAP_SPACING = CAPTURE_CYCLES * ((BLOCK_PERIOD + CAPTURE_CYCLES - 1) / CAPTURE_CYCLES);
+
+  // Cycles from a W = 4 window close to the last safe start of a table read
+  // of the closed half, with a block captured every spacing cycles. The
+  // half's next writer is the first block two windows on, which starts 17
+  // spacings after the closing block. Reads stop 650 cycles before its
+  // first merge read, which covers the poll of WINDOWS and one word.
+  function automatic int closed_half_cycles(input int spacing);
+    return 17 * spacing - (BLOCK_PERIOD + MERGE_CYCLES + 1) + CAPTURE_CYCLES + 32 / LANES + 9 - 650;
+  endfunction
 
   // CLOCKS
   real clk_period = 0.941;
@@ -186,10 +202,10 @@ module tse_tb;
       @(negedge clk);
   endtask
 
-  // Cycle of a slot's start-of-block on a back-to-back tap, counted from an
-  // earlier slot that has started
+  // Cycle of a slot's start-of-block on a continuous tap of whole blocks,
+  // counted from an earlier slot that has started
   function automatic int slot_start(input int target, input int reference = 0);
-    return tap.sob_cycles[reference] + (target - reference) * 256;
+    return tap.sob_cycles[reference] + (target - reference) * CAPTURE_CYCLES;
   endfunction
 
   // Waits for the first beats of the run's expected beats, all of them by
@@ -213,23 +229,27 @@ module tse_tb;
   endtask
 
   // TAP SCHEDULE
-  // Sends slots up to last with gap idle cycles after each one. The caller
-  // is at a falling edge of clk.
-  task automatic send_slots(input int last, input int gap);
+  // Sends slots up to last with gap idle cycles after each one. Odd slots
+  // can be cut to their first odd_beats beats, so that the next slot starts
+  // right after them. The caller is at a falling edge of clk.
+  task automatic send_slots(input int last, input int gap, input int odd_beats = CAPTURE_CYCLES);
     while (slot <= last && slot < slot_count) begin
-      tap.send(int'(tap_ids[1 + slot]));
+      if (slot % 2 == 1 && odd_beats < CAPTURE_CYCLES)
+        tap.partial(int'(tap_ids[1 + slot]), odd_beats);
+      else
+        tap.send(int'(tap_ids[1 + slot]));
       slot++;
       if (gap > 0)
         tap.idle(gap);
     end
   endtask
 
-  task automatic start_tap(input int last, input int gap);
+  task automatic start_tap(input int last, input int gap, input int odd_beats = CAPTURE_CYCLES);
     tap_done = 1'b0;
     fork
       begin
         @(negedge clk);
-        send_slots(last, gap);
+        send_slots(last, gap, odd_beats);
         tap_done = 1'b1;
       end
     join_none
@@ -264,29 +284,33 @@ module tse_tb;
   endtask
 
   // RUNS
+  // The tap stays valid throughout. Each odd slot is cut to its first
+  // ANALYSIS_CYCLES beats, so it arrives during analysis and is dropped, and
+  // the next start-of-block comes in the cycle the controller is armed again.
   task automatic run_workload();
     int detected;
     int blocks;
     int span;
     ahb.configure(32'h0000_0401);
     link.ready_pattern = 1'b1;
-    start_tap(slot_count - 1, 0);
+    start_tap(slot_count - 1, 0, ANALYSIS_CYCLES);
     for (int k = 1; k < ahb.table_checkpoints; k++) begin
       ahb.wait_windows(k, detected);
-      ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+      ahb.check_tables(detected + closed_half_cycles(BLOCK_PERIOD));
     end
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
 
-    // Throughput from what the ports show: the tap offered a block every
-    // 256 cycles, and BLOCKS says how many of them were captured.
+    // Throughput from what the ports show: the span of the tap, and BLOCKS
+    // for how many of its blocks were captured
     ahb.read_counter(BLOCKS, blocks);
-    span = tap.sob_cycles[tap.sob_cycles.size() - 1] + 256 - tap.sob_cycles[0];
+    span = tap.end_cycle - tap.sob_cycles[0];
     if (blocks > 0) begin
       $display("FIGURE block_cycles %0d", span / blocks);
-      if (span / blocks != 512)
-        fail($sformatf("%0d blocks captured in %0d cycles, one every %0d instead of 512", blocks, span, span / blocks));
+      if (span / blocks != BLOCK_PERIOD)
+        fail($sformatf("%0d blocks captured in %0d cycles, one every %0d instead of %0d", blocks, span, span / blocks,
+                       BLOCK_PERIOD));
     end else
       fail("no block captured");
   endtask
@@ -305,31 +329,38 @@ module tse_tb;
   endtask
 
   // Each block of the quarter run is followed through STATUS: capturing,
-  // analysing, the pipeline draining and the block merged. Near the end
-  // of the analysis reads the snapshot may show either side of the merge,
-  // but analysing must stay high until the count has advanced.
+  // analysing, the pipeline draining and the block merged. The third read
+  // starts 28 to 7 cycles before the block boundary, so its snapshot may
+  // show either side of the merge, but analysing must stay high until the
+  // count has advanced.
   task automatic run_quarter();
     logic [31:0] status;
     int first;
     int merged;
+    int before_boundary;
     ahb.configure(32'h0000_0401);
-    start_tap(slot_count - 1, 4 * 512 - 256);
+    start_tap(slot_count - 1, 4 * BLOCK_PERIOD - CAPTURE_CYCLES);
     while (tap.sob_cycles.size() == 0)
       @(negedge clk);
     first = tap.sob_cycles[0];
+    before_boundary = 0;
     for (int k = 0; k < slot_count; k++) begin
       int start;
-      start = first + k * 2048;
+      start = first + k * 4 * BLOCK_PERIOD;
       expect_status_at(start + 100, 4'b0101, k);
-      expect_status_at(start + 400, 4'b1001, k);
-      while (cycle < start + 495 + 3 * (k % 8))
+      expect_status_at(start + CAPTURE_CYCLES + ANALYSIS_CYCLES / 2, 4'b1001, k);
+      while (cycle < start + BLOCK_PERIOD + MERGE_CYCLES - 28 + 3 * (k % 8))
         @(negedge clk);
       ahb.read_reg(STATUS, status);
       merged = int'(status[15:8]) * 16 + int'(status[31:16]);
       if (status[2] !== 1'b0 || merged != (status[3] ? k : k + 1))
         fail($sformatf("STATUS %08h at the end of block %0d: analysing and the count disagree", status, k));
-      expect_status_at(start + 1200, 4'b0011, k + 1);
+      before_boundary += (status[3] === 1'b1);
+      expect_status_at(start + 3 * BLOCK_PERIOD, 4'b0011, k + 1);
     end
+    $display("STATUS before the block boundary in %0d of %0d blocks", before_boundary, slot_count);
+    if (before_boundary == 0 || before_boundary == slot_count)
+      fail("the reads near the block boundary all fell on one side of it");
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
@@ -349,7 +380,7 @@ module tse_tb;
     logic [31:0] value;
     value = test == "recovery_skew" ? 32'h0000_0403 : 32'h0000_0401;
     ahb.configure(value);
-    start_tap(slot_count - 1, 256);
+    start_tap(slot_count - 1, BLOCK_PERIOD - CAPTURE_CYCLES);
     while (tap.sob_cycles.size() == 0)
       @(negedge clk);
     while (cycle < tap.sob_cycles[0] + 300)
@@ -479,7 +510,7 @@ module tse_tb;
     ahb.wait_enable(1'b1);
     repeat (32) @(negedge hclk);
     @(negedge clk);
-    send_slots(slot_count - 1, 256);
+    send_slots(slot_count - 1, BLOCK_PERIOD - CAPTURE_CYCLES);
     wait_link();
     ahb.wait_quiet();
     ahb.check_tables(0);
@@ -507,7 +538,7 @@ module tse_tb;
     link.ready_limit = 6;
     start_tap(slot_count - 1, 0);
     ahb.wait_windows(1, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.check_tables(detected + closed_half_cycles(TAP_SPACING));
     ahb.wait_windows(2, detected);
     ahb.check_tables(slot_start(COMPUTE_RESET_SLOT) - 400);
     word_a = ahb.expected_word(1, 0, 30);
@@ -560,7 +591,7 @@ module tse_tb;
     // in flight, and the window after it must start clean.
     ahb.wait_windows(1, detected);
     ahb.check_tables(slot_start(ANALYSIS_RESET_SLOT, COMPUTE_RESET_SLOT + 1) - 400);
-    wait_slot(ANALYSIS_RESET_SLOT, 100);
+    wait_slot(ANALYSIS_RESET_SLOT, ANALYSIS_CYCLES / 2);
     tap.reset_request = 1'b1;
 
     wait_end();
@@ -630,7 +661,7 @@ module tse_tb;
       end
     join_none
     ahb.wait_windows(1, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.check_tables(detected + closed_half_cycles(TAP_SPACING));
     ahb.wait_windows(2, detected);
     ahb.check_tables(slot_start(FABRIC_RESET_SLOT) - 400);
     word_a = ahb.expected_word(1, 0, 30);
@@ -723,7 +754,7 @@ module tse_tb;
     link.ready_limit = 0;
     start_tap(slot_count - 2, 0);
     ahb.wait_windows(1, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.check_tables(detected + closed_half_cycles(TAP_SPACING));
     ahb.wait_windows(2, detected);
     ahb.check_tables(detected + 5000);
     begin_cycle = cycle;
@@ -766,10 +797,12 @@ module tse_tb;
     ahb.write_reg(CTRL, value, OKAY);
   endtask
 
+  localparam int EXTREMES_SPACING = 2 * CAPTURE_CYCLES;   // a block every 512 cycles, not at full rate
+
   task automatic run_extremes();
     int detected;
     ahb.configure(32'h0000_0701);
-    start_tap(255, 256);
+    start_tap(255, EXTREMES_SPACING - CAPTURE_CYCLES);
     wait_slot(2, 0);
     ahb.write_reg(CTRL, 32'h0000_0703, OKAY);
     ahb.wait_windows(1, detected);
@@ -779,13 +812,13 @@ module tse_tb;
     ahb.check_counts();
 
     ahb.configure(32'h0000_0403);
-    start_tap(slot_count - 1, 256);
+    start_tap(slot_count - 1, EXTREMES_SPACING - CAPTURE_CYCLES);
     wait_slot(258, 0);
     write_content_between(32'h0000_0401, 257, 270);
     ahb.wait_windows(3, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.check_tables(detected + closed_half_cycles(EXTREMES_SPACING));
     ahb.wait_windows(4, detected);
-    ahb.check_tables(detected + CLOSED_HALF_CYCLES);
+    ahb.check_tables(detected + closed_half_cycles(EXTREMES_SPACING));
     ahb.wait_windows(5, detected);
     ahb.check_tables(detected + 6000);
     write_content_between(32'h0000_0403, 305, 318);

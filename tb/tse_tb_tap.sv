@@ -18,6 +18,7 @@ module tse_tb_tap #(
   // Start-of-block record: clk cycle at whose rising edge tap_sob is sampled
   int sob_cycles[$];
   int sob_ids[$];
+  int end_cycle = 0;              // cycle after the last beat sampled
 
   // Compute reset requested by the test, carried out at the next beat
   bit reset_request = 1'b0;
@@ -95,6 +96,7 @@ module tse_tb_tap #(
       tap_valid <= 1'b1;
       tap_sob <= (beat == 0);
       tap_data <= beat_of(id, beat);
+      end_cycle = cycle + 2;
       @(negedge clk);
     end
     tap_valid <= 1'b0;
@@ -103,7 +105,7 @@ module tse_tb_tap #(
   endtask
 
   // The first beats of a block only, so that the next block's
-  // start-of-block arrives during its capture
+  // start-of-block can follow the last of them
   task automatic partial(input int id, input int beats);
     for (int beat = 0; beat < beats; beat++) begin
       if (beat == 0) begin
@@ -113,8 +115,11 @@ module tse_tb_tap #(
       tap_valid <= 1'b1;
       tap_sob <= (beat == 0);
       tap_data <= beat_of(id, beat);
+      end_cycle = cycle + 2;
       @(negedge clk);
     end
+    tap_valid <= 1'b0;
+    tap_sob <= 1'b0;
   endtask
 
   // Start-of-block with tap_valid low, then valid beats with no
