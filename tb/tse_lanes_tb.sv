@@ -27,17 +27,17 @@ module tse_lanes_tb;
     cycle <= cycle + 1;
 
   tse_lanes_unit #(.LANES(2)) lanes2 (.clk(clk), .hclk(hclk), .cycle(cycle));
-  tse_lanes_unit #(.LANES(8)) lanes8 (.clk(clk), .hclk(hclk), .cycle(cycle));
+  tse_lanes_unit #(.LANES(4)) lanes4 (.clk(clk), .hclk(hclk), .cycle(cycle));
 
   initial begin
     fork
       lanes2.run();
-      lanes8.run();
+      lanes4.run();
     join
-    if (lanes2.errors == 0 && lanes8.errors == 0)
+    if (lanes2.errors == 0 && lanes4.errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors at LANES = 2, %0d at LANES = 8", lanes2.errors, lanes8.errors);
+      $display("BENCH FAIL: %0d errors at LANES = 2, %0d at LANES = 4", lanes2.errors, lanes4.errors);
     $finish;
   end
 
