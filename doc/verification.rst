@@ -5,7 +5,7 @@ The top-level testbench ``tse_tb`` (``tb/tse_tb.sv``) checks the estimator
 through its ports alone. It drives the tap and the AHB-Lite slave, receives
 the correction link, and compares what it reads and receives with vectors that
 the reference model (``model/tse_model.py``) wrote beforehand. It instantiates
-the design once, as ``dut`` with the default ``LANES`` of 4, and uses no DPI
+the design once, as ``dut`` with the default ``LANES`` of 8, and uses no DPI
 and writes no file. We wrote it from the specification and the interface
 description, without reading the RTL.
 
@@ -21,7 +21,7 @@ file                       contents
 ``tb/tse_tb_ahb.sv``       AHB-Lite master with the register, table and
                            counter checks
 ``tb/tse_tb_link.sv``      correction link receiver and its checks
-``tb/tse_lanes_tb.sv``     bench at ``LANES`` = 2 and 8
+``tb/tse_lanes_tb.sv``     bench at ``LANES`` = 2 and 4
 ``tb/tse_lanes_unit.sv``   one design and its bench components for that bench
 =========================  ==================================================
 
@@ -100,22 +100,26 @@ errors.
      - findings
      - clk cycles
    * - ``workload``
-     - W = 4 and content 0 on a back-to-back tap for 17 windows, so every
-       other block arrives during analysis and is dropped and the sequence
-       number passes 16. Tables at every window close, every correction set
-       (with a pseudo-random ``cor_ready``) and the counters against the
-       model. Prints ``FIGURE block_cycles``. Gives the activity for
-       full-load power.
+     - W = 4 and content 0 for 17 windows on a tap that stays valid. Every
+       other block is cut to its first 128 beats, so it arrives during
+       analysis and is dropped, and the next block starts in the cycle the
+       controller is armed again. A block is thus captured every block
+       period, and the sequence number passes 16. Tables at every window
+       close, every correction set (with a pseudo-random ``cor_ready``) and
+       the counters against the model. Prints ``FIGURE block_cycles``.
+       Gives the activity for full-load power.
      - DR-1
-     - 151,145
+     - 116,302
    * - ``quarter``
      - One block every four block periods for one W = 4 window. STATUS is
        read four times a block (in capture, in analysis, at the end of the
        analysis reads and after the merge), and analysing must stay high
-       until the block count has advanced. Tables, set and counters. Gives
+       until the block count has advanced. The third read starts 28 to 7
+       cycles before the block boundary, and the run fails unless its
+       snapshots fall on both sides of it. Tables, set and counters. Gives
        the activity for quarter-load power.
      - DR-11
-     - 43,305
+     - 35,271
    * - ``idle``
      - Enabled, with no tap activity for 6,000 cycles. The counters stay zero
        and no beat appears. Gives the activity for idle power.
@@ -136,21 +140,21 @@ errors.
        read as zero and do not write CTRL. Pairs of CTRL writes at every
        spacing up to 15 hclk cycles must leave the clk copy at the second.
      - DR-11, DR-13
-     - 51,432
+     - 49,623
    * - ``recovery_skew``
      - One W = 4 window of diagonal training blocks with a Q-lane skew of
        0.05 and -0.03 sample. The set is compared bit for bit with the model,
        with gain and phase fields zero. W and content are written again while
        the first block is analysed, and the window must keep its own.
      - DR-15
-     - 20,024
+     - 17,978
    * - ``recovery_gain``
      - One W = 4 window of payload blocks with gain errors of 0.02 and -0.02
        and phase errors of 0.03 and -0.03 radian. The set is compared bit for
        bit, with the skew field zero. W and content are written again as in
        ``recovery_skew``.
      - DR-15
-     - 20,024
+     - 17,978
    * - ``reset_compute``
      - Windows 0 and 1 close and set 1 is held after two beats. Seven blocks
        into window 2 a content change is crossing and a table read waits when
@@ -165,7 +169,7 @@ errors.
        resets, each a different number of clk cycles after a table read's
        address phase, ends the run.
      - DR-2, DR-3, DR-14, DR-16, DR-17
-     - 50,927
+     - 50,768
    * - ``reset_fabric``
      - ``hresetn`` during a table read seven blocks into window 2, then a
        CTRL write of W = 5 and content 1 in the first hclk cycle after it,
@@ -187,7 +191,7 @@ errors.
        which every status register reads its reset value, and one more block
        is captured.
      - DR-4, DR-5
-     - 48,037
+     - 47,880
    * - ``extremes``
      - Two W = 7 windows of near full-scale blocks, at content 0 and 1, which
        reach the high bits of every sum and of the block count. Then four
@@ -199,43 +203,53 @@ errors.
        written during the window before it and taken while that window is
        being solved.
      -
-     - 188,374
+     - 204,514
 
-The ten runs take 2.4 s together in Verilator on the current RTL, after a
-build of about 40 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
+The ten runs take 2.2 s together in Verilator at ``LANES`` = 8, after a
+build of about 90 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
 timing findings, covered by runs of the flow and sign-off.
 
 Throughput figure
 -----------------
 
-The tap offers a block every 256 cycles in the workload run, and the run
-reads BLOCKS at the end. ``block_cycles`` is the span of the tap, from the
-first start-of-block to the end of the last block, divided by the number of
-captured blocks. A capture loop one cycle longer than 512 would miss every
-second re-arm and give 768. The run fails unless the figure is 512, and the
-tables and sets confirm which blocks were captured.
+At 8 lanes the block period is 256 capture and 128 analysis cycles, 384 in
+all. A continuous tap of whole blocks offers a start-of-block only every 256
+cycles, so it would capture one block every 512 cycles. In the workload run
+the tap therefore cuts every other block to 128 beats, and each captured
+block starts in the cycle the controller is armed again. The run reads BLOCKS
+at the end.
+
+``block_cycles`` is the span of the tap, from the first start-of-block to the
+last beat, divided by the number of captured blocks. A capture loop one
+cycle longer than 384 misses every such start-of-block and gives 768, which
+we saw once on a copy of the capture controller with a delayed re-arm. The
+run fails unless the figure is 384, and the tables and sets confirm which
+blocks were captured.
 
 Table reads at a window close
 -----------------------------
 
 A table word takes eight AHB reads, about 190 clk cycles, so a whole half
-takes about 12,000 cycles. On a back-to-back tap at W = 4 a closed half is
-overwritten about 8,450 cycles after its close, by the first block two
-windows on. At such a close the bench therefore stops starting reads 7,800
-cycles after it saw WINDOWS advance, and starts each checkpoint at a
+takes about 12,000 cycles. At W = 4 a closed half is overwritten by the
+first block two windows on, which starts 17 captures after the closing
+block. That is about 6,400 cycles after the close in the workload, with a
+block every 384 cycles, and about 8,580 on a continuous tap of whole blocks,
+which captures every 512 cycles. At such a close the bench stops starting
+reads 650 cycles before the overwrite, and starts each checkpoint at a
 different word so that the partial checks cover both tables between them.
 The last checkpoint of each run is read whole after the tap has stopped.
 
-Bench at LANES = 2 and 8
+Bench at LANES = 2 and 4
 ------------------------
 
-``tse_lanes_tb`` instantiates the design at ``LANES`` = 2 and 8, each with its
+``tse_lanes_tb`` instantiates the design at ``LANES`` = 2 and 4, each with its
 own bench components, and sends both one W = 4 window in which every block
-starts in the cycle the controller is armed again (768 and 384 cycles
+starts in the cycle the controller is armed again (768 and 512 cycles
 apart). Tables, set and counters are compared with the same vectors
-(``lanes_*.hex``), because the sums do not depend on ``LANES``. This covers
-DR-9. The sign-off bench cannot override parameters, so this bench runs from
-``make lanes-test``, not from sign-off. Both halves take 0.1 s.
+(``lanes_*.hex``), because the sums do not depend on ``LANES``. Together with
+the main bench at 8 lanes this covers DR-9. The sign-off bench cannot
+override parameters, so this bench runs from ``make lanes-test``, not from
+sign-off. Both halves take 0.1 s.
 
 The vectors take 0.7 MB.
 
