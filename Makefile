@@ -1,4 +1,5 @@
 include flow/flow.mk
+include scripts/targets.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
@@ -31,5 +32,8 @@ lanes-test:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
+# Sign-off: the command on the routed design, then the project's own targets
+# on the same netlist.
 signoff:
 	signoff run signoff/tse.toml --out $(SIGNOFF_OUT)/tse
+	$(MAKE) targets TARGET_STAGE=6_final

@@ -7,6 +7,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Scan enable is held high so that every flop shifts from its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Both resets are held inactive while the chains shift, so the compute reset's
+# path into the hclk synchronizer carries nothing in this mode.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -34,3 +34,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "CTRL holds bits 0, 1 and 12 to 8 only, and a slave needs only htrans[1] to tell a transfer from IDLE or BUSY"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack_q", "u_cfg_cdc.req_q", "u_read_cdc.ack_q", "u_read_cdc.req_q"]
+reason = "four-phase request and acknowledge levels of the configuration and read handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_crst_sync.stage1_q"]
+modes = ["func"]
+reason = "the compute reset is brought into hclk for the fabric side of the handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_q"]
+modes = ["func"]
+reason = "the registered fabric reset is brought into clk for the configuration copy and the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_q"]
+to = ["u_cfg_cdc.cfg_content", "u_cfg_cdc.cfg_enable", "u_cfg_cdc.cfg_w"]
+reason = "held configuration, loaded when the synchronized request is seen and unchanged while it is outstanding"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_cdc.held_q"]
+to = ["u_read_cdc.addr_q"]
+reason = "held read address, taken when the synchronized request is seen and unchanged while it is outstanding"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_cdc.response_q"]
+to = ["u_ahb.hrdata_q"]
+reason = "held read response, taken when the synchronized acknowledge is seen and unchanged until the request falls"
