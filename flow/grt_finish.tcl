@@ -1,5 +1,19 @@
 set reports $::env(REPORTS_DIR)
 
+# SCAN ENABLE TREE
+# The constraints hold scan_en low, and the timer then skips its nets, so
+# its buffer tree gets no slew repair. It is freed for that repair alone,
+# because its input delays on both clocks would fail the crossing bounds.
+# Placement estimates put its slews at two thirds of the routed ones, so the
+# repair waits for the global routes.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # TIMING ON GLOBAL ROUTES
 report_worst_slack -max -digits 1 > $reports/5_1_grt_wns.rpt
 report_tns -digits 1 >> $reports/5_1_grt_wns.rpt
