@@ -44,7 +44,7 @@ define no_unmatched_constraints
 endef
 
 .PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture \
-        clock-report clock-report-cts FORCE
+        clock-report clock-report-cts congestion FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -147,6 +147,12 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
 	TSE_DEF=$(PLACED_DEF) TSE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(TSE_ROOT)/flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	test -s $@
+
+# CONGESTION MAPS of the placed design after repair on global routes
+congestion: $(RESULTS)/5_1_grt.odb
+	TSE_DEF=$(RESULTS)/5_1_grt.def TSE_MAPS=$(REPORTS)/5_1_grt_congestion QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(FLOW_THREADS) -exit -no_splash $(TSE_ROOT)/flow/congestion.tcl > $(LOGS)/congestion.log 2>&1
+	sed -n '/^Routing congestion/,$$p' $(LOGS)/congestion.log
 
 # CLOCK FIGURES
 # Insertion, skew, gated flops and SLVT share at SS. The script exits
