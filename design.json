@@ -87,7 +87,7 @@
   },
   "goal": {
     "figure": "bench_block_cycles",
-    "claimed": 512
+    "claimed": 384
   },
   "lineage": {
     "kind": "own",

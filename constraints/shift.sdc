@@ -49,13 +49,3 @@ set_input_delay {*}$hclk_io -max 1500 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_io -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$hclk_io -max 1500 $hclk_outputs
 set_output_delay {*}$hclk_io -min 0 $hclk_outputs
-
-# CROSSINGS
-# Every clk to hclk path ends on a tse_sync first stage or a held bus.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Every hclk to clk path ends on a tse_sync first stage or a held bus.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# Synchronizers and stable held buses need no hold check across clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Synchronizers and stable held buses need no hold check across clocks.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -77,7 +77,8 @@ A cover marked *open* does not exist yet.
      - At LANES = 8 one positive and one negative word a cycle feed only half
        the pairs. At 2 lanes one word serves two cycles.
      - The specification gives the read sequence for each LANES.
-     - ``make lanes-test`` (LANES = 2 and 8 against the model)
+     - bench runs at the default LANES = 8; ``make lanes-test`` (LANES = 2
+       and 4 against the model)
    * - DR-10
      - minor
      - Trees east of the negative column put 896 lane outputs across it.

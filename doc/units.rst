@@ -2,7 +2,7 @@ RTL units
 =========
 
 The RTL is one module a file in ``rtl/``, all SystemVerilog, with the top
-``tse`` in ``rtl/tse.sv``. ``LANES`` (2, 4 or 8, default 4) is a parameter of
+``tse`` in ``rtl/tse.sv``. ``LANES`` (2, 4 or 8, default 8) is a parameter of
 the top and of every unit that depends on it. Resets inside the design are
 active high and synchronous: ``rst`` is a unit's reset input.
 
