@@ -44,8 +44,10 @@ and that beat is written in the same cycle. Beat 255 moves the controller to
 analysis. The analysis reads take 1,024 / LANES cycles, and the controller is
 armed again in the cycle after the last read. With a start-of-block in the tap
 register in that cycle, a back-to-back tap therefore yields one captured block
-every 256 + 1,024 / LANES cycles, the block period (512 at LANES = 4). There
-is no spare cycle in that loop.
+every 256 + 1,024 / LANES cycles, the block period (384 at LANES = 8, the
+implemented size). There is no spare cycle in that loop. A tap that sends
+whole blocks every 256 cycles offers a start-of-block only on a multiple of
+256 cycles, so at LANES = 8 it yields a captured block every 512 cycles.
 
 A start-of-block that arrives during capture abandons the partial block,
 counts it as dropped, and restarts the capture with the new beat as beat 0. A
