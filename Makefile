@@ -7,15 +7,15 @@ LANES_BUILD  := $(TSE_ROOT)/build/lanes
 
 .PHONY: test model-test bench lanes-test early signoff
 
-# CI: the model, the bench in sign-off, the other lane counts, and the flow
-# through placement with its checks.
+# CI: the model, the bench with its coverage and mutants in sign-off, the
+# other lane counts, and the flow through placement with its checks.
 test: model-test bench lanes-test place floorplan-check equivalence early
 
 model-test:
 	$(PYTHON) -m pytest tests/model -q
 
 bench:
-	signoff run signoff/tse.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/tse.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 lanes-test:
 	mkdir -p $(LANES_BUILD)
