@@ -49,6 +49,6 @@ Each row is one run of the flow that decided something. Timing is at SS
      - +21.6
      - 0
      - +4.5
-     - 0
+     - not kept
      - 2
      - 62.6% utilization
