@@ -43,7 +43,7 @@ Each row is one run of the flow that decided something. Timing is at SS
      - -
      - -
      - 60.5% utilization
-   * - 04_first_signoff
+   * - 10_first_signoff
      - 44df42a
      - GDS, whole sign-off
      - +21.6
