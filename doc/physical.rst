@@ -221,11 +221,87 @@ infers the group gates (147 ICGx4DC_ASAP7_75t_SL at 8 lanes) from register
 enables, at most 32 bits each, as leaf drivers. Both kinds are SLVT, which is
 the main use of SLVT in the design. Inferred gates come with their test
 enable tied low, and the scan swap ties it to ``scan_en``. Tracing each flop's
-clock back to its port, 10,293 of the 10,372 flops are behind a gate (99.2%).
+clock back to its port, 11,481 of the 11,562 flops are behind a gate (99.3%).
 
-Clock nets route on M5 to M7. The SRAM clock pins should join the register
-tree after it is built, and the insertion and skew are read with derates by
-our own script after the tree. Neither is done yet.
+Tree
+~~~~
+
+The tree builder starts from the placed design and uses LVT buffers
+(BUFx4, BUFx8 and BUFx12f). Clock wires are estimated as M5, the lowest layer
+of the tree, because the platform's clock value is nearly three times as
+resistive. The builder balances the branches behind the gates against the
+rest of the tree. After the tree we read the constraints again, so that the
+port budgets count from the mean arrival at the flops, and repair setup at SS
+and hold at FF with a hold margin of 5 ps.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock comes from its own ICGx8DC gate. Placement leaves these gates
+near their enable logic, up to 84 um from the clock pin, which sits at the
+top of the macro's pin edge. Before the tree is built we move each gate
+beside the clock pin of its macro, so that the gated net is a stub of a few
+microns. The clock pin stays on its gate while the tree is built.
+
+We tried the other order first. With the SRAM clock pins taken off before
+the tree and put back after it, the builder balanced the gate inputs with
+the flops, and the gate and its wire came on top. The SRAMs were then clocked
+40 to 100 ps after the mean flop arrival, the latest sink reached 368 ps,
+and hundreds of SRAM write-data pins fell short of the 50 ps hold that the
+SRAM views ask for. With the pins kept on, the SRAMs are clocked 14 to 40 ps
+before the mean, which is inside the skew limit and eases hold into them
+(``runs/04_sram_clocks.rst``).
+
+Clock nets
+~~~~~~~~~~
+
+The trunk and branch nets route on M5 to M7. The leaf nets, which reach the
+flop and SRAM clock pins, also use M2 to M4, where those pins are. Every clock
+net carries a rule of double spacing on M5 to M7. We asked for double width
+too, but the router cannot keep it. The width tables of M6 and M7 allow
+0.032 um and then 0.16 um, and a wider M5 wire needs cuts as wide below it.
+The router laid such wires at the least width and dropped their spacing
+as well. With spacing alone, 1.5 mm of clock wire near the pins keeps the
+default rule.
+
+Measured insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` reads a DEF with the SS Liberty, the functional
+constraints and propagated clocks, and with extracted parasitics where they
+are given, else placement estimates. The constraints carry the 5% late
+derate on cells and nets, which the clock paths take too. A sink is the
+clock pin of a flop or an SRAM, and the skew of a clock is the spread of the
+late arrivals over its sinks. The script exits non-zero when any of these
+holds:
+
+- the latest clk sink is later than 350 ps;
+- the clk skew is over 80 ps;
+- a flop or SRAM clock pin is reached by neither clock;
+- fewer than 90% of the flops are behind a clock gate;
+- more than 28% of the cells with signal pins are SLVT.
+
+``make clock-report`` runs it on the final DEF and parasitics and
+``make clock-report-cts`` on the design after the tree. It failed on the
+placed DEF, which has no tree, and on a copy of the routed DEF with one SRAM
+clock pin taken off its net.
+
+=============================  ================  ==================
+figure                         after the tree    routed, extracted
+=============================  ================  ==================
+clk latest sink                268.7 ps          244.3 ps
+clk mean sink                  250.3 ps          224.0 ps
+clk skew                       56.5 ps           60.4 ps
+SRAM clock pins                212 to 243 ps     184 to 210 ps
+hclk latest sink, skew         156.7 ps, 6.9 ps  141.0 ps, 4.1 ps
+flops behind clock gates       99.3%             99.3%
+SLVT share of cells            4.8%              5.9%
+=============================  ================  ==================
+
+The skew is set by the SRAMs, which come early. The flops alone spread over
+33 ps. Sign-off's clocks check passed on the routed design, with a
+mean clk arrival of 208 ps at SS, 29 ps of skew by its own measure and
+33 ps of clock slew.
 
 Stage budget
 ------------
@@ -281,14 +357,23 @@ synth              ``build/flow/synth/tse.v``                           7
 floorplan          outline, pins, scan flops, macros, taps, grid        8
 place              global placement (timing driven), scan chains,       17
                    repair of slew and load, detailed placement
+cts                SRAM gates moved, clock tree, clock net rule,        18
+                   repair of setup and hold with the tree
+grt                global route, repair on global routes, slew repair   11
+                   of the ``scan_en`` tree
+route              detailed route, antenna check, fill cells            10
+final              final DEF, netlist and parasitics, timing at both    11
+                   corners, GDS
 equivalence        placed netlist proved equal to the RTL               17
 floorplan-check    ``scripts/check_floorplan.tcl`` on the placed DEF    43
 picture            ``build/flow/reports/3_place.png``                   2
+clock-report       ``scripts/clock_report.tcl`` on the routed design    60
+congestion         congestion maps after global route                   50
 =================  ===================================================  ========
 
-Times are for 8 threads. Sign-off's early run on the placed DEF adds about
-90 s. Every stage writes its database as ODB and DEF in
-``build/flow/results``.
+Times are for 8 threads. Synthesis to GDS takes about two minutes. Sign-off's
+early run on the placed DEF adds about 90 s. Every stage writes its database
+as ODB and DEF in ``build/flow/results``.
 
 The flow stops on:
 
@@ -298,10 +383,15 @@ The flow stops on:
 - a supply pin of a cell on no net, or a grid shape cut off from the rest,
   after the grid and again after detailed placement;
 - a flop without a scan twin, a scan flop on no chain, or an unbuffered
-  ``scan_en``.
+  ``scan_en``;
+- an SRAM whose clock does not come from a clock gate, or an SRAM gate that
+  cannot be placed within 10 um of its clock pin;
+- overflow left by global routing, or a net left unrouted.
 
 Each of the first four was seen to stop the flow once on a deliberately
-broken copy of the constraints or hooks. ``scripts/check_floorplan.tcl``
+broken copy of the constraints or hooks. The SRAM gate checks stopped it on
+a placed design with one SRAM clocked straight from ``clk`` and on one with a
+blockage beside the SRAM column. ``scripts/check_floorplan.tcl``
 failed on a DEF with one table turned to R180, and the equivalence check
 refused a netlist with one AND2 changed into an OR2.
 
@@ -355,13 +445,140 @@ the flow, ended with 3 tracks of overflow on M6. It used 20% of the routing
 resources, with M4 (32%) and M6 (31%) the busiest. M6 carries the tap bits
 over the positive column and the subband sums over the negative one.
 
+Routing
+-------
+
+Global route
+~~~~~~~~~~~~
+
+Global routing uses M2 to M7 with the platform's reserve of 25% on each
+layer. The flow repairs slew, load and timing on the global routes, then
+the ``scan_en`` tree (below), and writes the guides. The route ends with no
+overflow. 33 gcell edges use part of their reserve, all of them on the pin
+edge of the tables (x = 131 um), where the 256-bit buses come in.
+
+``make congestion`` routes the repaired design again in OpenROAD and saves
+maps of all layers and of M6 in ``build/flow/reports``, with these figures:
+
+==========================  ===========  ===========  ===========  ===========
+region                      all layers,  all layers,  M6, mean     M6, highest
+                            mean         highest
+==========================  ===========  ===========  ===========  ===========
+lane street                 61%          92%          51%          100%
+over the negative macros    88%          100%         54%          100%
+==========================  ===========  ===========  ===========  ===========
+
+Over the macros only M5 to M7 are free, which is why the all-layer figure is
+high there.
+
+.. image:: tse_congestion_m6.png
+   :alt: Use of M6 on global routes, from cool (free) to red (full)
+
+The map above is M6, from free (blue) to full (dark red). The capture macros
+stand at the west edge and near the middle, the tables at about two
+thirds. The maps show:
+
+- The lane street has no bin over capacity. Its busiest bins, at 92%, lie
+  along the pin edge of the positive macros.
+- M6 is the one east-west layer over the negative macros, and it is about
+  half used there. 251 signal nets cross the column on M6 over the macros,
+  against 1,350 tracks, and 504 more pass through the 40 um gap between the
+  X and Y macros on M2, M4 and M6. For DR-10 this means the column is not a
+  bottleneck, with nearly four fifths of its M6 tracks free.
+- The placer did not keep all of the arithmetic in the street, though. All
+  284 accumulator flops, 349 of the 732 tree flops and 1,598 of the 6,880
+  lane flops stand east of the middle of the negative column, so the nets
+  that cross are lane and tree nets as well as subband sums. The
+  placement has no region that holds these units in the street.
+- The busiest place is M6 between the two tables and along their pin edge,
+  where table reads, merge writes and the solver meet.
+
+Scan enable
+~~~~~~~~~~~
+
+The functional constraints hold ``scan_en`` low, and the flow keeps them so.
+The timer still checks the scan inputs of the flops with ``scan_en`` low, so
+the shift paths from flop to flop get hold repair. After the tree, 1,023 scan
+inputs were short of the 5 ps hold margin and were repaired. Freeing
+``scan_en`` for all repair does not work with these constraints, because its
+input delays on both clocks then meet the 941 ps crossing bounds, and repair
+chased paths that sign-off never times.
+
+What holding it low costs is the slew repair of the ``scan_en`` tree, which
+the timer skips as constant. Sign-off found 13 of its pins over the 320 ps
+limit. After global route the flow frees ``scan_en`` for the slew and load
+repair alone, holds it low again and updates the routes
+(``runs/06_scan_enable_slew.rst``). Placement estimates put that tree's
+slew at two thirds of the routed value, so the repair waits for the global
+routes.
+
+Detailed route and finishing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing uses M2 to M7, with the pins on M1, and leaves M8 and M9 to
+the grid. The kit has no antenna rules, so the antenna check after routing
+finds nothing to repair. The platform's fillers and decaps fill the rows.
+There is no metal fill. The final report extracts the parasitics, and our
+hook reads them again for each corner, because the report reads them for one
+corner only. M8 and M9 get the
+resistance of the extraction rules (8.4e-3 and 8.9e-3 ohm a square) for the
+grid analysis. The kit has no layout of the two SRAMs, so they stay empty
+cells in the GDS.
+
+================================  =========================================
+file in ``build/flow/results``    content
+================================  =========================================
+``6_final.def``                   routed layout, for sign-off
+``6_final.gds``                   GDS with the cells merged, SRAMs empty
+``6_final.v``                     routed netlist without taps and fillers
+``6_final.spef``                  extracted parasitics
+``6_final.sdc``                   constraints as the flow last read them
+``6_final.odb``                   routed database of the layout tool
+================================  =========================================
+
+Results by stage
+~~~~~~~~~~~~~~~~
+
+Timing is the flow's own, setup at SS and hold at FF, with scan flops, clock
+gates, 5% OCV, 28 ps of setup and 8 ps of hold uncertainty. Times are wall
+times on 8 threads.
+
+==================  ==========  =======  ==========  =========  ===========
+stage               WNS (ps)    TNS      hold (ps)   area um2   time (s)
+==================  ==========  =======  ==========  =========  ===========
+placement           +28.8       0        ideal       14,574     17
+tree, unrepaired    +3.5        0        -27.5       not kept   with repair
+tree, repaired      +19.0       0        +5.8        14,666     18
+global route        +10.4       0        +6.8        14,987     11
+detailed route      not timed            not timed   14,990     10
+final, extracted    +14.3       0        +2.9        14,990     4
+GDS merge                                                       7
+==================  ==========  =======  ==========  =========  ===========
+
+Area counts cells and macros (6,001 um2). The tree and its repair added
+3,034 hold buffers and global routing 1,144 more. The routed design has
+54,832 cells with signal pins, 3,121 taps and a utilization of 63%. The
+router left 2 violations (below).
+
+Sign-off's slack, electrical and clocks checks on this layout passed in
+functional mode, with setup +21.4 ps at SS and hold +16.8, +10.6 and +3.0 ps
+at SS, TT and FF. They failed on hold in shift mode only (below).
+
 Open items
 ----------
 
-- Clock tree, timing repair, routing and the insertion and skew script are
-  not done, and the SRAM clock pins are not yet moved onto the register
-  tree.
-- Hold and the fast corner were not looked at. The flow SDC holds
-  ``scan_en`` low, so shift paths get no hold repair from it.
-- The IR figure is an estimate, and the grid has not been through sign-off's
-  grid and drop checks.
+- The router leaves 2 M4 spacing violations at ``rd_out[0]`` of X pa and
+  X nb, which stand directly on X pb and X na. A trial with one row between
+  the stacked X macros, as the Y macros have, routed clean. The floorplan
+  script is unchanged.
+- In shift mode, sign-off misses hold by up to 60 ps at 21 endpoints, all on
+  the held-data crossings from ``hclk`` into clk. The shift constraints no
+  longer carry crossing exceptions, but the timer keeps the hold checks of
+  the flops' D pins while ``scan_en`` is high. The flow repairs hold in
+  functional mode only, where these paths are excluded.
+- The clock nets have double spacing but not double width on M5 to M7,
+  which the kit's layers do not allow.
+- The SRAMs are empty in the GDS.
+- Sign-off's static IR drop on the first routed layout was 3.43% on VDD and
+  2.70% on VSS, over the 2% limit, with the peaks on the west capture macros
+  (``runs/10_first_signoff.rst``).
