@@ -52,3 +52,30 @@ Each row is one run of the flow that decided something. Timing is at SS
      - not kept
      - 2
      - 62.6% utilization
+   * - 04_sram_clocks
+     - 3aa9d4c
+     - clock tree
+     - +19.0
+     - 0
+     - +5.8
+     - -
+     - -
+     - 14,666 (61%)
+   * - 05_first_route
+     - 4c29f38
+     - GDS
+     - +14.6
+     - 0
+     - +5.2
+     - 0
+     - 2
+     - 14,989 (63%)
+   * - 06_scan_enable_slew
+     - 4cbfcc3
+     - GDS, sign-off slack, electrical, clocks
+     - +14.3 (sign-off +21.4)
+     - 0
+     - +2.9 (sign-off +3.0 at FF)
+     - 0
+     - 2
+     - 14,990 (63%)
