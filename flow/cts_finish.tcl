@@ -14,6 +14,15 @@ assign_ndr -ndr clock_double -all_clocks
 set ::clock_tree_built 1
 read_sdc $::env(TSE_SDC)
 set_propagated_clock [all_clocks]
+
+# HOLD BETWEEN THE CLOCKS
+# The functional constraints take hold off the paths between clk and hclk,
+# but sign-off times the held-data crossings for hold in shift mode, where
+# no exception covers them. The flow keeps those hold checks, so that repair
+# covers both modes.
+if {[info exists ::env(PNR_SDC_TCL)]} { source $::env(PNR_SDC_TCL) }
+reset_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+reset_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1 > $reports/4_cts_before_repair.rpt
