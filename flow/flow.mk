@@ -44,7 +44,7 @@ define no_unmatched_constraints
 endef
 
 .PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture \
-        clock-report clock-report-cts congestion FORCE
+        views clock-report clock-report-cts congestion FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -140,6 +140,16 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINAL_INPUTS)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
+
+# HAND-OFF VIEWS: abstract LEF and a timing model for each sign-off corner
+views: $(RESULTS)/tse.lef
+
+$(RESULTS)/tse.lef: $(RESULTS)/6_final.def $(TSE_ROOT)/flow/views.tcl
+	for corner in SS TT FF; do \
+	  TSE_CORNER=$$corner TSE_SDC=$(FUNC_SDC) RESULTS_DIR=$(RESULTS) \
+	    $(PNR_RUN) $(TSE_ROOT)/flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
 
 picture: $(REPORTS)/3_place.png
 
