@@ -300,8 +300,8 @@ SLVT share of cells            4.8%              5.9%
 
 The skew is set by the SRAMs, which come early. The flops alone spread over
 33 ps. Sign-off's clocks check passed on the routed design, with a
-mean clk arrival of 208 ps at SS, 29 ps of skew by its own measure and
-33 ps of clock slew.
+mean clk arrival of 207 ps at SS, 26 ps of skew by its own measure, 13 ps of
+skew at the port registers and 33 ps of clock slew.
 
 Stage budget
 ------------
@@ -512,6 +512,18 @@ repair alone, holds it low again and updates the routes
 slew at two thirds of the routed value, so the repair waits for the global
 routes.
 
+Hold between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional constraints take hold off the paths between clk and hclk,
+because the crossings end on synchronizers or held buses. The shift
+constraints have no such exception, and the timer keeps the hold checks of
+the flops' D pins while ``scan_en`` is high. Sign-off therefore found 21
+held-data crossings from ``hclk`` into clk short of hold in shift mode, by up
+to 60 ps at SS, where the clk tree is 85 ps later than the hclk tree. After
+the tree the flow lifts the two hold exceptions, so that repair covers these
+paths in both modes. It cost 114 hold buffers (``runs/07_crossing_hold.rst``).
+
 Detailed route and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -534,7 +546,15 @@ file in ``build/flow/results``    content
 ``6_final.spef``                  extracted parasitics
 ``6_final.sdc``                   constraints as the flow last read them
 ``6_final.odb``                   routed database of the layout tool
+``tse.lef``                       abstract LEF
+``tse_SS.lib``, ``tse_TT.lib``,   timing models, one for each sign-off
+``tse_FF.lib``                    corner (``make views``)
 ================================  =========================================
+
+Each timing model is written in a session with that corner's libraries
+alone, from the functional constraints without their driving cells. With
+several corners loaded, a fast model takes the slow clock to output, and a
+driving cell on the clock port is counted into every arc of the model.
 
 Results by stage
 ~~~~~~~~~~~~~~~~
@@ -547,22 +567,24 @@ times on 8 threads.
 stage               WNS (ps)    TNS      hold (ps)   area um2   time (s)
 ==================  ==========  =======  ==========  =========  ===========
 placement           +28.8       0        ideal       14,574     17
-tree, unrepaired    +3.5        0        -27.5       not kept   with repair
-tree, repaired      +19.0       0        +5.8        14,666     18
-global route        +10.4       0        +6.8        14,987     11
-detailed route      not timed            not timed   14,990     10
-final, extracted    +14.3       0        +2.9        14,990     4
+tree, unrepaired    +3.5        0        -58.8       14,666     with repair
+tree, repaired      +2.0        0        +5.8        14,896     16
+global route        +10.1       0        +7.0        14,996     11
+detailed route      not timed            not timed   14,998     11
+final, extracted    +13.7       0        +4.9        14,998     4
 GDS merge                                                       7
 ==================  ==========  =======  ==========  =========  ===========
 
-Area counts cells and macros (6,001 um2). The tree and its repair added
-3,034 hold buffers and global routing 1,144 more. The routed design has
-54,832 cells with signal pins, 3,121 taps and a utilization of 63%. The
-router left 2 violations (below).
+Area counts cells and macros (6,001 um2). The hold figure before repair is
+that of the crossings. Repair after the tree stops at the setup target, so
+setup then has little to spare, and it grows again on global routes. The
+tree and its repair added 3,148 hold buffers and global routing 1,120 more.
+The routed design has a utilization of 63%, and the router left 2 violations
+(below).
 
-Sign-off's slack, electrical and clocks checks on this layout passed in
-functional mode, with setup +21.4 ps at SS and hold +16.8, +10.6 and +3.0 ps
-at SS, TT and FF. They failed on hold in shift mode only (below).
+Sign-off's slack, electrical and clocks checks on this layout passed in both
+modes at all three corners (``runs/07_crossing_hold.rst``). Its worst setup
+slack was +20.8 ps at SS, and its worst hold slack +4.1 ps at FF.
 
 Open items
 ----------
@@ -571,11 +593,6 @@ Open items
   X nb, which stand directly on X pb and X na. A trial with one row between
   the stacked X macros, as the Y macros have, routed clean. The floorplan
   script is unchanged.
-- In shift mode, sign-off misses hold by up to 60 ps at 21 endpoints, all on
-  the held-data crossings from ``hclk`` into clk. The shift constraints no
-  longer carry crossing exceptions, but the timer keeps the hold checks of
-  the flops' D pins while ``scan_en`` is high. The flow repairs hold in
-  functional mode only, where these paths are excluded.
 - The clock nets have double spacing but not double width on M5 to M7,
   which the kit's layers do not allow.
 - The SRAMs are empty in the GDS.
