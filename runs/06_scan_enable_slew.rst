@@ -74,8 +74,8 @@ After the fix, sign-off's shift mode missed hold at 21 endpoints, by up to
 These are the held-data crossings from ``hclk`` into clk. The shift
 constraints no longer carry the crossing exceptions (commit 94637c4), on the
 ground that no path crosses in shift mode, but the timer keeps the hold
-checks of the flops' D pins while ``scan_en`` is high. The flow repairs hold in
-functional mode only, where these paths are excluded, so it does not see
-them. The layout is not at fault, and we left it as it is.
+checks of the flops' D pins while ``scan_en`` is high. The flow repaired hold in
+functional mode only, where these paths are excluded, so it did not see
+them. ``runs/07_crossing_hold.rst`` takes them up.
 
 Not checked: the other sign-off groups, and shift-mode hold in the flow.

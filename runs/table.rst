@@ -79,3 +79,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 2
      - 14,990 (63%)
+   * - 07_crossing_hold
+     - 0f9566d
+     - GDS, sign-off slack, electrical, clocks
+     - +13.7 (sign-off +20.8)
+     - 0
+     - +4.9 (sign-off +4.1 at FF)
+     - 0
+     - 2
+     - 14,998 (63%)
