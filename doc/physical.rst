@@ -248,7 +248,7 @@ the tree and put back after it, the builder balanced the gate inputs with
 the flops, and the gate and its wire came on top. The SRAMs were then clocked
 40 to 100 ps after the mean flop arrival, the latest sink reached 368 ps,
 and hundreds of SRAM write-data pins fell short of the 50 ps hold that the
-SRAM views ask for. With the pins kept on, the SRAMs are clocked 14 to 40 ps
+SRAM views ask for. With the pins kept on, the SRAMs are clocked 13 to 39 ps
 before the mean, which is inside the skew limit and eases hold into them
 (``runs/04_sram_clocks.rst``).
 
@@ -289,17 +289,17 @@ clock pin taken off its net.
 =============================  ================  ==================
 figure                         after the tree    routed, extracted
 =============================  ================  ==================
-clk latest sink                268.7 ps          244.3 ps
-clk mean sink                  250.3 ps          224.0 ps
-clk skew                       56.5 ps           60.4 ps
-SRAM clock pins                212 to 243 ps     184 to 210 ps
-hclk latest sink, skew         156.7 ps, 6.9 ps  141.0 ps, 4.1 ps
+clk latest sink                268.6 ps          241.8 ps
+clk mean sink                  250.2 ps          223.8 ps
+clk skew                       56.6 ps           57.2 ps
+SRAM clock pins                212 to 243 ps     185 to 211 ps
+hclk latest sink, skew         156.7 ps, 6.9 ps  141.5 ps, 4.1 ps
 flops behind clock gates       99.3%             99.3%
 SLVT share of cells            4.8%              5.9%
 =============================  ================  ==================
 
 The skew is set by the SRAMs, which come early. The flops alone spread over
-33 ps. Sign-off's clocks check passed on the routed design, with a
+30 ps. Sign-off's clocks check passed on the routed design, with a
 mean clk arrival of 207 ps at SS, 26 ps of skew by its own measure, 13 ps of
 skew at the port registers and 33 ps of clock slew.
 
@@ -580,7 +580,7 @@ that of the crossings. Repair after the tree stops at the setup target, so
 setup then has little to spare, and it grows again on global routes. The
 tree and its repair added 3,148 hold buffers and global routing 1,120 more.
 The routed design has a utilization of 63%, and the router left 2 violations
-(below).
+(below). The routed netlist was proved equal to the RTL.
 
 Sign-off's slack, electrical and clocks checks on this layout passed in both
 modes at all three corners (``runs/07_crossing_hold.rst``). Its worst setup
