@@ -58,9 +58,9 @@ We kept the last column. It keeps the gated SRAM clock nets to a few
 microns, which the tree builder does not do on its own, and the clock slew
 at the macros low.
 
-With the moved gates on the tree, the flow's first full run had a latest
-sink of 269 ps and 56 ps of skew after the tree, and 244 ps and 60 ps when
-routed, with the SRAMs 14 to 40 ps ahead of the mean flop arrival.
+With the moved gates on the tree, the flow had a latest sink of 269 ps and
+57 ps of skew after the tree, and 242 ps and 57 ps when routed, with the
+SRAMs 13 to 39 ps ahead of the mean flop arrival.
 
 Hold margin
 -----------
