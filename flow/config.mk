@@ -52,14 +52,12 @@ export POST_CTS_TCL           = $(TSE_ROOT)/flow/cts_finish.tcl
 export TSE_SDC                = $(TSE_ROOT)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Hold is repaired with 5 ps in hand. With 15 ps, repair padded some 3,700
+# scan inputs that met hold by a few picoseconds.
 export HOLD_SLACK_MARGIN      = 5
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(TSE_ROOT)/flow/grt_finish.tcl
-
-# DETAILED ROUTE AND FILL
-# The fill cells are the platform's fillers and decaps.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISHING
 # The kit has no layout of the two SRAMs, so they stay empty cells in the GDS.
