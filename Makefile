@@ -32,8 +32,8 @@ lanes-test:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Sign-off: the command on the routed design, then the project's own targets
-# on the same netlist.
-signoff:
-	signoff run signoff/tse.toml --out $(SIGNOFF_OUT)/tse
-	$(MAKE) targets TARGET_STAGE=6_final
+# Sign-off: the routed design and its views, the command, then the project's
+# own targets on the same netlist.
+signoff: final views
+	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
+	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
