@@ -454,7 +454,7 @@ Global route
 Global routing uses M2 to M7 with the platform's reserve of 25% on each
 layer. The flow repairs slew, load and timing on the global routes, then
 the ``scan_en`` tree (below), and writes the guides. The route ends with no
-overflow. 33 gcell edges use part of their reserve, all of them on the pin
+overflow. 14 gcell edges use part of their reserve, all of them on the pin
 edge of the tables (x = 131 um), where the 256-bit buses come in.
 
 ``make congestion`` routes the repaired design again in OpenROAD and saves
@@ -464,8 +464,8 @@ maps of all layers and of M6 in ``build/flow/reports``, with these figures:
 region                      all layers,  all layers,  M6, mean     M6, highest
                             mean         highest
 ==========================  ===========  ===========  ===========  ===========
-lane street                 61%          92%          51%          100%
-over the negative macros    88%          100%         54%          100%
+lane street                 61%          91%          51%          100%
+over the negative macros    87%          100%         54%          100%
 ==========================  ===========  ===========  ===========  ===========
 
 Over the macros only M5 to M7 are free, which is why the all-layer figure is
@@ -478,15 +478,15 @@ The map above is M6, from free (blue) to full (dark red). The capture macros
 stand at the west edge and near the middle, the tables at about two
 thirds. The maps show:
 
-- The lane street has no bin over capacity. Its busiest bins, at 92%, lie
+- The lane street has no bin over capacity. Its busiest bins, at 91%, lie
   along the pin edge of the positive macros.
 - M6 is the one east-west layer over the negative macros, and it is about
   half used there. 251 signal nets cross the column on M6 over the macros,
-  against 1,350 tracks, and 504 more pass through the 40 um gap between the
+  against 1,350 tracks, and 506 more pass through the 40 um gap between the
   X and Y macros on M2, M4 and M6. For DR-10 this means the column is not a
   bottleneck, with nearly four fifths of its M6 tracks free.
 - The placer did not keep all of the arithmetic in the street, though. All
-  284 accumulator flops, 349 of the 732 tree flops and 1,598 of the 6,880
+  284 accumulator flops, 350 of the 732 tree flops and 1,600 of the 6,880
   lane flops stand east of the middle of the negative column, so the nets
   that cross are lane and tree nets as well as subband sums. The
   placement has no region that holds these units in the street.
