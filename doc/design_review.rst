@@ -5,7 +5,6 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan against the
 requirements found DR-15 to DR-19. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-A cover marked *open* does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +65,8 @@ A cover marked *open* does not exist yet.
        sink. An RVT ICGx4 driving 32 flops takes 61 ps.
      - Budget the latest sink at 333 ps nominal with SLVT gates, measured
        with derates after the tree.
-     - *open*: own insertion and skew script after clock tree synthesis
+     - ``make clock-report`` (``scripts/clock_report.tcl``) on the routed
+       design, at SS with derates, over every flop and SRAM clock pin
    * - DR-8
      - serious
      - No M7 straps, so the core grid is cut off from the M9 supply pins.
@@ -83,7 +83,8 @@ A cover marked *open* does not exist yet.
      - minor
      - Trees east of the negative column put 896 lane outputs across it.
      - Trees and accumulators sit in the lane street.
-     - global-route congestion map (*open* until the first global route)
+     - ``make congestion``, the global-route maps by layer and region
+       (``doc/physical.rst``)
    * - DR-11
      - minor
      - With the capture gate off while armed, a start-of-block after idle
@@ -95,7 +96,8 @@ A cover marked *open* does not exist yet.
      - minor
      - The IR budget was derived at 0.7 V.
      - Power and drop are judged at SS, 12.6 mV.
-     - *open*: signoff ir at SS with the macro powers
+     - signoff ir at SS with the macro powers (missed in the first runs,
+       listed in ``signoff/pending``)
    * - DR-13
      - minor
      - W = 3 outruns the solver and W = 17 overflows the sums.
