@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it. A second reading of the plan against the
+The plan was reviewed before design work by working concrete cases through
+it, which found DR-1 to DR-14. A second reading of the plan against the
 requirements found DR-15 to DR-19. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 
