@@ -75,6 +75,9 @@ proc place_in_column {inst x y orientation step} {
 lappend north x_table $table_x R0
 lappend south y_table $table_x R0
 
+# A stacked macro keeps a row below the one above it. Its rd_out[0] pin is
+# 48 nm from the bottom edge, and with the macros abutted the wire from it
+# broke the M4 spacing to the lower macro.
 set column_top {}
 foreach {role x orientation} $north {
     set inst [dict get $macro $role]
@@ -82,7 +85,7 @@ foreach {role x orientation} $north {
     set top [expr {[dict exists $column_top $x] ? [dict get $column_top $x] : $core_top}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     place_in_column $inst $x [snap [expr {$top - $height}] $row_height $core_bottom] $orientation -$row_height
-    dict set column_top $x [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    dict set column_top $x [expr {[[$inst getBBox] yMin] / double($dbu) - $row_height}]
 }
 
 set column_bottom {}
