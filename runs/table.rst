@@ -88,3 +88,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 2
      - 14,998 (63%)
+   * - 12_second_signoff
+     - e1c70ed
+     - GDS, whole sign-off
+     - +20.8
+     - 0
+     - +4.1
+     - 0
+     - 2
+     - 62.6% utilization

@@ -1,0 +1,89 @@
+# Transmitter skew and imbalance estimator (tse)
+
+The estimator watches the frequency-domain blocks that the equalizer of a
+coherent optical DSP forwards on a 256-bit tap, pairs every bin with its
+mirror, accumulates five moments of each pair into two SRAM moment tables,
+and when a window of blocks closes solves for skew, gain and phase corrections
+of the XI, XQ, YI and YQ lanes. The corrections go to the transmit
+predistorter over a 64-bit valid/ready link, and a 32-bit AHB-Lite slave
+configures the block and reads its tables. It is hardened flat in ASAP7 as
+one hard macro at 941 ps (1.0625 GHz), with ten SRAM macros and eight pair
+lanes per polarization (``LANES`` = 8).
+
+<img src="doc/tse_place.png" alt="placement density of the estimator with its ten SRAMs" width="360">
+
+## Status
+
+**Not signed off.** The RTL, the reference model and the testbench are
+complete at full size, the RTL passes its bench, coverage and mutants in
+sign-off, and the design is routed to GDS. The whole sign-off run fails on
+the two items in `signoff/pending`: the static IR drop and two router
+spacing markers beside the stacked X capture SRAMs.
+
+Figures come from the runs named in the last column; each run has a record
+in `runs/`.
+
+| target | specification | measured | run (commit) |
+|---|---|---|---|
+| throughput | at most 512 cycles a block | 384 (bench `workload`) | 12_second_signoff (e1c70ed) |
+| placed cells | about 51,000 | 54,915 | 12_second_signoff (e1c70ed) |
+| setup at SS, func | 941 ps, 5% OCV, 28 ps | +20.8 ps | 12_second_signoff (e1c70ed) |
+| hold at FF, func and shift | 8 ps uncertainty | +4.1 ps | 12_second_signoff (e1c70ed) |
+| scan shift setup, SS | 200 MHz | +2,932 ps | 12_second_signoff (e1c70ed) |
+| compute clock insertion | at most 350 ps, latest sink, SS, derated | 241.8 ps | own clock report, 12_second_signoff (e1c70ed) |
+| compute clock skew | within 80 ps, flops and SRAM clock pins | 57.2 ps | own clock report, 12_second_signoff (e1c70ed) |
+| idle power | at most 15% of full load | 12.0% | own script, 12_second_signoff (e1c70ed) |
+| quarter-load power | at most 40% of full load | 33.2% | own script, 12_second_signoff (e1c70ed) |
+| flops behind clock gates | at least 90% | 99.3% | own clock report, 12_second_signoff (e1c70ed) |
+| SLVT share | at most 28% | 5.9% | own clock report, 12_second_signoff (e1c70ed) |
+| static IR drop | 2% a rail | 3.43% VDD, 2.70% VSS (missed) | 12_second_signoff (e1c70ed) |
+| routing | no router marker | 2 M4 spacing markers (missed) | 12_second_signoff (e1c70ed) |
+| DRC, LVS, equivalence, crossings | clean | pass | 12_second_signoff (e1c70ed) |
+| scan | 16 chains, 200 MHz shift | 16 chains flushed | own script, 12_second_signoff (e1c70ed) |
+| coverage | 90% lines and branches | 99.7% and 98.7% | 12_second_signoff (e1c70ed) |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 12_second_signoff (e1c70ed) |
+
+Full load is a captured block every block period (384 cycles at eight
+lanes). A tap that sends whole blocks every 256 cycles gives one every 512
+cycles, because a start-of-block then comes only on a multiple of 256 cycles.
+Power and drop rest on the kit's typical-only SRAM views and are estimates.
+The sign-off level is flat, so sign-off's own timing is the flat timing.
+
+The outline is 191.70 x 128.52 um (core 189.54 x 126.36 um), from 54%
+utilization of the first eight-lane netlist; `doc/physical.rst` derives it.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`spec.rst`), interface, physical notes, RTL units, model, verification, design review |
+| `rtl/` | SystemVerilog RTL, one module a file; `rtl/models/` holds the SRAM and clock-gate models for simulation |
+| `model/` | bit-exact reference model in Python |
+| `tb/` | testbench `tse_tb`, and the bench at the other lane counts |
+| `tests/` | model tests, unit benches, scan and reset benches, and the bench vectors in `tests/cases/` |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for OpenROAD-flow-scripts |
+| `scripts/` | the project's own checks: floorplan, clock, scan flush, reset, power ratios, IR feed points |
+| `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off,
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
+with numpy and pytest, and the tools for synthesis, place and route,
+simulation and equivalence listed in `tools/README.rst`.
+
+## Tests
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the model tests, the testbench with its coverage and mutants in
+sign-off, the bench at the other lane counts, the flow through detailed
+placement with its own checks, the equivalence of the placed netlist with the
+RTL, the floorplan check and sign-off's early run on the placed design.
+`make signoff` builds the routed design, runs the whole sign-off and then the
+project's own target scripts.
