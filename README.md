@@ -52,6 +52,42 @@ The sign-off level is flat, so sign-off's own timing is the flat timing.
 The outline is 191.70 x 128.52 um (core 189.54 x 126.36 um), from 54%
 utilization of the first eight-lane netlist; `doc/physical.rst` derives it.
 
+## RTL freeze
+
+The RTL is frozen at 44df42a. Later RTL changes need a reason from a report,
+a review or a failing test. The last changes before the freeze, each with its
+reason:
+
+| commit | change | reason |
+|---|---|---|
+| 1c0c34b | CTRL writes take one wait state | synthesis path report: `hwdata` to `hreadyout` missed hclk by 9 ps with the layout derate, and the bench saw `hreadyout` follow `hwdata` within a cycle |
+| e7d7332, 422f8a6 | the 12x12 square and the moment trees take two stages | placed timing: -37.0 ps on the P_neg tree, -3.7 ps on the square (`runs/03_pipelined_trees.rst`) |
+| 44df42a | `LANES` = 8 by default | trial synthesis: eight lanes come nearest 51,000 placed cells (`runs/01_lanes.rst`) |
+
+The outline at 54% starting utilization is a fixed target from here on. It
+came from the first eight-lane netlist: 6,933 um2 of cells and 6,001 um2 of
+macros (8 x 361 and 2 x 1,556 um2) give a 3:2 core of 189.54 x 126.36 um
+(23,953 um2) inside a die of 191.70 x 128.52 um (`doc/physical.rst`,
+Outline).
+
+## Open items
+
+- Static IR drop misses 2% on both rails at the west-edge capture SRAMs
+  (`signoff/pending`).
+- Two router spacing markers beside the stacked X capture SRAMs
+  (`signoff/pending`).
+- The SRAM clock pins are not moved onto the register tree after it is
+  built. Moving them clocked the SRAMs up to 100 ps after the flops and
+  pushed the latest sink to 368 ps, so each SRAM gate stands beside its
+  macro's clock pin instead (`runs/04_sram_clocks.rst`).
+- Clock nets have double spacing on M5 to M7 but not double width, which
+  the router cannot keep on this kit's M6 and M7 (`runs/05_first_route.rst`).
+- No metal fill. The SRAM timing, power and drop rest on typical-only
+  abstract views and are estimates.
+- The DR-15 fix leaves gain and phase to windows of independent content and
+  skew to windows of diagonal training content, which the equalizer must
+  select (`doc/spec.rst`, Solver).
+
 ## Layout of the repository
 
 | folder | contents |
