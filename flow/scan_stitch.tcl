@@ -45,13 +45,13 @@ proc order_stripe {stripe} {
 }
 
 # No chain ends on the first stage of a synchronizer, which would then
-# drive a scan output.
+# drive a scan output. The last flop that is not such a stage moves to the end.
 proc move_synchronizer_from_end {chain} {
     set last [lindex $chain end]
     if {![string match *stage1_q* [$last getName]]} { return $chain }
     for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
         if {![string match *stage1_q* [[lindex $chain $index] getName]]} {
-            return [lreplace [linsert $chain $index $last] end end]
+            return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
         }
     }
     utl::error FLW 941 "A chain holds only synchronizer first stages."
