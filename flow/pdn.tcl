@@ -17,8 +17,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offs
 # the spacing rules allow. Straps under 0.5 um may stand 0.04 um apart, where
 # wider ones need 0.5 or 1.0 um along their length, so narrow straps cover
 # more of the layer.
-add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.04 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
