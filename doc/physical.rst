@@ -63,11 +63,11 @@ so MY faces them east.
 macro       instance     lower left (um)      orientation
 ==========  ===========  ===================  ===========
 X pa        capture 0    1.080, 105.840       MY
-X pb        capture 1    1.080, 84.240        MY
+X pb        capture 1    1.080, 84.000        MY
 Y pa        capture 4    1.080, 22.992        MY
 Y pb        capture 5    1.080, 1.104         MY
 X nb        capture 3    87.912, 105.840      R0
-X na        capture 2    87.912, 84.240       R0
+X na        capture 2    87.912, 84.000       R0
 Y nb        capture 7    87.912, 22.992       R0
 Y na        capture 6    87.912, 1.104        R0
 table X     table 0      131.166, 80.496      R0
@@ -102,9 +102,12 @@ Only the subband sums cross the negative column, on M6 over the macros. The
 ``flow/macros.tcl`` places the macros by role, found from their instance
 names. ``place_macro`` puts the pins on tracks, which can lift a macro past
 the core edge by a fraction of a row, so the script steps it back a row and
-stacks the next macro below the one actually placed. It stops the flow on an
-orientation other than R0 or MY, a macro outside the core or two macros that
-overlap.
+stacks the next macro below the one actually placed. A stacked X macro
+stands one row below the macro above it. Abutted, the wire from ``rd_out[0]``,
+48 nm above the bottom edge of the upper macro, broke the M4 spacing to the
+lower one. The Y columns are stacked from the south and get a gap of 0.288 um
+from the row snap. The script stops the flow on an orientation other than R0
+or MY, a macro outside the core or two macros that overlap.
 
 Pins
 ----
@@ -148,55 +151,103 @@ Power grid
 
 There is one supply pair, VDD and VSS.
 
-======  ===========  ==========  ===========  =====================
+======  ===========  ==========  ===========  ==============================
 layer   direction    width (um)  pitch (um)   role
-======  ===========  ==========  ===========  =====================
+======  ===========  ==========  ===========  ==============================
 M1, M2  horizontal   0.018       0.54         cell rails
 M5      vertical     0.12        5.4          core straps
-M5      vertical     0.12        2.7          SRAM grid over M4 pins
+M5      vertical     0.216       1.35         SRAM grid over M4 pins
 M6      horizontal   0.288       5.4          core straps
 M7      vertical     0.544       10.8         joins M6 to M8
-M8      horizontal   1.6         10.8         top mesh
-M9      vertical     1.6         10.8         top mesh, supply pins
-======  ===========  ==========  ===========  =====================
+M7      vertical     0.544       5.4          joins M6 to M8 over the SRAMs
+M8      horizontal   0.48        1.04         top mesh
+M9      vertical     0.48        1.04         top mesh, supply pins
+======  ===========  ==========  ===========  ==============================
 
 Pitches are for one net, with the other net beside it. M6 and M8 both run
 horizontally, so without the M7 straps the core grid would be cut off from
-the supply pins. The M7 straps take about 13% of the M7 tracks from signal
-routing. The V6 arrays use a cut pitch of 0.08 um and the V8 arrays 0.114 um,
-because the default arrays break the spacing rules of those cuts at sign-off.
-M8 and M9 carry nothing else. The supply pins are the M9 straps.
+the supply pins. Over the SRAMs the macro grid's M7 straps take the place of
+the core ones at half their pitch. The M7 straps take 13% of the M7 tracks
+over the core as a whole and about a quarter over the SRAMs, where few
+signals run north. The SRAM grid's M5 straps take about 40% of M5 over the
+macros. The V6 arrays use a cut pitch of 0.08 um and the V8 arrays 0.114 um,
+because the default arrays break the spacing rules of those cuts at
+sign-off.
+
+M8 and M9 carry nothing else. A strap under 0.5 um wide may stand 0.04 um
+from its neighbour, whereas a wider one needs 0.5 um and one of 1 um or more
+needs 1.0 um along a long run. Straps of 0.48 um at 1.04 um therefore give
+each net 46% of both layers, against 15% for straps of 1.6 um at 10.8 um.
+The supply pins are the M9 straps.
 
 IR drop
 ~~~~~~~
 
-We size the grid at SS (0.63 V, 100 C), where 2% is 12.6 mV. We take the
-block at about 75 mW, of which the macros draw 34 mW (3 mW for each
-128x64 and 5 mW for each 64x256 macro). That is 119 mA in all and 54 mA in
-the macros, over 0.0246 mm2, or 4.8 uA/um2 on average.
+Sign-off checks static drop at SS (0.63 V), where its 2% limit is 12.6 mV.
+We keep each rail under about 1.6% to leave margin. Sign-off's power run puts
+the block at 62 mW, of which the macros take most (3 mW for each 128x64 and
+5 mW for each 64x256 macro, plus their Liberty power).
 
-The feed points stand on the M9 straps under an assumed bump array, with each
-rail's bumps 40 um apart and 16 um pads. Each bump then feeds a 40 um square,
-7.7 mA on average. Two stacked 128x64 macros put 9.6 mA into 722 um2, so the
-worst square carries about 12.7 mA. Sheet resistances are taken as 0.4 ohm
-a square on M7 to M9 and 0.38 and 0.46 on M6 and M5.
+The feed points stand on the M9 straps under an assumed bump array. Each
+rail's bumps are 40 um apart with 16 um pads, the VDD column centred 10 um
+west of the die centre and the VSS column 10 um east of it, and the rows
+centred. ``scripts/power_sources.py`` writes the points into
+``signoff/power_sources.toml`` from the routed DEF, and must be rerun
+whenever the M9 straps move.
 
-- M8 and M9 mesh. Straps of 1.6 um every 10.8 um give 2.7 ohm a square for
-  each direction. Spreading 12.7 mA from a 16 um pad over a 40 um square
-  drops about 3.3 mV.
-- M7. A strap carries 0.05 mA/um between M8 crossings 10.8 um apart, at
-  0.74 ohm/um, which drops 0.6 mV.
-- M6. A strap carries 0.026 mA/um between M7 straps 10.8 um apart, at
-  1.32 ohm/um, which drops 0.5 mV.
-- Rails. M1 and M2 together carry 2.6 uA/um between M5 straps 5.4 um apart,
-  which drops 0.3 mV.
-- SRAM grid. A 128x64 macro draws 4.8 mA through six M5 straps of each net,
-  fed from M6 every 5.4 um, which drops 0.5 mV.
+The array leaves the west edge far from VDD. A VDD pad at x = 5.85 um would
+overhang the die, so the westmost VDD pads are centred at 45.85 um, 28 to
+45 um from the west capture macros (x = 1 to 18 um). The westmost VSS pads
+are at 25.85 um, which is why VDD is the worse rail.
 
-The sum is about 5.2 mV, 0.8% of the supply, which leaves room for the vias
-and for the share of the limit that the chip level takes. This is an estimate
-from a strap model. Sign-off's static IR check on the routed design is the
-measurement.
+The first routed grid had M8 and M9 straps of 1.6 um every 10.8 um and an
+SRAM grid of M5 alone (0.12 um every 2.7 um). Sign-off measured 21.6 mV
+(3.43%) on VDD at X pa and 17.0 mV (2.70%) on VSS at Y pb. Its drop map
+showed:
+
+- The cells just east of X pa had already lost 12.6 mV of the 21.6 mV, so
+  most of the drop lay between the pads and the west edge, not in the
+  macro.
+- Current reaches the west edge from the pads on M8 alone, since M9 runs
+  north and M6 is mostly signal. Sign-off takes 0.4 ohm a square for M7 to
+  M9, so 1.6 um straps every 10.8 um make 2.7 ohm a square.
+- Each 128x64 macro was fed through about 30 two-cut V5 vias and 10 V6
+  arrays, and its M5 straps met M6 only every 5.4 um.
+
+We measured each candidate grid with sign-off's own solver script on a
+routed layout, the old grid removed and the new one built on it. That set-up
+gave sign-off's figures for the first grid to 0.01 mV. Power and the rule
+for the feed points are the same in every row. The first six rows are on the
+first routed layout and the last three on the routed layout of the grid at
+1.08 um. The rows marked as trials break the M8 and M9 spacing rule and were
+measured only.
+
+================================================  =========  =========
+grid                                              VDD (mV)   VSS (mV)
+================================================  =========  =========
+first grid                                        21.6       17.0
+SRAM M5 0.216 um every 1.35 um                    20.2       15.2
+M8, M9 2.0 um every 5.4 um (trial)                12.7       8.5
+with the SRAM M5 above                            11.4       6.6
+M8, M9 2.0 um every 4.32 um (trial)               9.9        6.2
+and M7 every 5.4 um over the SRAMs                8.5        5.2
+M8, M9 0.48 um every 1.08 um, SRAM M5 and M7      10.3       5.9
+the same with SRAM M7 every 2.7 um                9.6        4.9
+M8, M9 0.48 um every 1.04 um, SRAM M5 and M7      9.7        5.3
+================================================  =========  =========
+
+The first rows fit a drop of about 5.5 mV for each ohm a square of M8 and M9
+on VDD, plus 6.7 mV in the rest of the grid. In the first grid the top mesh
+therefore took about 15 mV. The final grid has 0.87 ohm a square on M8 and
+M9. Of the drop left on VDD, about 6.7 mV is lost before the rows east of
+the west macros and about 3.4 mV in the stack from M7 down to the M4 pins.
+Halving the core M7 pitch gained only 0.2 mV for another 13% of the M7
+tracks, and halving the SRAM grid's M7 pitch 0.7 mV for half of the M7
+tracks over the macros, so neither was taken.
+
+Sign-off on the final layout measured 10.1 mV (1.60%) on VDD and 5.6 mV
+(0.90%) on VSS, both at Y pb (``runs/11_ir_grid.rst``). The rest of the
+margin under the limit is left for the chip level.
 
 Clock tree and gating
 ---------------------
@@ -579,8 +630,8 @@ Area counts cells and macros (6,001 um2). The hold figure before repair is
 that of the crossings. Repair after the tree stops at the setup target, so
 setup then has little to spare, and it grows again on global routes. The
 tree and its repair added 3,148 hold buffers and global routing 1,120 more.
-The routed design has a utilization of 63%, and the router left 2 violations
-(below). The routed netlist was proved equal to the RTL.
+The routed design has a utilization of 63%. The router left 2 violations
+until the stacked X macros were set a row apart. The routed netlist was proved equal to the RTL.
 
 Sign-off's slack, electrical and clocks checks on this layout passed in both
 modes at all three corners (``runs/07_crossing_hold.rst``). Its worst setup
@@ -589,13 +640,8 @@ slack was +20.8 ps at SS, and its worst hold slack +4.1 ps at FF.
 Open items
 ----------
 
-- The router leaves 2 M4 spacing violations at ``rd_out[0]`` of X pa and
-  X nb, which stand directly on X pb and X na. A trial with one row between
-  the stacked X macros, as the Y macros have, routed clean. The floorplan
-  script is unchanged.
 - The clock nets have double spacing but not double width on M5 to M7,
   which the kit's layers do not allow.
 - The SRAMs are empty in the GDS.
-- Sign-off's static IR drop on the first routed layout was 3.43% on VDD and
-  2.70% on VSS, over the 2% limit, with the peaks on the west capture macros
-  (``runs/10_first_signoff.rst``).
+- The static drop rests on the assumed bump array. Another array needs new
+  feed points and a new measurement.

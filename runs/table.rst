@@ -97,3 +97,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 2
      - 62.6% utilization
+   * - 11_ir_grid
+     - f3ba57f
+     - GDS, sign-off routing, grid, ir, slack, electrical, clocks
+     - +20.1 (sign-off +26.1)
+     - 0
+     - +5.7 (sign-off +5.1 at FF)
+     - 0
+     - 0
+     - 14,999 (63%)
