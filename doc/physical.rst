@@ -631,7 +631,8 @@ that of the crossings. Repair after the tree stops at the setup target, so
 setup then has little to spare, and it grows again on global routes. The
 tree and its repair added 3,148 hold buffers and global routing 1,120 more.
 The routed design has a utilization of 63%. The router left 2 violations
-until the stacked X macros were set a row apart. The routed netlist was proved equal to the RTL.
+until the stacked X macros were set a row apart. The routed netlist was
+proved equal to the RTL.
 
 Sign-off's slack, electrical and clocks checks on this layout passed in both
 modes at all three corners (``runs/07_crossing_hold.rst``). Its worst setup

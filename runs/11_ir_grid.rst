@@ -28,13 +28,10 @@ macro was fed through about 30 two-cut V5 vias and M5 straps 2.7 um apart.
 
 We rebuilt candidate grids on the routed layout and ran sign-off's own
 solver script on them, which gave the sign-off figures of the first grid to
-0.01 mV. Wide straps at a tight pitch helped most, but pdngen warned that
-2 um straps need 1.0 um of spacing along their length::
-
-  [WARNING PDN-9521] Spacing (0.1600 um) specified for layer M8 is less than the 1.0000 um that wires of 189.5400 um length need.
-
-The spacing table allows 0.04 um below 0.5 um of width, so straps of
-0.48 um give more metal than any legal wide strap. The trials are tabled
+0.01 mV. Wide straps at a tight pitch helped most, but the layout tool
+warned that 2 um straps need 1.0 um of spacing along their length. The
+spacing table of M8 and M9 allows 0.04 um below 0.5 um of width, so straps
+of 0.48 um give more metal than any legal wide strap. The trials are tabled
 in the physical notes (IR drop).
 
 The two spacing violations were at ``rd_out[0]`` of X pa and X nb, 48 nm
@@ -95,5 +92,6 @@ take about a quarter of the tracks.
 245.4 ps, mean 229.6 ps, skew 49.1 ps, SRAM clock pins from 196.3 to
 226.0 ps, hclk skew 5.4 ps.
 
-Not run on this layout: DRC, LVS, antenna and the other sign-off checks.
-The equivalence of the routed netlist was not checked again.
+``make equivalence`` proved the placed netlist of this layout equal to the
+RTL. Not run on this layout: LVS, antenna, the other sign-off checks and the
+equivalence of the routed netlist.
