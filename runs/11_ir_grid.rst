@@ -92,6 +92,8 @@ take about a quarter of the tracks.
 245.4 ps, mean 229.6 ps, skew 49.1 ps, SRAM clock pins from 196.3 to
 226.0 ps, hclk skew 5.4 ps.
 
-``make equivalence`` proved the placed netlist of this layout equal to the
-RTL. Not run on this layout: LVS, antenna, the other sign-off checks and the
-equivalence of the routed netlist.
+Sign-off's DRC passed on its sample of 52 of the 260 windows, with the
+narrow M8 and M9 straps 0.04 um apart. ``make equivalence`` proved the
+placed netlist of this layout equal to the RTL. Not run on this layout: LVS,
+antenna, the other sign-off checks and the equivalence of the routed
+netlist.
