@@ -1,15 +1,15 @@
 name,figure,value
 tse,bench_block_cycles,384
-tse,cell_area_um2,8906.03
+tse,cell_area_um2,8906.81
 tse,core_area_um2,23950.3
 tse,die_area_um2,24637.3
 tse,excepted_endpoints,112
 tse,exceptions,7
-tse,hold_slack_ns,0.004107
+tse,hold_slack_ns,0.005147
 tse,max_delays_ns,0.941
 tse,period_ns,0.941
-tse,power_mw,62.3429
-tse,setup_slack_ns,0.020808
+tse,power_mw,62.3338
+tse,setup_slack_ns,0.026143
 tse,synth_cells,47575
 tse,timed_endpoints,49023
-tse,wire_length_um,373783
+tse,wire_length_um,372822

@@ -106,3 +106,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 14,999 (63%)
+   * - 13_signoff_pass
+     - adfe717
+     - GDS, whole sign-off, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.6% utilization
