@@ -14,40 +14,41 @@ lanes per polarization (``LANES`` = 8).
 
 ## Status
 
-**Not signed off.** The RTL, the reference model and the testbench are
-complete at full size, the RTL passes its bench, coverage and mutants in
-sign-off, and the design is routed to GDS. The whole sign-off run fails on
-the two items in `signoff/pending`: the static IR drop and two router
-spacing markers beside the stacked X capture SRAMs.
+**Signed off at 941 ps.** The whole `signoff run` on the routed layout of
+adfe717 ended in `SIGNOFF PASS tse: 28 passed`, and the project's own target
+scripts pass on the same netlist (`runs/13_signoff_pass.rst`). The list of
+open items in `signoff/pending` is empty.
 
 Figures come from the runs named in the last column; each run has a record
 in `runs/`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | at most 512 cycles a block | 384 (bench `workload`) | 12_second_signoff (e1c70ed) |
-| placed cells | about 51,000 | 54,915 | 12_second_signoff (e1c70ed) |
-| setup at SS, func | 941 ps, 5% OCV, 28 ps | +20.8 ps | 12_second_signoff (e1c70ed) |
-| hold at FF, func and shift | 8 ps uncertainty | +4.1 ps | 12_second_signoff (e1c70ed) |
-| scan shift setup, SS | 200 MHz | +2,932 ps | 12_second_signoff (e1c70ed) |
-| compute clock insertion | at most 350 ps, latest sink, SS, derated | 241.8 ps | own clock report, 12_second_signoff (e1c70ed) |
-| compute clock skew | within 80 ps, flops and SRAM clock pins | 57.2 ps | own clock report, 12_second_signoff (e1c70ed) |
-| idle power | at most 15% of full load | 12.0% | own script, 12_second_signoff (e1c70ed) |
-| quarter-load power | at most 40% of full load | 33.2% | own script, 12_second_signoff (e1c70ed) |
-| flops behind clock gates | at least 90% | 99.3% | own clock report, 12_second_signoff (e1c70ed) |
-| SLVT share | at most 28% | 5.9% | own clock report, 12_second_signoff (e1c70ed) |
-| static IR drop | 2% a rail | 3.43% VDD, 2.70% VSS (missed) | 12_second_signoff (e1c70ed) |
-| routing | no router marker | 2 M4 spacing markers (missed) | 12_second_signoff (e1c70ed) |
-| DRC, LVS, equivalence, crossings | clean | pass | 12_second_signoff (e1c70ed) |
-| scan | 16 chains, 200 MHz shift | 16 chains flushed | own script, 12_second_signoff (e1c70ed) |
-| coverage | 90% lines and branches | 99.7% and 98.7% | 12_second_signoff (e1c70ed) |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 12_second_signoff (e1c70ed) |
+| throughput | at most 512 cycles a block | 384 (bench `workload`) | 13_signoff_pass (adfe717) |
+| placed cells | about 51,000 | 55,075 | 13_signoff_pass (adfe717) |
+| setup at SS, func | 941 ps, 5% OCV, 28 ps | +26.1 ps | 13_signoff_pass (adfe717) |
+| hold at FF, func and shift | 8 ps uncertainty | +5.1 ps | 13_signoff_pass (adfe717) |
+| scan shift setup, SS | 200 MHz | +2,944 ps | 13_signoff_pass (adfe717) |
+| compute clock insertion | at most 350 ps, latest sink, SS, derated | 245.4 ps | own clock report, 13_signoff_pass (adfe717) |
+| compute clock skew | within 80 ps, flops and SRAM clock pins | 49.1 ps | own clock report, 13_signoff_pass (adfe717) |
+| idle power | at most 15% of full load | 11.9% | own script, 13_signoff_pass (adfe717) |
+| quarter-load power | at most 40% of full load | 33.2% | own script, 13_signoff_pass (adfe717) |
+| flops behind clock gates | at least 90% | 99.3% | own clock report, 13_signoff_pass (adfe717) |
+| SLVT share | at most 28% | 4.4% | own clock report, 13_signoff_pass (adfe717) |
+| static IR drop | 2% a rail | 1.60% VDD, 0.90% VSS | 13_signoff_pass (adfe717) |
+| routing, DRC, LVS, equivalence, crossings | clean | pass | 13_signoff_pass (adfe717) |
+| scan | 16 chains, 200 MHz shift | 16 chains flushed | own script, 13_signoff_pass (adfe717) |
+| four-state reset | no control output unknown | pass | own script, 13_signoff_pass (adfe717) |
+| coverage | 90% lines and branches | 99.7% and 98.7% | 13_signoff_pass (adfe717) |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 13_signoff_pass (adfe717) |
 
 Full load is a captured block every block period (384 cycles at eight
 lanes). A tap that sends whole blocks every 256 cycles gives one every 512
 cycles, because a start-of-block then comes only on a multiple of 256 cycles.
-Power and drop rest on the kit's typical-only SRAM views and are estimates.
-The sign-off level is flat, so sign-off's own timing is the flat timing.
+Power and drop rest on the kit's typical-only SRAM views and are estimates,
+and the drop rests on the assumed bump array of `doc/physical.rst`. DRC ran
+on the 52 of 260 windows that the command draws by default. The sign-off
+level is flat, so sign-off's own timing is the flat timing.
 
 The outline is 191.70 x 128.52 um (core 189.54 x 126.36 um), from 54%
 utilization of the first eight-lane netlist; `doc/physical.rst` derives it.
@@ -72,10 +73,6 @@ Outline).
 
 ## Open items
 
-- Static IR drop misses 2% on both rails at the west-edge capture SRAMs
-  (`signoff/pending`).
-- Two router spacing markers beside the stacked X capture SRAMs
-  (`signoff/pending`).
 - The SRAM clock pins are not moved onto the register tree after it is
   built. Moving them clocked the SRAMs up to 100 ps after the flops and
   pushed the latest sink to 368 ps, so each SRAM gate stands beside its
@@ -83,10 +80,13 @@ Outline).
 - Clock nets have double spacing on M5 to M7 but not double width, which
   the router cannot keep on this kit's M6 and M7 (`runs/05_first_route.rst`).
 - No metal fill. The SRAM timing, power and drop rest on typical-only
-  abstract views and are estimates.
+  abstract views and are estimates, and the SRAMs have no layout in the GDS.
 - The DR-15 fix leaves gain and phase to windows of independent content and
   skew to windows of diagonal training content, which the equalizer must
-  select (`doc/spec.rst`, Solver).
+  select (`doc/spec.rst`, Solver). The fourth-order sums are read by
+  software only.
+- The bench does not reach the wrap of the sequence number at 256 or of the
+  counters at 2^16 (`doc/verification.rst`).
 
 ## Layout of the repository
 
