@@ -337,17 +337,21 @@ holds:
 placed DEF, which has no tree, and on a copy of the routed DEF with one SRAM
 clock pin taken off its net.
 
-=============================  ================  ==================
-figure                         after the tree    routed, extracted
-=============================  ================  ==================
-clk latest sink                268.6 ps          241.8 ps
-clk mean sink                  250.2 ps          223.8 ps
-clk skew                       56.6 ps           57.2 ps
-SRAM clock pins                212 to 243 ps     185 to 211 ps
-hclk latest sink, skew         156.7 ps, 6.9 ps  141.5 ps, 4.1 ps
-flops behind clock gates       99.3%             99.3%
-SLVT share of cells            4.8%              5.9%
-=============================  ================  ==================
+The first two columns are for the layout before the grid of
+``runs/11_ir_grid.rst``, the third for the signed-off layout of
+``runs/13_signoff_pass.rst``.
+
+=============================  ================  ==================  ==================
+figure                         after the tree    routed, extracted   signed off
+=============================  ================  ==================  ==================
+clk latest sink                268.6 ps          241.8 ps            245.4 ps
+clk mean sink                  250.2 ps          223.8 ps            229.6 ps
+clk skew                       56.6 ps           57.2 ps             49.1 ps
+SRAM clock pins                212 to 243 ps     185 to 211 ps       196 to 226 ps
+hclk latest sink, skew         156.7 ps, 6.9 ps  141.5 ps, 4.1 ps    141.4 ps, 5.4 ps
+flops behind clock gates       99.3%             99.3%               99.3%
+SLVT share of cells            4.8%              5.9%                4.4%
+=============================  ================  ==================  ==================
 
 The skew is set by the SRAMs, which come early. The flops alone spread over
 30 ps. Sign-off's clocks check passed on the routed design, with a
@@ -636,7 +640,10 @@ proved equal to the RTL.
 
 Sign-off's slack, electrical and clocks checks on this layout passed in both
 modes at all three corners (``runs/07_crossing_hold.rst``). Its worst setup
-slack was +20.8 ps at SS, and its worst hold slack +4.1 ps at FF.
+slack was +20.8 ps at SS, and its worst hold slack +4.1 ps at FF. The table
+is for the layout before the grid of ``runs/11_ir_grid.rst``. On the layout
+with that grid and the macro gap, the whole sign-off passed with +26.1 ps of
+setup at SS and +5.1 ps of hold at FF (``runs/13_signoff_pass.rst``).
 
 Open items
 ----------
