@@ -475,8 +475,10 @@ violating endpoints               4
 hclk and crossings                met
 ================================  ==================
 
-The WNS is within 5% of the period (47 ps). The late paths are RTL stages
-over the 700 ps budget:
+The table is for the first placement. The WNS is within 5% of the period
+(47 ps). The late paths were RTL stages over the 700 ps budget, and were
+split in the RTL, after which placement met the clock with +28.8 ps and no
+failing endpoint (``runs/03_pipelined_trees.rst``):
 
 - ``g_pol[1].g_lane[4].u_lane.p_neg[7]`` to
   ``g_pol[1].u_tree_p_neg.sum[16..18]``
