@@ -194,12 +194,13 @@ errors.
      - 47,880
    * - ``extremes``
      - Two W = 7 windows of near full-scale blocks, at content 0 and 1, which
-       reach the high bits of every sum and of the block count. Then four
+       reach the high bits of every sum and of the block count. Then six
        W = 4 windows back to back: one-sided blocks with silent subbands at
        content 1, which put the subband angles at their limits and give zero
-       angles, blocks whose negative half mirrors the positive half, which
-       put the gain and phase estimates at 2^15 of both signs, and silent
-       blocks, whose sums and estimates are zero. Each content change is
+       angles, three windows of blocks whose negative half mirrors the
+       positive half (both signs and turned), which put the gain and phase
+       estimates at 2^15 of both signs, leaning training blocks at content 1,
+       and silent blocks, whose sums and estimates are zero. Each content change is
        written during the window before it and taken while that window is
        being solved.
      -
