@@ -49,6 +49,16 @@ power ratios, standard cells at SS       full 13.63 mW, quarter 4.52 mW
                                          (33.2%), idle 1.62 mW (11.9%)
 =======================================  =================================
 
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` on a clean clone of 356a5f6, with an empty build folder,
+rebuilt the design from synthesis to GDS and its views, ran the whole
+sign-off and then the own scripts in 19 minutes. It gave
+``SIGNOFF PASS tse: 29 passed``, the record check among them (the figures lie
+within 2% of ``runs/signoff.csv``), and the three scripts passed with the
+same figures as above.
+
 What this does not cover
 ------------------------
 

@@ -16,7 +16,9 @@ lanes per polarization (``LANES`` = 8).
 
 **Signed off at 941 ps.** The whole `signoff run` on the routed layout of
 adfe717 ended in `SIGNOFF PASS tse: 28 passed`, and the project's own target
-scripts pass on the same netlist (`runs/13_signoff_pass.rst`). The list of
+scripts pass on the same netlist (`runs/13_signoff_pass.rst`). `make signoff`
+from a clean clone of 356a5f6 repeated the pass (29 checks, the record check
+among them) in 19 minutes. The list of
 open items in `signoff/pending` is empty.
 
 Figures come from the runs named in the last column; each run has a record
