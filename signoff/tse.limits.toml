@@ -80,3 +80,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"  # FIGURE block_cycles from the workload run
 max = 512
+
+# OUTLINE
+# Fixed at RTL freeze from 54% starting utilization, 3:2: die 191.70 x 128.52 um.
+[[goal]]
+figure = "die_area_um2"
+max = 24638
