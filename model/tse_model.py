@@ -631,3 +631,37 @@ def clipped_fraction(blocks):
     """Share of I and Q values at the 8-bit limits."""
     blocks = np.asarray(blocks)
     return float(np.mean((blocks == 127) | (blocks == -128)))
+
+
+# REPEATED BLOCKS
+
+def add_repeated(estimator, block, count):
+    """Merge one block count times into an Estimator, as count add_block calls would.
+
+    The merges between a window's first block and its last are done as one
+    multiply and add of the subband sums, which wraps each field exactly as
+    the single merges do. Returns the closed windows.
+    """
+    if count < 0:
+        raise ValueError(f"count = {count}")
+    sums = subband_sums(as_block(block))
+    masks = np.array(FIELD_MASK, dtype=np.int64)
+    results = []
+    while count > 0:
+        # Merges that leave the open window open
+        steps = 0
+        if estimator.count > 0:
+            steps = min(count, (1 << estimator.window_w) - 1 - estimator.count)
+        if steps > 0:
+            rows = slice(estimator.half * SUBBANDS, (estimator.half + 1) * SUBBANDS)
+            estimator.fields[:, rows] = (estimator.fields[:, rows] + steps * sums) & masks
+            estimator.count += steps
+            count -= steps
+            continue
+
+        # First or last block of a window
+        result = estimator._merge(sums)
+        count -= 1
+        if result is not None:
+            results.append(result)
+    return results
