@@ -1,12 +1,24 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+set corner SS
+if {[info exists ::env(TSE_CORNER)] && $::env(TSE_CORNER) ne ""} {
+    set corner $::env(TSE_CORNER)
+}
+if {$corner ni {SS TT FF}} {
+    utl::error FLW 982 "TSE_CORNER is $corner, not one of SS, TT and FF."
+}
 
 # LIBRARIES AND LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
+# The SRAM views are typical only and serve every corner.
 foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    set libs [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
+    if {[llength $libs] == 0} {
+        utl::error FLW 983 "No $vt Liberty for corner $corner."
+    }
+    foreach lib $libs {
         if {![string match *_250407.* $lib]} { read_liberty $lib }
     }
 }
@@ -31,7 +43,7 @@ if {[info exists ::env(TSE_SPEF)] && $::env(TSE_SPEF) ne ""} {
 
 set block [ord::get_db_block]
 set misses {}
-puts "Clock report of [file tail $::env(TSE_DEF)] at SS, parasitics $parasitics"
+puts "Clock report of [file tail $::env(TSE_DEF)] at $corner, parasitics $parasitics"
 
 # INSERTION AND SKEW
 # Sinks are the clock pins of every flop and SRAM. Clock gates are not sinks.
@@ -43,7 +55,11 @@ proc clock_sinks {clock} {
             utl::error FLW 980 "No $clock edge reaches [get_full_name $pin]."
         }
         set cell [get_property [$pin instance] ref_name]
-        lappend arrivals [list [get_full_name $pin] $arrival [string match fakeram* $cell]]
+        set early [get_property $pin arrival_min_rise]
+        if {$early eq "" || $early > 1e6} {
+            utl::error FLW 984 "No early $clock edge reaches [get_full_name $pin]."
+        }
+        lappend arrivals [list [get_full_name $pin] $arrival [string match fakeram* $cell] $early]
     }
     return [lsort -real -index 1 $arrivals]
 }
@@ -71,6 +87,12 @@ foreach clock {clk hclk} {
         puts [format "      %d SRAM clock pins from %.1f to %.1f ps" [llength $macros] \
             [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
     }
+
+    # The same sinks with the early derate, which hold at the ports needs.
+    set earlies [lmap sink $sinks { lindex $sink 3 }]
+    puts [format "      early  latest %6.1f ps  mean %6.1f ps  earliest %6.1f ps" \
+        [tcl::mathfunc::max {*}$earlies] [expr {[tcl::mathop::+ {*}$earlies] / [llength $earlies]}] \
+        [tcl::mathfunc::min {*}$earlies]]
 
     # The insertion cap and the skew limit are those of the compute clock.
     if {$clock eq "clk"} {
