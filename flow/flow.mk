@@ -43,7 +43,7 @@ define no_unmatched_constraints
 	  { echo "A constraint matches nothing."; false; }
 endef
 
-.PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture \
+.PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture layout-picture \
         views clock-report clock-report-cts congestion FORCE
 .DELETE_ON_ERROR:
 
@@ -156,6 +156,19 @@ picture: $(REPORTS)/3_place.png
 $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
 	TSE_DEF=$(PLACED_DEF) TSE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(TSE_ROOT)/flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	test -s $@
+
+# ROUTED LAYOUT PICTURE for the README: macros, M5 to M7 straps and routing
+PLATFORM_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS   := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram7_64x256.lef
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+layout-picture: $(REPORTS)/6_final.png
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(TSE_ROOT)/scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) $(TSE_ROOT)/scripts/layout_picture.py --def $< \
+	  $(addprefix --lef $(PLATFORM_LEF)/,$(PICTURE_LEFS)) --out $@ --width 640 > $(LOGS)/layout_picture.log 2>&1
 	test -s $@
 
 # CONGESTION MAPS of the placed design after repair on global routes

@@ -10,7 +10,13 @@ configures the block and reads its tables. It is hardened flat in ASAP7 as
 one hard macro at 941 ps (1.0625 GHz), with ten SRAM macros and eight pair
 lanes per polarization (``LANES`` = 8).
 
-<img src="doc/tse_place.png" alt="placement density of the estimator with its ten SRAMs" width="360">
+<img src="doc/tse_layout.png" alt="routed layout of the estimator with its ten SRAMs" width="480">
+
+The routed layout of adfe717 (`make layout-picture`): the ten SRAMs hatched
+in black, the M5 to M7 supply straps in grey, and signal routing coloured by
+layer (M6 yellow, M7 blue, M5 violet, M2 to M4 pale). The M8 and M9 straps
+cover the whole core at a 1.04 um pitch and are left out of the picture. The
+placement density and congestion maps are in `doc/physical.rst`.
 
 ## Status
 
