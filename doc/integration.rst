@@ -1,8 +1,11 @@
 Integration notes
 =================
 
-The estimator is a flat hard macro with one supply pair. These notes list what
-chip integration must provide and what it receives.
+The estimator is a flat ASAP7 hard macro of 191.70 x 128.52 um with one
+supply pair, two asynchronous clocks and ten SRAMs. It was signed off at
+941 ps on the layout of adfe717 (run record *Whole sign-off passes*), and
+every figure in these notes is from that layout. Where a figure comes from
+another run on it, the run is named beside the figure.
 
 Hand-off
 --------
@@ -19,44 +22,294 @@ parasitics                  ``build/flow/results/6_final.spef``
 constraints                 ``constraints/func.sdc``, ``constraints/shift.sdc``
 ==========================  =================================================
 
-Hand off the constraints from ``constraints/``. The flow's own
+The constraints are handed off from ``constraints/``. The flow's own
 ``6_final.sdc`` drops the hold exceptions between the clocks after the clock
 tree, so that the flow repairs hold on those paths, and is not the block's
-constraint set.
+constraint set. The timing models hold the tree's own latency, so the chip's
+timer sees the insertion below in every clock-to-output and setup arc.
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so
+nothing of the chip is routed across the block.
 
 The SRAM views are the kit's abstract fakeram models. The kit has no layout
 for them, so they are empty cells in the GDS, and their timing is a typical
 view derated by 10%. Every figure that rests on them is an estimate.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``clk`` (941 ps) and ``hclk`` (2.5 ns) are asynchronous and enter at
-  mid-south. The equalizer and the predistorter time their interfaces
-  against this block's clock, whose insertion delay is given in the README.
-- Both resets are asserted and released synchronously to their own clock,
-  meet the stated input delays, and last at least four cycles of that clock.
-- In scan shift both clocks run at 200 MHz, ``scan_en`` is high and both
-  resets are held inactive. Chains 0 to 14 are on ``clk`` and chain 15 on
-  ``hclk``.
+``clk`` (941 ps) and ``hclk`` (2.5 ns) are asynchronous and enter at
+mid-south on M5. Both must run whenever their reset is asserted, because
+every flop resets synchronously.
+
+We ran ``scripts/clock_report.tcl`` on the routed DEF and extracted
+parasitics of adfe717's layout, once at SS and once with ``TSE_CORNER=FF``.
+A sink is the clock pin of a flop or an SRAM. There are 11,481 clk sinks
+(10 of them SRAMs) and 91 hclk sinks. Arrivals count from the clock edge at
+the input of the BUFx4 driver that the constraints put on each clock pin,
+which accounts for about 21 ps at SS. Cell and net delays on the clock paths
+take the constraints' derates, 1.05 late and 0.95 early.
+
+======  ======  ============  ===========  =========  ==========  =========
+clock   corner  derate        earliest     mean       latest      skew
+======  ======  ============  ===========  =========  ==========  =========
+clk     SS      late (1.05)   196.3 ps     229.6 ps   245.4 ps    49.1 ps
+clk     SS      early (0.95)  167.1 ps     193.5 ps   211.1 ps
+clk     FF      late (1.05)   112.7 ps     132.5 ps   146.4 ps    33.7 ps
+clk     FF      early (0.95)  97.3 ps      112.8 ps   124.4 ps
+hclk    SS      late (1.05)   136.0 ps     139.9 ps   141.4 ps    5.4 ps
+hclk    SS      early (0.95)  114.3 ps     117.8 ps   120.1 ps
+hclk    FF      late (1.05)   78.4 ps      79.9 ps    81.7 ps     3.3 ps
+hclk    FF      early (0.95)  65.7 ps      67.6 ps    69.2 ps
+======  ======  ============  ===========  =========  ==========  =========
+
+The earliest clk sink is an SRAM clock pin, and the ten SRAM clock pins lie
+at 196.3 to 226.0 ps at SS. The latest clk sink stays 104.6 ps under the
+specification's 350 ps cap.
+
+The port budgets do not count from the clock pin. They count from the mean
+arrival at the flops, midway between early and late, with SRAMs and clock
+gates left out. Sign-off's clocks check measured that reference on the same
+layout.
+
+======  ==========  ==========  ==========
+clock   SS          TT          FF
+======  ==========  ==========  ==========
+clk     210.8 ps    153.4 ps    122.5 ps
+hclk    131.5 ps    95.0 ps     75.3 ps
+======  ==========  ==========  ==========
+
+The equalizer and the predistorter time their interfaces against this
+reference, so the chip's clock tree must bring their clock to their flops
+at the clk pin's edge plus 210.8 ps at SS and plus 122.5 ps at FF. The clk
+port registers lie within 13.9 ps of the reference at SS (sign-off's port
+skew).
 
 Ports
 -----
 
-The tap enters on the west edge on M6, the correction link leaves on the east
-edge on M6, and the AHB-Lite slave, clocks, resets and scan ports are at
-mid-south on M5. Every port has a buffer at its pin, and the budgets assume a
-BUFx4 driver and a 10 fF load. ``doc/interface.rst`` gives the port list,
-register map and behaviour.
+Each budget is a maximum delay outside the block, against the reference
+arrival of the clock named. An input budget is the time after the reference
+edge at which the data reaches the pin. An output budget is the time before
+the next reference edge that the receiver needs. In the shift mode both
+clocks run at 5 ns.
+
+============================================  ====  ======  ===========  ===========  ============
+ports                                         dir   clock   func         shift        edge, layer
+============================================  ====  ======  ===========  ===========  ============
+tap_valid, tap_sob, tap_data[255:0]           in    clk     376 ps       1,500 ps     west, M6
+cor_ready                                     in    clk     470 ps       1,500 ps     east, M6
+cor_valid, cor_data[63:0]                     out   clk     470 ps       1,500 ps     east, M6
+rst_n                                         in    clk     376 ps       held high    south, M5
+hresetn                                       in    hclk    1,100 ps     held high    south, M5
+hsel, haddr[12:0], htrans[1:0], hwrite,       in    hclk    1,100 ps     1,500 ps     south, M5
+hsize[2:0], hready, hwdata[31:0]
+hrdata[31:0], hreadyout, hresp                out   hclk    1,100 ps     1,500 ps     south, M5
+scan_en                                       in    both    held low     held high    south, M5
+scan_in[14:0]                                 in    clk     376 ps       1,500 ps     south, M5
+scan_out[14:0]                                out   clk     376 ps       1,500 ps     south, M5
+scan_in[15]                                   in    hclk    1,000 ps     1,500 ps     south, M5
+scan_out[15]                                  out   hclk    1,000 ps     1,500 ps     south, M5
+============================================  ====  ======  ===========  ===========  ============
+
+The 376 ps budgets are 0.4 of the clk period (376.4 ps). At SS a tap bit must
+therefore reach its pin within 210.8 + 376.4 = 587.2 ps of the clk edge at
+the clock pin, and ``cor_data`` is valid at its pin from 210.8 + 941 - 470 =
+681.8 ps after that edge. Every port has a minimum delay of 0, so an input
+may change from the reference edge on, and an output does not change
+before it.
+
+The constraints drive every input from a BUFx4_ASAP7_75t_R and load every
+output with 10 fF, and each port has a buffer at its pin. A weaker driver or
+a heavier load is outside what sign-off timed.
+
+Tap bit 0 is the northmost pin on the west edge, with the X bits north of
+``tap_valid`` and ``tap_sob`` and the Y bits south of them. The link pins
+span 32 um at mid-height on the east edge. On the south edge the AHB group
+is centred at a 0.384 um pitch with ``rst_n``, ``clk``, ``hclk`` and
+``hresetn`` in its middle, the scan inputs and ``scan_en`` to its west and
+the scan outputs to its east. The LEF gives each pin's place.
+
+Resets
+------
+
+- ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Both are
+  active low and synchronous. The chip's reset controller asserts and
+  releases each on an edge of its own clock, within the input budget above.
+- A reset lasts at least four cycles of its clock (3.8 ns for ``rst_n``,
+  10 ns for ``hresetn``), with the clock running.
+- Either reset may be asserted alone, at any time and in mid-traffic.
+- A compute reset alone empties the pipeline, the solver and the result
+  buffer, and sets the window, the sequence number and the counters to zero.
+  ``cor_valid`` is low while ``rst_n`` is asserted and in the first cycle
+  after it. The clk copy of the configuration and the table contents are
+  kept.
+- A fabric reset alone returns CTRL to 0x0000_0400 (disabled, W = 4) and
+  resets the clk copy of the configuration with it. Capture stops from the
+  next re-arm, and the blocks in hand finish.
+- The first cycle after each reset is usable. After ``hresetn`` the first
+  address phase is taken. After ``rst_n`` a start-of-block is captured if
+  the kept configuration is enabled, and ``cor_ready`` is ignored until a
+  set is offered.
+- While clk is in reset, STATUS, counter and table reads end with ERROR
+  within 16 hclk cycles, and a CTRL write is kept and sent when clk leaves
+  reset. The hclk side sees ``rst_n`` two to three hclk cycles late, so a
+  read just after ``rst_n`` ends may still get ERROR.
+- Both resets are held high throughout scan test.
+
+Crossings
+---------
+
+Six two-flop synchronizers (``tse_sync``) carry every level between the
+clocks. The configuration write and the status or table read are four-phase
+handshakes, each with a request into clk and an acknowledge into hclk, and
+each reset is brought into the other domain. The held configuration, read
+address and read response are stable whenever they are sampled, so they need
+no synchronizer.
+
+The Liberty gives no metastability constants, so we estimate the mean time
+between failures with the usual formula, MTBF = exp(t_r / tau) /
+(T0 x f_c x f_d), where f_c is the receiving clock (1,063 MHz or 400 MHz)
+and f_d the rate of data edges. Every stage is an SDFHx1_ASAP7_75t_L. At SS
+its clock-to-Q on the layout is 61 to 71 ps, its setup 25 to 43 ps, and its
+hold near zero. From these we assume:
+
+- tau = 17.5 ps, a quarter of the 70 ps clock-to-Q. The first stage resolves
+  through one cross-coupled pair, whose time constant is close to the delay
+  of a lightly loaded inverter (8 ps for an INVx1 at SS). We take twice that
+  because regeneration slows more than switching does at 0.63 V.
+- T0 = 50 ps, twice the 25 ps setup. With the hold near zero, the setup time
+  bounds the window in which a data edge can leave the stage undecided.
+- t_r is the setup slack from the first to the second stage, which includes
+  the 28 ps uncertainty and the 5% derate. We read it with ``report_checks``
+  at SS on the routed layout with its extracted parasitics.
+- A handshake level toggles twice per round trip. Each of a round trip's four
+  edges must pass two flops of its receiving clock, so a round trip takes at
+  least 4 x 2.5 + 4 x 0.941 = 13.8 ns, and back-to-back reads toggle a level
+  at 145 MHz at most. A reset synchronizer toggles twice per reset, and we
+  take 1,000 resets a second.
+
+=========================  ======  =========  =========  ==============
+synchronizer               into    f_d        t_r (SS)   MTBF (years)
+=========================  ======  =========  =========  ==============
+``u_cfg_cdc.u_req_sync``   clk     145 MHz    795 ps     2.2e5
+``u_read_cdc.u_req_sync``  clk     145 MHz    798 ps     2.6e5
+``u_hrst_sync``            clk     2 kHz      797 ps     1.8e10
+``u_cfg_cdc.u_ack_sync``   hclk    145 MHz    2,362 ps   4e44
+``u_read_cdc.u_ack_sync``  hclk    145 MHz    2,361 ps   4e44
+``u_crst_sync``            hclk    2 kHz      2,076 ps   3e42
+=========================  ======  =========  =========  ==============
+
+These figures are estimates. The two requests into clk set the block's
+figure, 1.2e5 years together at the highest rate the protocol allows. At
+1,000 reads a second it is about 9e9 years. The figure is sensitive to tau.
+Each picosecond more divides the clk-side figures by about 13, and at
+tau = 20 ps they fall to 1,000 years. SS is the worst corner, because tau is
+smaller and t_r larger at FF. Two inverters that repair put on the path of
+``u_crst_sync`` take about 270 ps of its t_r.
+
+Scan
+----
+
+The flops form 16 chains, each within one clock domain, so no lockup latch
+is needed. The scan flush (``scripts/scan_flush.py``) traced and flushed
+them on the routed netlist ``6_final.v`` of adfe717's layout, at 200 MHz in
+1,658 shift cycles.
+
+=======================================  ======  ======  ====================
+chains                                   clock   flops   ``scan_out`` gives
+=======================================  ======  ======  ====================
+0, 3, 7, 11                              clk     764     the bit shifted in
+1, 2, 4 to 6, 8 to 10, 12 to 14          clk     765     the bit inverted
+15                                       hclk    91      the bit inverted
+=======================================  ======  ======  ====================
+
+The 11,562 flops are all on chains. A load therefore takes 765 shift cycles.
+
+The shift constraints and the flush bench apply this order:
+
+#. Both resets are held high for the whole test.
+#. With both clocks stopped, ``scan_en`` goes high. Clock gates then pass
+   the clock, and SRAM chip enables are held off, so the SRAMs are neither
+   read nor written.
+#. Both clocks shift at 200 MHz. ``scan_in`` changes before a rising edge
+   and ``scan_out`` is sampled after it. No chain crosses between the clocks,
+   so their phase is free. The bench runs ``hclk`` 1 ns after ``clk``.
+#. With both clocks stopped again, ``scan_en`` goes low for capture.
+
+Neither mode times a change of ``scan_en``, because both hold it constant.
+Its buffer tree reaches the last of its 11,731 SE pins 1.33 ns after the pin
+at SS (a timing run on the routed layout with its case analysis lifted). It
+should therefore change with both clocks stopped and at least one shift
+period (5 ns) before the next edge.
+
+Capture is a functional cycle with ``scan_en`` low, which the functional
+constraints time at 941 ps and 2.5 ns, so a capture pulse at those periods
+or longer is covered. Those constraints take hold off the paths between the
+clocks, so a capture pulses one clock at a time or leaves the flops that
+take data from the other clock unobserved. The project simulates shift
+only. Capture has no bench.
+
+In functional use ``scan_en`` is held low and the scan inputs are driven or
+tied.
 
 Power
 -----
 
-The supply pins are the VDD and VSS straps on M9, 1.6 um wide at a 10.8 um
-pitch for each net. The static IR figure assumes bumps on the M9 straps, each
-rail's bumps 40 um apart with 16 um pads, VDD columns 10 um west of the die
-centre line and VSS 10 um east of it. The block's drop and the chip's drop
-add, so the chip must keep its own share within the 2% budget.
+The supply pins are the M9 straps of VDD and VSS. They run north from
+y = 1.071 to 127.449 um, 0.48 um wide, alternating between the nets at a
+pitch of 1.04 um for each net, 182 straps a net. The first VSS strap starts
+at x = 1.34 um and the first VDD strap at x = 1.86 um. M8 below them carries
+the same nets in horizontal straps of the same width and pitch, and neither
+layer carries signals. Only the pad layer lies above M9 in the kit, so the
+chip feeds these straps from bumps over the block, as the drop figures below
+assume.
+
+The static drop was measured by sign-off with feed points on the M9 straps
+under an assumed bump array. Each rail's bumps stand 40 um apart with 16 um
+pads, and every strap under a pad is fed at four points 4 um apart. There are
+744 VDD and 732 VSS feed points.
+
+======  ====================================  ======================
+rail    bump column centres, x (um)           bump row centres, y (um)
+======  ====================================  ======================
+VDD     45.85, 85.85, 125.85, 165.85          24.26, 64.26, 104.26
+VSS     25.85, 65.85, 105.85, 145.85          24.26, 64.26, 104.26
+======  ====================================  ======================
+
+Sign-off judges drop at SS (0.63 V), where 2% is 12.6 mV. The block and the
+chip share that limit, because their drops add. Sign-off's power run puts the
+block at 62.3 mW at SS, about 99 mA.
+
+======  ===============  =====================
+rail    block drop       left to the chip
+======  ===============  =====================
+VDD     10.1 mV (1.60%)  2.5 mV (0.40%)
+VSS     5.6 mV (0.90%)   7.0 mV (1.10%)
+======  ===============  =====================
+
+The chip's own drop up to the bumps must stay within the last column. For the
+block's 99 mA alone that is 25 mOhm on VDD and 70 mOhm on VSS. Both rails
+have their worst point at the southwest capture SRAM (Y pb, near x = 9.4 um,
+y = 11.5 to 11.9 um). The figures hold for this bump array only. Another array needs new feed points
+(``scripts/power_sources.py`` on the routed DEF) and a new sign-off drop
+run. Dynamic drop was not analysed, and the SRAM power rests on the typical
+views.
+
+Metal fill
+----------
+
+The block carries no metal fill, and the DRC deck that sign-off ran on it
+has no density rule. Its metal density was therefore never checked. This
+means for integration:
+
+- The chip's fill step must fill the block's area on M1 to M9, working from
+  the GDS, because the LEF blocks the whole outline.
+- The parasitics and every timing figure here exclude fill. After fill the
+  chip re-extracts the block and re-times it. The signed-off margins are
+  +26.1 ps of setup at SS and +5.1 ps of hold at FF.
+- Fill over the SRAMs waits for their real layouts, which the chip merges in
+  place of the empty cells.
 
 Software
 --------
