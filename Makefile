@@ -5,7 +5,7 @@ PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
 LANES_BUILD  := $(TSE_ROOT)/build/lanes
 
-.PHONY: test model-test bench lanes-test early signoff
+.PHONY: test model-test bench lanes-test early signoff handoff release
 
 # CI: the model, the bench with its coverage and mutants in sign-off, the
 # other lane counts, and the flow through placement with its checks.
@@ -37,3 +37,25 @@ early: $(RESULTS)/3_place.odb
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
+
+# HAND-OFF: the views of the signed-off layout, with a manifest
+HANDOFF_DIR    ?= $(TSE_ROOT)/build/handoff/tse
+HANDOFF_REPORT ?= $(SIGNOFF_OUT)/tse/report.json
+HANDOFF_VIEWS  := tse.gds=$(RESULTS)/6_final.gds tse.lef=$(RESULTS)/tse.lef \
+                  tse_SS.lib=$(RESULTS)/tse_SS.lib tse_TT.lib=$(RESULTS)/tse_TT.lib tse_FF.lib=$(RESULTS)/tse_FF.lib \
+                  tse.v=$(RESULTS)/6_final.v tse.spef=$(RESULTS)/6_final.spef \
+                  func.sdc=constraints/func.sdc shift.sdc=constraints/shift.sdc \
+                  integration.rst=doc/integration.rst interface.rst=doc/interface.rst
+
+handoff: final views
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
+	  --gds $(RESULTS)/6_final.gds $(HANDOFF_VIEWS)
+
+# RELEASE: rebuild, the whole sign-off under the release bars, the own
+# scripts, and the hand-off folder of the release
+RELEASE ?= 1.0
+
+release: final views
+	signoff run signoff/tse.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
+	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-$(RELEASE)
