@@ -354,9 +354,9 @@ SLVT share of cells            4.8%              5.9%                4.4%
 =============================  ================  ==================  ==================
 
 The skew is set by the SRAMs, which come early. The flops alone spread over
-30 ps. Sign-off's clocks check passed on the routed design, with a
-mean clk arrival of 207 ps at SS, 26 ps of skew by its own measure, 13 ps of
-skew at the port registers and 33 ps of clock slew.
+30 ps. Sign-off's clocks check passed on the signed-off layout of adfe717
+with a mean clk arrival of 210.8 ps at SS, 26.1 ps of skew by its own
+measure, 13.9 ps of skew at the port registers and 31.8 ps of clock slew.
 
 Stage budget
 ------------
@@ -395,7 +395,8 @@ flops and chain 15 the hclk flops, as the constraints assume.
   removed.
 - Repair builds a buffer tree on ``scan_en``.
 
-At 8 lanes the clk chains hold 686 flops and the hclk chain 82.
+In the signed-off netlist of adfe717 the clk chains hold 764 or 765 flops
+and the hclk chain 91.
 
 Flow
 ----
