@@ -5,13 +5,14 @@ module tse_tb;
   localparam logic [12:0] CTRL = 13'h000;
   localparam logic [12:0] STATUS = 13'h004;
   localparam logic [12:0] BLOCKS = 13'h008;
+  localparam logic [12:0] DROPPED_BLOCKS = 13'h00c;
   localparam logic [12:0] DROPPED_SETS = 13'h014;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
   localparam int ABORTED = 2;
 
-  localparam int SLOT_LIMIT = 1024;
+  localparam int SLOT_LIMIT = 2048;
 
   // BLOCK TIMING
   localparam int LANES = 8;                          // the design's default
@@ -56,8 +57,19 @@ module tse_tb;
     forever #1.25 hclk = ~hclk;
   end
 
-  always @(posedge clk)
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise = $realtime;
+  end
+
+  // True when no rising edge of clk falls within 50 ps of the given time
+  function automatic bit apart_from_clk(input realtime moment);
+    real offset;
+    offset = (moment - clk_rise) - $floor((moment - clk_rise) / clk_period) * clk_period;
+    return offset > 0.05 && offset < clk_period - 0.05;
+  endfunction
 
   // DESIGN
   logic         rst_n;
@@ -396,6 +408,9 @@ module tse_tb;
       fail($sformatf("%s got %s, expected %s", what, ahb.name(got), ahb.name(expected)));
   endtask
 
+  localparam int REGISTERS_WINDOW_END = 19;      // last slot of the window after the W and content writes
+  localparam int CONFIG_CYCLES = 8;              // CTRL write's OKAY to the first start-of-block it enables
+
   task automatic run_registers();
     bit ready;
     bit resp_seen;
@@ -510,9 +525,33 @@ module tse_tb;
     ahb.wait_enable(1'b1);
     repeat (32) @(negedge hclk);
     @(negedge clk);
-    send_slots(slot_count - 1, BLOCK_PERIOD - CAPTURE_CYCLES);
+    send_slots(REGISTERS_WINDOW_END, BLOCK_PERIOD - CAPTURE_CYCLES);
     wait_link();
     ahb.wait_quiet();
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    // With no handshake in flight, a CTRL write is sent in the hclk cycle
+    // after its OKAY and crosses two synchronizer stages, so a start-of-block
+    // eight clk cycles after the OKAY must see the new enable. The writes
+    // fall at different phases of the two clocks.
+    for (int phase = 0; phase < 8; phase++) begin
+      int blocks_before;
+      int blocks_after;
+      ahb.configure(32'h0000_0602);
+      repeat (phase) @(negedge hclk);
+      ahb.read_counter(BLOCKS, blocks_before);
+      ahb.write_reg(CTRL, 32'h0000_0603, OKAY);
+      @(posedge hclk);
+      repeat (CONFIG_CYCLES) @(negedge clk);
+      slot = REGISTERS_WINDOW_END + 1 + phase;
+      send_slots(slot, 0);
+      ahb.wait_quiet();
+      ahb.read_counter(BLOCKS, blocks_after);
+      if (blocks_after != blocks_before + 1)
+        fail($sformatf("start-of-block %0d clk cycles after a CTRL write's OKAY not captured (phase %0d)",
+                       CONFIG_CYCLES, phase));
+    end
     ahb.check_tables(0);
     ahb.check_counts();
   endtask
@@ -531,6 +570,9 @@ module tse_tb;
     int resp;
     int tries;
     int cut;
+    int blocks;
+    int dropped;
+    int checked;
     logic [255:0] word_a;
     logic [255:0] word_b;
 
@@ -629,6 +671,47 @@ module tse_tb;
     end
     $display("compute reset sweep: %0d of 16 reads ended with ERROR", cut);
     ahb.check_counts();
+
+    // CTRL writes that turn the enable on and end while rst_n is low. A
+    // request that crossed before the clk side left reset belongs to a
+    // handshake that the reset ended, so it is not served and the enable
+    // arrives only with the fabric side's new request. A start-of-block in
+    // the second cycle after such a reset must be ignored. The request
+    // follows the OKAY by one hclk cycle, and a reset that ends earlier
+    // than two clk cycles after that is not judged.
+    checked = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      realtime okay_time;
+      realtime leave_time;
+      ahb.configure(32'h0000_0402);
+      fork
+        ahb.write_reg(CTRL, 32'h0000_0403, OKAY);
+        begin
+          @(posedge hclk iff htrans == 2'b10);
+          @(posedge hclk);
+          okay_time = $realtime + 2.5;
+          repeat (2 - trial % 2) @(negedge clk);
+          tap.hold_reset(6 + (trial + 1) / 2);
+          tap.idle(1);
+          leave_time = clk_rise;
+          tap.send(int'(tap_ids[1]));
+        end
+      join
+      repeat (100) @(negedge hclk);
+      ahb.read_counter(BLOCKS, blocks);
+      ahb.read_counter(DROPPED_BLOCKS, dropped);
+      if (leave_time - okay_time > 2.5 + 2 * clk_period) begin
+        checked++;
+        if (blocks != 0 || dropped != 0)
+          fail($sformatf("compute reset %.3f ns after a CTRL write's OKAY: %0d blocks captured, %0d dropped",
+                         leave_time - okay_time, blocks, dropped));
+      end
+      ahb.wait_enable(1'b1);
+    end
+    $display("CTRL writes cut by a compute reset: %0d of 8 judged", checked);
+    if (checked == 0)
+      fail("no compute reset ended after the CTRL write's request had crossed");
+    ahb.check_counts();
   endtask
 
   // Seven blocks into window 2 a fabric reset cuts a table read, and CTRL
@@ -639,6 +722,7 @@ module tse_tb;
   localparam int FABRIC_RESET_SLOT = 76;
   localparam int FABRIC_PAUSE = 1500;
   localparam int SECOND_RESET_SLOT = 163;
+  localparam int FABRIC_SLOTS = 173;             // slots before the resets against a start-of-block
 
   task automatic run_reset_fabric();
     int detected;
@@ -656,7 +740,7 @@ module tse_tb;
         @(negedge clk);
         send_slots(FABRIC_RESET_SLOT, 0);
         tap.idle(FABRIC_PAUSE);
-        send_slots(slot_count - 1, 0);
+        send_slots(FABRIC_SLOTS - 1, 0);
         tap_done = 1'b1;
       end
     join_none
@@ -741,6 +825,42 @@ module tse_tb;
     end
     $display("fabric reset sweep: %0d of 24 reads ended by the reset", cut);
     ahb.check_counts();
+
+    // The clk copy is reset at the fourth clk edge after the hclk edge that
+    // samples hresetn low: the registered fabric reset, two synchronizer
+    // stages, then the registered copy that opens the copy's clock gate. A
+    // start-of-block that reaches the tap register at the third edge is
+    // captured and one at the fourth is not. The hclk edge is kept 50 ps
+    // away from every clk edge, so that the count of edges is exact.
+    for (int trial = 0; trial < 6; trial++) begin
+      int blocks_before;
+      int blocks_after;
+      ahb.configure(32'h0000_0401);
+      ahb.read_counter(BLOCKS, blocks_before);
+      do
+        @(negedge hclk);
+      while (!apart_from_clk($realtime + 1.25));
+      hresetn = 1'b0;
+      fork
+        begin
+          repeat (4) @(negedge hclk);
+          hresetn = 1'b1;
+        end
+        begin
+          @(posedge hclk);
+          repeat (2 + trial % 2) @(posedge clk);
+          @(negedge clk);
+          slot = FABRIC_SLOTS + trial;
+          send_slots(slot, 0);
+        end
+      join
+      ahb.wait_quiet();
+      ahb.read_counter(BLOCKS, blocks_after);
+      if (blocks_after != blocks_before + 1 - trial % 2)
+        fail($sformatf("start-of-block at clk edge %0d after a fabric reset: %0d blocks captured, expected %0d",
+                       3 + trial % 2, blocks_after - blocks_before, 1 - trial % 2));
+    end
+    ahb.check_counts();
   endtask
 
   // cor_ready stays low across the closes of windows 0 and 1, so set 0 is
@@ -798,6 +918,7 @@ module tse_tb;
   endtask
 
   localparam int EXTREMES_SPACING = 2 * CAPTURE_CYCLES;   // a block every 512 cycles, not at full rate
+  localparam int EXTREMES_SLOTS = 352;                    // slots before the windows at full rate
 
   task automatic run_extremes();
     int detected;
@@ -812,7 +933,7 @@ module tse_tb;
     ahb.check_counts();
 
     ahb.configure(32'h0000_0403);
-    start_tap(slot_count - 1, EXTREMES_SPACING - CAPTURE_CYCLES);
+    start_tap(EXTREMES_SLOTS - 1, EXTREMES_SPACING - CAPTURE_CYCLES);
     wait_slot(258, 0);
     write_content_between(32'h0000_0401, 257, 270);
     ahb.wait_windows(3, detected);
@@ -827,6 +948,12 @@ module tse_tb;
     write_content_between(32'h0000_0401, 321, 334);
     ahb.wait_windows(7, detected);
     ahb.check_tables(0);
+    wait_end(32);
+    ahb.check_tables(0);
+    ahb.check_counts();
+
+    // Windows 8 to 63 at full rate take the sequence number to 64
+    start_tap(slot_count - 1, BLOCK_PERIOD - CAPTURE_CYCLES);
     wait_end();
     ahb.check_tables(0);
     ahb.check_counts();
@@ -882,8 +1009,14 @@ module tse_tb;
       conclude();
     end
 
+  // The extremes run takes about 500 us
   initial begin
-    #400000;
+    string name;
+    realtime limit;
+    limit = 400000;
+    if ($value$plusargs("test=%s", name) && name == "extremes")
+      limit = 800000;
+    #(limit);
     $display("BENCH FAIL: watchdog at %.1f ns, cycle %0d", $realtime, cycle);
     $finish;
   end

@@ -273,6 +273,7 @@ def idle(library):
 # stray beats with no start-of-block. Slot 3 is cut after 100 beats by the
 # start-of-block of slot 4. Slot 5 goes to the tap while disabled, and
 # slots 6 to 19 complete the window after W and content were written.
+# Slots 20 to 27 each follow a CTRL write that enables capture.
 def registers(library):
     run = Run("registers", library)
     run.slots = [library["payload0"], library["payload3"], library["decoy"], library["decoy"], library["payload5"],
@@ -297,6 +298,12 @@ def registers(library):
     run.closed(results[0])
     run.beats.extend(results[0].beats)
     run.count_checkpoint(status_word(True, 1, 1, 0), 16, 1, 1, 0)
+
+    # The next window takes W = 6 and content 1
+    run.slots += [library[f"payload{(block + 1) % 6}"] for block in range(8)]
+    assert not estimator_results(run.blocks(range(20, 28)), estimator)
+    run.open_half(estimator)
+    run.count_checkpoint(status_word(True, 1, 1, 8), 24, 1, 1, 0)
     return run
 
 
@@ -319,7 +326,8 @@ def recovery(library, name, prefix, content):
 # starts in the first cycle after it, and the windows from there use
 # content 1. The first of them closes, and a second compute reset cuts slot
 # 118, a dropped slot during the analysis of slot 117. Slot 119 starts the
-# last window.
+# last window. Compute resets that cut CTRL writes end the run, and the
+# blocks that follow them are not captured.
 COMPUTE_RESET_SLOT = 76
 ANALYSIS_RESET_SLOT = 118
 
@@ -354,13 +362,17 @@ def reset_compute(library):
     run.beats.extend(results[0].beats)
     run.count_checkpoint(status_word(True, 1, 1, 0), len(relative), len(dropped), 1, 0)
     run.count_checkpoint(status_word(True, 0, 0, 0), 0, 0, 0, 0)
+
+    # No block is captured after the resets that cut CTRL writes
+    run.count_checkpoint(status_word(True, 0, 0, 0), 0, 0, 0, 0)
     return run
 
 
 # Matches run_reset_fabric in tb/tse_tb.sv. A fabric reset during slot 76,
 # a CTRL write of W = 5 and content 1 in the first cycle after it, and a
 # pause before slot 77. A second fabric reset during slot 163 disables
-# capture for the rest of the tap.
+# capture for the rest of the tap. Slots 173 to 178 each meet a fabric
+# reset, and only the even ones arrive in time to be captured.
 FABRIC_RESET_SLOT = 76
 FABRIC_PAUSE = 1500
 SECOND_RESET_SLOT = 163
@@ -390,6 +402,14 @@ def reset_fabric(library):
     for _ in range(2):
         run.count_checkpoint(status_word(False, estimator.half, estimator.seq, estimator.count), len(captured),
                              len(dropped), len(results), 0)
+
+    # Six fabric resets, each against a start-of-block. The blocks of the
+    # even ones are captured into the open window, which keeps W = 5.
+    run.slots += [library[f"payload{block % 6}"] for block in range(6)]
+    estimator.configure(w=4, content=0)
+    assert not estimator_results(run.blocks(range(FABRIC_SLOTS, FABRIC_SLOTS + 6, 2)), estimator)
+    run.count_checkpoint(status_word(False, estimator.half, estimator.seq, estimator.count), len(captured) + 3,
+                         len(dropped), len(results), 0)
     return run
 
 
@@ -430,7 +450,8 @@ def stall(library):
 # at content 0 and 1, then back-to-back W = 4 windows of one-sided blocks
 # (content 1), of mirrored blocks at both signs and turned (content 0), of
 # leaning training blocks (content 1), and of silent blocks (content 0).
-# Each content change is written during the window before.
+# Each content change is written during the window before. Then 56 W = 4
+# windows of payload blocks at full rate.
 EXTREMES_CONTENT_WRITES = ((258, 0), (306, 1), (322, 0))
 
 
@@ -459,6 +480,16 @@ def extremes(library):
         run.closed(result)
         run.beats.extend(result.beats)
     run.count_checkpoint(status_word(True, 0, 8, 0), 352, 0, 8, 0)
+
+    # 56 windows at full rate take the sequence number to 64. Only the last
+    # one's tables are read.
+    run.slots += windowed_ids(library, 56, lambda window, block: 5 * block + window)
+    results = estimator_results(run.blocks(range(352, len(run.slots))), estimator)
+    assert [result.seq for result in results] == list(range(8, 64))
+    run.closed(results[-1])
+    for result in results:
+        run.beats.extend(result.beats)
+    run.count_checkpoint(status_word(True, 0, 64, 0), len(run.slots), 0, 64, 0)
     return run
 
 
