@@ -1,5 +1,6 @@
 include flow/flow.mk
 include scripts/targets.mk
+include scripts/long.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
