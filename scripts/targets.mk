@@ -7,10 +7,13 @@ TARGET_NETLIST ?= $(RESULTS)/$(TARGET_STAGE).v
 TARGET_DEF     ?= $(RESULTS)/$(TARGET_STAGE).def
 TARGET_SPEF    ?=
 TARGET_SDC     ?= $(FUNC_SDC)
+TARGET_PLACED  ?= $(PLACED_DEF)
 
-.PHONY: targets scan-flush reset-check power-ratios
+.PHONY: targets scan-flush reset-check power-ratios clock-check floorplan-check-placed
 
-targets: scan-flush reset-check power-ratios
+# These have no file prerequisites, to avoid starting the flow on a copy
+# whose file dates are off.
+targets: scan-flush reset-check power-ratios clock-check floorplan-check-placed
 
 # SCAN SHIFT
 scan-flush:
@@ -27,3 +30,13 @@ power-ratios:
 	$(PYTHON) $(TSE_ROOT)/scripts/power_ratios.py --netlist $(TARGET_NETLIST) --def $(TARGET_DEF) \
 	  --sdc $(TARGET_SDC) $(if $(TARGET_SPEF),--spef $(TARGET_SPEF)) --lanes $(LANES) \
 	  --out $(TARGETS_BUILD)/power_ratios --simulator '$(SIM_RUN)'
+
+# INSERTION, SKEW, GATED FLOPS AND SLVT
+clock-check:
+	@mkdir -p $(TARGETS_BUILD)
+	$(call clock_report,$(TARGET_DEF),$(TARGET_SPEF),$(TARGETS_BUILD)/clock_check.rpt)
+
+# FLOORPLAN OF THE PLACED DESIGN
+floorplan-check-placed:
+	TSE_DEF=$(TARGET_PLACED) TSE_CONFIG=$(TSE_ROOT)/flow/config.mk \
+	  openroad -exit -no_splash $(TSE_ROOT)/scripts/check_floorplan.tcl
