@@ -77,3 +77,45 @@ scheme = "qualified"
 from = ["u_read_cdc.response_q"]
 to = ["u_ahb.hrdata_q"]
 reason = "held read response, taken when the synchronized acknowledge is seen and unchanged until the request falls"
+
+# FAULTS
+[[fault]]
+name = "scan_chain_cut"
+needs = ["$flow/results/6_final.v"]
+build = "python3 tests/faults/cut_scan_chain.py $flow/results/6_final.v"
+command = "make scan-flush FLOW_BUILD=$flow TARGET_STAGE=6_final"
+says = "bits shifted out wrong"
+
+[[fault]]
+name = "cor_valid_reset"
+patch = "tests/faults/cor_valid_reset.patch"
+command = "make reset-check"
+says = "a control output was wrong in"
+
+[[fault]]
+name = "lane_gate_open"
+needs = ["$flow/results/6_final.v", "$flow/results/6_final.def", "$flow/results/6_final.spef"]
+build = "python3 tests/faults/open_lane_gate.py $flow/results/6_final.v"
+command = "make power-ratios FLOW_BUILD=$flow TARGET_STAGE=6_final TARGET_SPEF=$flow/results/6_final.spef"
+says = "of full load, over 15%"
+
+[[fault]]
+name = "sram_clock_chain"
+needs = ["$flow/results/6_final.def", "$flow/results/6_final.spef"]
+build = "TSE_DEF=$flow/results/6_final.def openroad -exit -no_splash tests/faults/sram_clock_chain.tcl"
+command = "make clock-check FLOW_BUILD=$flow TARGET_STAGE=6_final TARGET_SPEF=$flow/results/6_final.spef"
+says = "MISS: clk skew"
+
+[[fault]]
+name = "lane_gate_bypassed"
+needs = ["$flow/results/6_final.def", "$flow/results/6_final.spef"]
+build = "python3 tests/faults/bypass_lane_gate.py $flow/results/6_final.def"
+command = "make clock-check FLOW_BUILD=$flow TARGET_STAGE=6_final TARGET_SPEF=$flow/results/6_final.spef"
+says = "MISS: gated flops"
+
+[[fault]]
+name = "table_turned"
+needs = ["$flow/results/3_place.def"]
+build = "python3 tests/faults/turn_table_macro.py $flow/results/3_place.def"
+command = "make floorplan-check-placed FLOW_BUILD=$flow"
+says = "is R0 or MY (R180)"
