@@ -293,3 +293,171 @@ What is not checked
   ``reset_compute``. The last checkpoint of each run is read whole.
 - The sequence number is not run past 16, nor the counters past a few
   hundred, so their wrap at 256 and 2^16 is not checked.
+
+Own scripts
+-----------
+
+Five scripts of our own cover the targets that sign-off does not measure.
+Each has a make target without file prerequisites, so it judges whatever
+the flow folder holds and never starts the flow. ``make signoff`` runs all
+five through ``make targets`` with ``TARGET_STAGE=6_final`` and the routed
+parasitics. The figures below come from those targets on the signed-off
+layout in ``build/flow``.
+
+Each script was also seen to fail on one planted fault. The faults are the
+``[[fault]]`` entries of ``signoff/tse.toml``, and their builds are in
+``tests/faults/``. The faults check plants each one in a copy of the project
+and its build. It runs the target on a clean copy first, where the target
+must pass without printing the expected message, and then on the broken
+copy, where it must exit non-zero and print that message.
+``signoff run signoff/tse.toml --only faults`` caught all six faults in
+8 minutes at ``-j 4`` (483 s). Each build takes under 2 s, except the buffer
+chain, which takes about 7 s.
+
+Scan flush
+~~~~~~~~~~
+
+``make scan-flush`` runs ``scripts/scan_flush.py`` on ``TARGET_NETLIST``
+(``6_final.v`` at sign-off). The script first traces each of the 16 chains
+from its ``scan_in`` to its ``scan_out`` through buffers and inverters, and
+finds the clock port of every flop on the way. It then simulates the netlist
+in four states with ``scan_en`` high and both clocks at 200 MHz. Each chain
+is fed its own pseudo-random pattern, and its length and inversion are taken
+from the first known bit at its output. The script passes when:
+
+- every chain ends at its own ``scan_out``, chains 0 to 14 hold only clk
+  flops and chain 15 only hclk flops, and every scan flop is on a chain;
+- the simulated length and inversion of each chain equal the traced ones;
+- every bit after the first known one comes out right.
+
+On the signed-off layout the 16 chains hold 11,562 flops, 764 or 765 on
+each clk chain and 91 on the hclk chain. They flush in 1,658 shift cycles,
+and the target takes 5 s.
+
+Fault ``scan_chain_cut`` ties low the SI pin of the first flop in the
+netlist that is fed straight from another flop
+(``g_pol[0].g_lane[0].u_lane.aa_q[0]``, on chain 6). The trace stops there
+and leaves 765 flops off their chain. The simulation measures chain 6 as 314
+flops long and prints ``chain 6: 671 bits shifted out wrong``.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-check`` runs ``scripts/reset_check.py``, which simulates the
+RTL at ``LANES`` = 8 under ``tests/reset_check/tse_reset_tb.sv`` with every
+flop unknown at the start. It runs on the RTL, so ``TARGET_STAGE`` does not
+apply. Both resets are held for four cycles of their own clocks. The bench
+then checks that ``cor_valid`` is low in each of 400 clk cycles and that
+``hreadyout`` and ``hresp`` are known in every hclk cycle. It reads CTRL,
+STATUS and the four counters, and checks that some control output was
+unknown before the reset. The script passes when the bench reports no error
+and ``RESET CHECK PASS``.
+
+The check passes. It watched 400 clk and 148 hclk cycles with no control
+output wrong. CTRL read 0x400, STATUS 0x2 and the counters zero. The target
+takes under a second.
+
+Fault ``cor_valid_reset`` is a patch (``tests/faults/cor_valid_reset.patch``)
+that takes ``valid_q`` of the result buffer out of the port reset.
+``cor_valid`` then stays unknown in all 400 clk cycles, STATUS reads
+``000000X2``, and the script prints ``a control output was wrong in 400 clk
+and 0 hclk cycles``.
+
+Power ratios
+~~~~~~~~~~~~
+
+``make power-ratios`` runs ``scripts/power_ratios.py`` on ``TARGET_NETLIST``,
+``TARGET_DEF`` and ``TARGET_SPEF``. The script refuses a netlist and a DEF
+that hold different cells, taps and fill aside. It simulates the netlist
+under ``tests/power/tse_power_top.sv`` for the ``workload``, ``quarter`` and
+``idle`` runs, with the flops started from a random state, and records the
+activity over a window of each. The power analysis then takes the DEF, the
+parasitics and that activity at SS. Standard-cell power excludes the SRAMs
+and includes the clock port nets. The script passes when:
+
+- idle and quarter-load cell power are within the specification's shares of
+  full load;
+- each window captured the blocks that its load calls for (32, 16 and none)
+  and the idle window saw no block and no AHB transfer;
+- every pin of the layout has activity from the simulation.
+
+The target takes about 4.5 minutes, most of it in the power analysis.
+
+========  ===========  ========  =============  ===============  ==============
+load      bench run    blocks    cells (mW)     SRAMs (mW)       share of full
+========  ===========  ========  =============  ===============  ==============
+full      workload     32        13.63          17.54
+quarter   quarter      16        4.52           5.35             33.2%
+idle      idle         0         1.62           1.29             11.9%
+========  ===========  ========  =============  ===============  ==============
+
+The full window is 12,288 clk cycles, the quarter window 64 block periods
+(24,576 cycles) and the idle window 4,096 cycles.
+
+Fault ``lane_gate_open`` ties the enable of ``u_lanes_x_gate`` in the routed
+netlist to the output of a tie-high cell, so the 3,440 X lane flops behind
+it are clocked at idle. Idle cell power rises to 6.87 mW and quarter load to
+9.05 mW, and the script prints ``idle is 40.8% of full load, over 15%`` and
+the quarter miss at 53.8%.
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-check`` runs ``scripts/clock_report.tcl`` on ``TARGET_DEF`` with
+``TARGET_SPEF``, and writes the whole log to ``build/targets``. It measures
+insertion and skew of both clocks, the share of flops behind clock gates and
+the SLVT share of cells at SS. It exits non-zero on any of the misses
+listed in Physical design, section "Measured insertion and skew". The target
+takes about 60 s. It needs a layout with a clock tree and fails on the
+default ``TARGET_STAGE`` of ``3_place``, so ``make targets`` is run with
+``TARGET_STAGE=6_final``, as ``make signoff`` does. ``make clock-report``
+runs the same script as a flow target that depends on the routed DEF.
+
+================================  ==============================
+figure                            signed-off layout
+================================  ==============================
+clk latest, mean, earliest sink   245.4, 229.6, 196.3 ps
+clk skew                          49.1 ps over 11,481 sinks
+SRAM clock pins                   196.3 to 226.0 ps
+hclk latest sink, skew            141.4 ps, 5.4 ps over 91 sinks
+flops behind clock gates          11,481 of 11,562 (99.3%)
+SLVT cells                        2,427 of 55,075 (4.4%)
+================================  ==============================
+
+Two faults catch it, one on the clock tree and one on gating:
+
+- ``sram_clock_chain`` runs ``tests/faults/sram_clock_chain.tcl`` in OpenROAD
+  on the routed DEF. It puts four BUFx4 in front of the clock pin of
+  ``g_capture_sram[2]`` and writes the DEF back. That pin is then reached at
+  361.2 ps, and the report prints ``MISS: clk insertion 361.2 ps over 350 ps``
+  and ``MISS: clk skew 164.9 ps over 80 ps``.
+- ``lane_gate_bypassed`` replaces ``u_lanes_x_gate`` in the routed DEF with a
+  BUFx12f that drives the same tree, and takes the enable and scan enable
+  pins off their nets. The report counts 8,041 gated flops and prints
+  ``MISS: gated flops 69.5% under 90%``.
+
+The buffer chain fault keeps the routed parasitics, which know nothing of
+the four new nets, so those nets carry pin loads alone. The SRAM clock
+arrives a little earlier than it would with wires, which only makes the
+fault milder.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make floorplan-check-placed`` runs ``scripts/check_floorplan.tcl`` on
+``TARGET_PLACED`` (the placed DEF, ``3_place.def``) with the flow settings.
+It holds the placed design and the settings to the outline, utilization,
+macro orientation and keep-outs, lane street density, pin sides, routing and
+supply layers and scan chains, 45 checks in all, and fails if any of them
+does. CI runs the same script as ``make floorplan-check`` after placement.
+On the signed-off layout all 45 pass in about 60 s:
+
+- the die is 191.7 um by 128.5 um (1.492), and the core equals the
+  ``CORE_AREA`` setting;
+- placed utilization is 60.5% and the lane street density 49.9%;
+- every one of the 11,562 scan flops is on a chain, and ``scan_en`` has 3
+  loads at its pin.
+
+Fault ``table_turned`` turns ``g_pol[0].u_table.u_macro`` from R0 to R180 in
+the placed DEF. The check prints ``FAIL macro g_pol\[0\].u_table.u_macro is
+R0 or MY (R180)`` and no other failure.
