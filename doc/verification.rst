@@ -254,6 +254,82 @@ sign-off. Both halves take 0.1 s.
 
 The vectors take 0.7 MB.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and the benches must catch 26 and 14 of them. The draw follows the text of
+each expression, so it stays put while the RTL is frozen, and ``--seed``
+gives other draws. Besides the default draw we run seeds 11 and 12.
+
+=======  ===========  ===========  ===========================================
+draw     all          control      survivor
+=======  ===========  ===========  ===========================================
+default  30 of 30     19 of 20     content latch of the solver
+11       30 of 30     20 of 20
+12       30 of 30     19 of 20     word address of the solver
+=======  ===========  ===========  ===========================================
+
+Seeds 11 and 12 first left seven survivors. Six of them were in the
+configuration crossing and the sequence counter, and four runs gained
+checks for them:
+
+- ``registers`` ends with eight CTRL writes that turn the enable on, each
+  long after the last handshake and at its own phase of the two clocks. A
+  start-of-block eight clk cycles after the write's OKAY must be captured.
+  The fabric side raises its request in the hclk cycle after the OKAY, and
+  the clk copy takes it at the third clk edge after that, 5.3 ns after the
+  OKAY at most, against 7.5 ns for eight cycles. A fabric side that keeps
+  sending while nothing has changed holds a write back until the handshake
+  in flight has ended, and misses this.
+- ``reset_compute`` ends with eight CTRL writes that turn the enable on
+  and end while ``rst_n`` is low, with resets of six to ten clk cycles from
+  the write's wait state. Where the request has crossed (one hclk cycle and
+  two clk cycles after the OKAY) before the clk side leaves reset, the reset
+  has ended that handshake, so a start-of-block in the second cycle after
+  the reset must be ignored and the enable must come later. A clk side that
+  serves a request left high across its reset captures that block. A trial
+  whose reset ends sooner is not judged, and the run fails if no trial is
+  judged. At 0.941 ns all eight are.
+- ``reset_fabric`` ends with six fabric resets, each against a
+  start-of-block. The clk copy is reset at the fourth clk edge after the
+  hclk edge that samples ``hresetn`` low: the registered fabric reset, two
+  synchronizer stages, and the registered copy that opens the copy's clock
+  gate. A start-of-block that reaches the tap register at the third edge is
+  captured and one at the fourth is not. The hclk edge is kept 50 ps from
+  every clk edge. A copy gate that is always open resets the copy one edge
+  early. Note that this check pins the latency of the crossing, so a change
+  to that path needs a change here.
+- ``extremes`` goes on with 56 W = 4 windows of payload blocks at full
+  rate, so that STATUS shows sequence number 64 at the end and 256 beats
+  are compared. The run grows to 560,319 clk cycles, and its watchdog is
+  800 us instead of 400 us.
+
+Each of the six was then caught by the new checks, in the rerun of its
+seed (run record "Mutant draws with seeds 11 and 12"). The ten runs take
+3.1 s together.
+
+Two survivors cannot change an output from a legal start:
+
+- ``rtl/tse_solver.sv:172``, the solver's content latch loaded when
+  ``start`` is low instead of high. The latch then copies the closed
+  window's content bit in every cycle but the start. That bit is written at
+  the close, one cycle before the start, and changes only at the next
+  close, long after the solver has finished.
+- ``rtl/tse_solver.sv:217``, the word address loaded when ``next_word`` is
+  low instead of high. The address then follows {half, subband + 1} in
+  every cycle but that of the request. The table port reads it only while a
+  solver request waits. Within a polarization the subband count moves nine
+  cycles after a request, which is granted well before that, so the address
+  is the one the RTL writes. At the first request of a polarization the
+  count is 31 after a finished solve, which wraps to word 0. Only in the
+  first solve after a compute reset is it 0, and then the address turns to
+  word 1 one cycle after the start. That first request is granted in its
+  first cycle, because only a merge slot can hold the solver off, and the
+  next block's merge reads start more than 256 cycles after the closing
+  block's last read, while the start follows that read by about a dozen
+  cycles.
+
 Running
 -------
 
