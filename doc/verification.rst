@@ -370,6 +370,140 @@ What is not checked
 - The sequence number is not run past 16, nor the counters past a few
   hundred, so their wrap at 256 and 2^16 is not checked.
 
+Long runs
+---------
+
+The runs of the main bench never close a window of 2^16 blocks, and they
+stop long before the sequence number wraps at 256 or a status counter at
+2^16. Two long runs cover those cases in ``tse_long_tb``
+(``tb/tse_long_tb.sv``), outside the sign-off bench. ``make long-runs`` (``scripts/long.mk``) runs
+both at once in the simulator, one thread each, under a time limit of
+1,200 s. Each run ends with ``LONG PASS`` or ``LONG FAIL``, and the target
+fails on any error line, a missing ``LONG PASS``, a non-zero exit or the
+time limit.
+
+The bench instantiates the design with the default ``LANES`` of 8 and the
+AHB-Lite and link components of the main bench, which do the table, counter
+and beat checks as described above. It follows a plan from
+``tests/cases/long_RUN_plan.hex``, one step a line: send N whole blocks,
+each in the cycle the controller is armed again, send a burst of N
+start-of-blocks, write CTRL, set how many beats ``cor_ready`` takes, wait
+for the pipeline and solver to go quiet, and check the counters, a table
+half or the beats received. The tap repeats one block from
+``long_blocks.hex``, driven once a cycle instead of from a task per beat.
+
+``tests/cases/gen_long.py`` writes the plans with their expected tables,
+counters and beats. It follows each plan with the model, with the result
+buffer for the link and with the capture rules of the specification for
+BLOCKS and DROPPED_BLOCKS. A window of 2^16 single merges is too slow in the
+model, so ``add_repeated`` merges a repeated block in one multiply and add
+per window. ``tests/model/test_repeated.py`` shows that it equals that many
+single merges, across window closes, configuration changes and fields that
+wrap. The generator takes about 75 s, mostly in the solver of the 65,811
+closed windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 14
+
+   * - run
+     - stimulus and checks
+     - clk cycles
+   * - ``window``
+     - Two W = 16 windows of a corner block, at content 0 and then 1. Every
+       bin is -128 or 127, with the positive bin at (-128, -128) and the
+       mirror chosen per subband so that each field grows at its fastest
+       rate in some words. After 65,535 blocks the tap pauses, and STATUS
+       shows a count of 65,535, BLOCKS reads 0xFFFF and the open half is
+       compared whole. After the last block BLOCKS reads 0, and the closed
+       half and the set are compared with the model. The second window
+       checks the skew path on the same sums. A burst of 65,536
+       start-of-blocks then takes DROPPED_BLOCKS to 0xFFFF, and a burst of
+       3 takes it to 1.
+     - 50,432,516
+   * - ``wrap``
+     - 65,811 W = 4 windows of one payload block with gain and phase
+       errors, back to back. ``cor_ready`` takes the first 1,088 beats
+       (sets 0 to 271, sequence numbers 0 to 255 and 0 to 15) with a
+       pseudo-random pattern, then holds set 272 for about 400 million
+       cycles, so every later set is dropped. The tap pauses after 255 and
+       257 windows, after 65,535 and 65,537 (WINDOWS at 0xFFFF and 1) and
+       after 65,808 and 65,810 (DROPPED_SETS at 0xFFFF and 1). At each pause
+       STATUS, with its sequence number, and all four counters are compared
+       exactly. ``cor_ready`` then returns, set 272 arrives, and one more
+       window sends set 65,810 with sequence number 18.
+     - 404,373,632
+
+The corner block takes the sums of a W = 16 window to these values, which
+the closed tables of both windows contain:
+
+=============  ========================  ==================================
+field          largest pair term         sum over 2^21 pair terms
+=============  ========================  ==================================
+C_re           32,640 and -32,640        68,451,041,280 and -68,451,041,280
+C_im           32,768 and -32,512        2^36 and -68,182,605,824
+P_pos, P_neg   32,768                    2^36
+M_pos, M_neg   2^22                      2^43
+=============  ========================  ==================================
+
+Run time
+~~~~~~~~
+
+``make long-runs`` took 15 to 17 s of wall time in four passes, with the
+window run at 3 to 17 s and the wrap run at 8 to 17 s. On a heavily loaded
+machine the wrap run took up to 44 s. With two simulator threads for each
+run, the wrap run took anywhere from 14 s to 222 s, so the target gives each
+run one thread. The same bench builds in Verilator, where both runs pass
+with the same cycle counts, the window run in 85 s and the wrap run in
+654 s.
+
+Failing on bad input
+~~~~~~~~~~~~~~~~~~~~
+
+``make long-runs LONG_CORRUPT=1`` flips one expected word in each run
+(``+corrupt_table=2`` and ``+corrupt_beat=1024``). Both runs failed and so
+did the target:
+
+.. code-block:: text
+
+   ERROR 47387445.3 ns cycle 50358603: table X half 1 subband 0: M_pos 80000000000 expected 0
+   window: FAIL in 3 s
+   ERROR 1498242.3 ns cycle 1592181 link: beat 1024 is 0000000005ebfdfd (lane 0 seq 0 ...), expected 0040000005ebfdfd (lane 0 seq 1 ...)
+   wrap: FAIL in 40 s
+
+Each run was also given copies of the RTL with one planted fault, which are
+not kept:
+
+=========================================  ======  ============================================
+fault                                      run     result
+=========================================  ======  ============================================
+DROPPED_BLOCKS stops at 0xFFFF             window  fails, DROPPED_BLOCKS 65535 where 1 is due
+sequence number stops at 255               wrap    fails, 64 beats with sequence number 255
+DROPPED_SETS stops at 0xFFFF               wrap    fails at the last three count checkpoints
+M_pos add cut to 43 bits                   window  fails in 65 table words
+C_im add cut to 37 bits, sign-extended     window  fails in 32 table words and 4 beats
+C_re add cut to 36 bits, sign-extended     window  fails in 65 table words
+C_re add cut to 37 bits, sign-extended     window  passes
+=========================================  ======  ============================================
+
+The last fault cannot be seen: a C_re sum is at most 68,451,041,280 in
+magnitude, below 2^36, so 37 signed bits hold it for every W up to 16.
+
+What the long runs leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each run repeats one block, so the estimates of the window run are those
+  of a test pattern. They are still compared bit for bit with the model.
+- Counters and STATUS are read with the tap paused, so no read meets an
+  increment at a wrap.
+- The runs use ``LANES`` = 8 and a 941 ps clk only.
+- ``make long-runs`` is not part of CI's ``make test``.
+
+We regenerate and compare the files after a change of the model or a plan::
+
+    python3 tests/cases/gen_long.py
+    python3 tests/cases/gen_long.py --check
+
 Own scripts
 -----------
 
