@@ -34,10 +34,11 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Sign-off: the routed design and its views, the command, then the project's
-# own targets on the same netlist.
+# own targets on the same netlist and the long runs.
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) long-runs
 
 # HAND-OFF: the views of the signed-off layout, with a manifest
 HANDOFF_DIR    ?= $(TSE_ROOT)/build/handoff/tse
@@ -53,10 +54,11 @@ handoff: final views
 	  --gds $(RESULTS)/6_final.gds $(HANDOFF_VIEWS)
 
 # RELEASE: rebuild, the whole sign-off under the release bars, the own
-# scripts, and the hand-off folder of the release
+# scripts, the long runs, and the hand-off folder of the release
 RELEASE ?= 1.0
 
 release: final views
 	signoff run signoff/tse.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) long-runs
 	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-$(RELEASE)
