@@ -88,8 +88,8 @@ Runs
 
 The runs are selected with ``+test=NAME``. Each ends with ``BENCH PASS`` as
 its last line, or prints ``BENCH FAIL`` with the count of errors. A watchdog
-ends a run after 400 us of simulated time, and a run stops early after 40
-errors.
+ends a run after 400 us of simulated time (800 us for ``extremes``), and a
+run stops early after 40 errors.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ errors.
        read as zero and do not write CTRL. Pairs of CTRL writes at every
        spacing up to 15 hclk cycles must leave the clk copy at the second.
      - DR-11, DR-13
-     - 49,623
+     - 64,944
    * - ``recovery_skew``
      - One W = 4 window of diagonal training blocks with a Q-lane skew of
        0.05 and -0.03 sample. The set is compared bit for bit with the model,
@@ -169,7 +169,7 @@ errors.
        resets, each a different number of clk cycles after a table read's
        address phase, ends the run.
      - DR-2, DR-3, DR-14, DR-16, DR-17
-     - 50,768
+     - 56,562
    * - ``reset_fabric``
      - ``hresetn`` during a table read seven blocks into window 2, then a
        CTRL write of W = 5 and content 1 in the first hclk cycle after it,
@@ -182,7 +182,7 @@ errors.
        and three lengths, each followed by a table read in the first hclk
        cycle after it, ends the run.
      - DR-2, DR-3, DR-19
-     - 61,432
+     - 64,623
    * - ``stall``
      - ``cor_ready`` low across the closes of windows 0 and 1, so set 0 is
        held for about 12,000 cycles and set 1 is dropped. After the release,
@@ -202,11 +202,12 @@ errors.
        estimates at 2^15 of both signs, leaning training blocks at content 1,
        and silent blocks, whose sums and estimates are zero. Each content change is
        written during the window before it and taken while that window is
-       being solved.
+       being solved. Then 56 W = 4 windows of payload blocks at full rate,
+       after which STATUS shows sequence number 64.
      -
-     - 204,514
+     - 560,319
 
-The ten runs take 2.2 s together in Verilator at ``LANES`` = 8, after a
+The ten runs take 3.1 s together in Verilator at ``LANES`` = 8, after a
 build of about 90 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
 timing findings, covered by runs of the flow and sign-off.
 
@@ -367,8 +368,9 @@ What is not checked
 - Table checkpoints at a close on a back-to-back W = 4 tap are partial, as
   described above, and so is the one before the second reset of
   ``reset_compute``. The last checkpoint of each run is read whole.
-- The sequence number is not run past 16, nor the counters past a few
-  hundred, so their wrap at 256 and 2^16 is not checked.
+- The main bench runs the sequence number to 64 and the counters to a few
+  hundred. Their wraps at 256 and 2^16 are checked by the long runs below,
+  outside sign-off's bench.
 
 Long runs
 ---------
