@@ -93,8 +93,10 @@ Outline).
   skew to windows of diagonal training content, which the equalizer must
   select (`doc/spec.rst`, Solver). The fourth-order sums are read by
   software only.
-- The bench does not reach the wrap of the sequence number at 256 or of the
-  counters at 2^16 (`doc/verification.rst`).
+- The sign-off bench does not reach the wrap of the sequence number at 256
+  or of the counters at 2^16. The long runs (`make long-runs`, also run by
+  `make signoff`) cover both and a window of 2^16 blocks
+  (`doc/verification.rst`, Long runs).
 
 ## Layout of the repository
 
