@@ -6,7 +6,7 @@ PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
 LANES_BUILD  := $(TSE_ROOT)/build/lanes
 
-.PHONY: test model-test bench lanes-test early signoff handoff release
+.PHONY: test model-test bench lanes-test early signoff handoff release drc-draws
 
 # CI: the model, the bench with its coverage and mutants in sign-off, the
 # other lane counts, and the flow through placement with its checks.
@@ -39,6 +39,20 @@ signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) long-runs
+
+# FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
+# one seed a run, and the windows that the draws checked together
+DRC_SEEDS ?= $(shell seq 1 20)
+DRC_DRAWS := $(SIGNOFF_OUT)/drc_draws
+
+drc-draws: final
+	mkdir -p $(DRC_DRAWS)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/tse.toml --only drc --seed $$seed -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) \
+	    --out $(DRC_DRAWS)/seed$$seed > $(DRC_DRAWS)/seed$$seed.log 2>&1 || { tail -5 $(DRC_DRAWS)/seed$$seed.log; exit 1; }; \
+	done
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(RESULTS)/6_final.def --json $(DRC_DRAWS)/windows.json \
+	  $(addprefix $(DRC_DRAWS)/seed,$(DRC_SEEDS))
 
 # HAND-OFF: the views of the signed-off layout, with a manifest
 HANDOFF_DIR    ?= $(TSE_ROOT)/build/handoff/tse
