@@ -10,19 +10,23 @@ another run on it, the run is named beside the figure.
 Hand-off
 --------
 
+``make handoff`` (and ``make release``, into ``build/handoff/tse-1.0``)
+collects the views of the signed-off layout into one folder, with a manifest
+of sizes, checksums, the commit and the sign-off run that judged the GDS.
+
 ==========================  =================================================
-view                        file (``make final views``)
+view                        file in the hand-off folder
 ==========================  =================================================
-layout                      ``build/flow/results/6_final.gds``
-abstract                    ``build/flow/results/tse.lef``
-timing, per corner          ``build/flow/results/tse_SS.lib``, ``_TT``,
-                            ``_FF``
-netlist                     ``build/flow/results/6_final.v``
-parasitics                  ``build/flow/results/6_final.spef``
-constraints                 ``constraints/func.sdc``, ``constraints/shift.sdc``
+layout                      ``tse.gds``
+abstract                    ``tse.lef``
+timing, per corner          ``tse_SS.lib``, ``tse_TT.lib``, ``tse_FF.lib``
+netlist                     ``tse.v``
+parasitics                  ``tse.spef``
+constraints                 ``func.sdc``, ``shift.sdc``
+notes                       ``integration.rst``, ``interface.rst``
 ==========================  =================================================
 
-The constraints are handed off from ``constraints/``. The flow's own
+The constraints are the files of ``constraints/``. The flow's own
 ``6_final.sdc`` drops the hold exceptions between the clocks after the clock
 tree, so that the flow repairs hold on those paths, and is not the block's
 constraint set. The timing models hold the tree's own latency, so the chip's

@@ -1,0 +1,139 @@
+Release 1.0
+===========
+
+Release 1.0 of the transmitter skew and imbalance estimator is commit
+6f43401. It is the flat ASAP7 hard macro at 941 ps with ten SRAMs and
+``LANES`` = 8, signed off on the layout that this commit rebuilds.
+``make release`` on a clean clone of 6f43401 with an empty build folder
+rebuilt the design to GDS and its views, ran the whole sign-off under the
+release bars, the own scripts, the long runs, and collected the hand-off
+folder (run record *Release 1.0*). Sign-off ended in ``SIGNOFF PASS tse:
+30 passed`` with the release flag set, the own scripts and the long runs
+passed, and the whole run took 28 minutes.
+
+Contents
+--------
+
+``make release`` writes the hand-off folder ``build/handoff/tse-1.0``. Built
+views are not committed. ``MANIFEST.txt`` there gives each file's size and
+sha256, the commit, and the sign-off run whose report judged the same GDS.
+
+=====================  ========================================================
+file                   view
+=====================  ========================================================
+``tse.gds``            layout, with the SRAMs as empty cells
+``tse.lef``            abstract, blocking M1 to M9 over the outline
+``tse_SS.lib``         timing model at SS (0.63 V, 100 C), written alone
+``tse_TT.lib``         timing model at TT, written alone
+``tse_FF.lib``         timing model at FF, written alone
+``tse.v``              routed netlist
+``tse.spef``           parasitics extracted from the routed layout
+``func.sdc``           constraints of the functional mode
+``shift.sdc``          constraints of scan shift
+``integration.rst``    integration notes
+``interface.rst``      ports, tap map, beat format and register map
+=====================  ========================================================
+
+The repository at the same commit holds the RTL, the reference model, the
+testbench and its vectors, the constraints, the flow scripts, the sign-off
+configuration and the run records.
+
+Targets
+-------
+
+Every target of the specification against its figure on the released
+layout. The runs are the release run (*Release 1.0*) and the clean rebuild
+before it (*Clean rebuild with the outline goal and the faults*), which built
+the same DEF.
+
+=====================================  =============================  ===========================  ======================
+target                                 specification                  measured                     run
+=====================================  =============================  ===========================  ======================
+throughput                             at most 512 cycles a block     384                          release, bench
+placed cells                           about 51,000                   55,075                       release
+outline                                die at most 24,638 um2         24,637.3 um2                 release, goals
+setup, func, SS                        941 ps, 5% OCV, 28 ps          +26.1 ps                     release
+hold, func and shift, FF               8 ps uncertainty               +5.1 ps                      release
+scan shift setup, SS                   200 MHz                        +2,944 ps                    release
+clk insertion, latest sink, SS         at most 350 ps                 245.4 ps                     release, clock report
+clk skew, flops and SRAM clock pins    within 80 ps                   49.1 ps                      release, clock report
+idle power                             at most 15% of full load       11.9%                        release, power ratios
+quarter-load power                     at most 40% of full load       33.2%                        release, power ratios
+flops behind clock gates               at least 90%                   99.3%                        release, clock report
+SLVT share                             at most 28% of cells           4.4%                         release, clock report
+static IR drop                         2% a rail                      1.60% VDD, 0.90% VSS         release
+routing, DRC, LVS, equivalence         clean                          pass                         release
+crossings                              every crossing synchronized    pass                         release
+scan                                   16 chains, 200 MHz shift       16 chains flushed            release, scan flush
+four-state reset                       no control output unknown      pass                         release, reset check
+coverage                               90% lines and branches         99.7% and 98.7%              release
+mutants                                26 of 30, 14 of 20 control     30 of 30, 19 of 20           release
+=====================================  =============================  ===========================  ======================
+
+Two more mutant draws (seeds 11 and 12) killed 30 of 30 and 20 of 20, and
+30 of 30 and 19 of 20 (run record *Mutant draws with seeds 11 and 12*). The
+long runs close a window of 2^16 blocks of full-scale content and carry the
+sequence number and every status counter through its wrap, checked against
+the model (``doc/verification.rst``, Long runs). Each own script was seen to
+fail on a planted fault in sign-off's faults check.
+
+What was not checked or rests on estimates
+------------------------------------------
+
+- The SRAMs have only typical abstract views from the kit. Their timing is a
+  typical view derated by 10%, their power is the specification's 3 and
+  5 mW, and they are empty cells in the GDS. Paths through them, the power
+  and the drop are estimates.
+- The static drop rests on an assumed bump array (``doc/physical.rst``, Grid
+  and IR drop). The chip's own array needs a new run.
+- DRC runs on a draw of 52 of the die's 260 windows of 10 um. The release
+  run's draw and further draws with other seeds checked 212 of the 260
+  windows together, with no marker beyond those of stock blocks (run record
+  *DRC draws over the die*). The 48 windows that no draw reached lie over the
+  SRAMs and along their edges, where few signal wires run.
+- The block carries no metal fill, and no density rule was run. Fill and an
+  extraction after it are left to the chip.
+- Only scan shift is simulated. Capture, and test patterns, are not.
+- The synchronizers' mean time between failures is an estimate from an
+  assumed tau and T0, since the Liberty gives no metastability constants
+  (``doc/integration.rst``).
+- Sign-off's comparison of the RTL with the synthesized netlist holds with
+  ``scan_en`` low, and 1,466 of its 35,917 compare points rest on 20,000
+  random cycles rather than a proof.
+- The long runs and the own scripts run at ``LANES`` = 8 only. The bench at
+  2 and 4 lanes runs the main checks.
+- Two mutants survive, each explained in ``doc/verification.rst`` (Mutants)
+  as unable to change an output from a legal start: the solver's content
+  latch condition and the solver's word address condition.
+
+Departures from the plan
+------------------------
+
+=============================================  =================================================================
+departure                                      reason
+=============================================  =================================================================
+``LANES`` = 8, not 4                           trial synthesis: eight lanes come nearest 51,000 placed cells
+                                               (run record *Trial synthesis at each lane count*)
+the moment trees and the 12x12 square take     placed timing missed by 37 ps on the tree and 3.7 ps on the
+two stages, not one                            square (run record *Pipelined moment trees and split squares*)
+SRAM clock pins stay on their own SLVT gates   hung on the register tree after it was built, the SRAMs were
+beside the macros                              clocked 100 ps after the flops and the latest sink reached
+                                               368 ps (run record *SRAM clocks on the tree*)
+clock nets get double spacing, not double      the router cannot keep a double width on M6 and M7 of this kit
+width                                          (run record *First route to GDS*)
+CTRL writes take one wait state                ``hwdata`` to ``hreadyout`` missed hclk by 9 ps with the layout
+                                               derate
+gain and phase come from windows of            skew cannot be seen in the moments of independent content
+independent content, skew from windows of      (design review DR-15, ``doc/spec.rst``, Solver)
+diagonal training content
+a whole-block tap every 256 cycles yields a    at 8 lanes the block period is 384 cycles, and a start-of-block
+block every 512 cycles                         then comes only on a multiple of 256; 384 needs a start-of-block
+                                               at re-arm
+=============================================  =================================================================
+
+Rebuilding
+----------
+
+``make release`` on a clean clone rebuilds everything from committed files
+and needs the installed ``signoff`` command and the tools of
+``tools/README.rst``. ``RELEASE`` names the hand-off folder.

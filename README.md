@@ -20,43 +20,63 @@ placement density and congestion maps are in `doc/physical.rst`.
 
 ## Status
 
-**Signed off at 941 ps.** The whole `signoff run` on the routed layout of
-adfe717 ended in `SIGNOFF PASS tse: 28 passed`, and the project's own target
-scripts pass on the same netlist (`runs/13_signoff_pass.rst`). `make signoff`
-from a clean clone of 356a5f6 repeated the pass (29 checks, the record check
-among them) in 19 minutes. The list of
-open items in `signoff/pending` is empty.
+**Signed off at 941 ps and released as 1.0.** `make release` on a clean
+clone of 6f43401, with an empty build folder, rebuilt the layout, and the
+whole `signoff run` under the release bars ended in `SIGNOFF PASS tse: 30
+passed`, the faults, goals (the frozen outline) and record checks among
+them. The own scripts and the long runs passed on the same build, and the
+hand-off folder was written (`runs/16_release.rst`, 28 minutes). `make
+signoff` on a clean clone of 13c6aa9 gave the same figures
+(`runs/15_clean_signoff.rst`). The list of open items in `signoff/pending`
+is empty.
 
-Figures come from the runs named in the last column; each run has a record
-in `runs/`.
+Figures come from the release run of 6f43401 (`runs/16_release.rst`), whose
+layout is the one first signed off at adfe717 (the rebuilt DEF is the same
+file).
 
-| target | specification | measured | run (commit) |
+| target | specification | measured | from |
 |---|---|---|---|
-| throughput | at most 512 cycles a block | 384 (bench `workload`) | 13_signoff_pass (adfe717) |
-| placed cells | about 51,000 | 55,075 | 13_signoff_pass (adfe717) |
-| setup at SS, func | 941 ps, 5% OCV, 28 ps | +26.1 ps | 13_signoff_pass (adfe717) |
-| hold at FF, func and shift | 8 ps uncertainty | +5.1 ps | 13_signoff_pass (adfe717) |
-| scan shift setup, SS | 200 MHz | +2,944 ps | 13_signoff_pass (adfe717) |
-| compute clock insertion | at most 350 ps, latest sink, SS, derated | 245.4 ps | own clock report, 13_signoff_pass (adfe717) |
-| compute clock skew | within 80 ps, flops and SRAM clock pins | 49.1 ps | own clock report, 13_signoff_pass (adfe717) |
-| idle power | at most 15% of full load | 11.9% | own script, 13_signoff_pass (adfe717) |
-| quarter-load power | at most 40% of full load | 33.2% | own script, 13_signoff_pass (adfe717) |
-| flops behind clock gates | at least 90% | 99.3% | own clock report, 13_signoff_pass (adfe717) |
-| SLVT share | at most 28% | 4.4% | own clock report, 13_signoff_pass (adfe717) |
-| static IR drop | 2% a rail | 1.60% VDD, 0.90% VSS | 13_signoff_pass (adfe717) |
-| routing, DRC, LVS, equivalence, crossings | clean | pass | 13_signoff_pass (adfe717) |
-| scan | 16 chains, 200 MHz shift | 16 chains flushed | own script, 13_signoff_pass (adfe717) |
-| four-state reset | no control output unknown | pass | own script, 13_signoff_pass (adfe717) |
-| coverage | 90% lines and branches | 99.7% and 98.7% | 13_signoff_pass (adfe717) |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 13_signoff_pass (adfe717) |
+| throughput | at most 512 cycles a block | 384 (bench `workload`) | sign-off |
+| placed cells | about 51,000 | 55,075 | sign-off |
+| outline | die at most 24,638 um2 | 24,637.3 um2 | sign-off goals |
+| setup at SS, func | 941 ps, 5% OCV, 28 ps | +26.1 ps | sign-off |
+| hold at FF, func and shift | 8 ps uncertainty | +5.1 ps | sign-off |
+| scan shift setup, SS | 200 MHz | +2,944 ps | sign-off |
+| compute clock insertion | at most 350 ps, latest sink, SS, derated | 245.4 ps | own clock report |
+| compute clock skew | within 80 ps, flops and SRAM clock pins | 49.1 ps | own clock report |
+| idle power | at most 15% of full load | 11.9% | own power ratios |
+| quarter-load power | at most 40% of full load | 33.2% | own power ratios |
+| flops behind clock gates | at least 90% | 99.3% | own clock report |
+| SLVT share | at most 28% | 4.4% | own clock report |
+| static IR drop | 2% a rail | 1.60% VDD, 0.90% VSS | sign-off |
+| routing, DRC, LVS, equivalence, crossings | clean | pass | sign-off |
+| scan | 16 chains, 200 MHz shift | 16 chains flushed | own scan flush |
+| four-state reset | no control output unknown | pass | own reset check |
+| coverage | 90% lines and branches | 99.7% and 98.7% | sign-off |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sign-off |
+| own scripts seen to fail | one fault each | 6 of 6 faults caught | sign-off faults |
 
 Full load is a captured block every block period (384 cycles at eight
 lanes). A tap that sends whole blocks every 256 cycles gives one every 512
 cycles, because a start-of-block then comes only on a multiple of 256 cycles.
 Power and drop rest on the kit's typical-only SRAM views and are estimates,
-and the drop rests on the assumed bump array of `doc/physical.rst`. DRC ran
-on the 52 of 260 windows that the command draws by default. The sign-off
-level is flat, so sign-off's own timing is the flat timing.
+and the drop rests on the assumed bump array of `doc/physical.rst`. The
+sign-off level is flat, so sign-off's own timing is the flat timing.
+
+**DRC coverage.** Each sign-off run checks a draw of 52 of the die's 260
+windows of 10 um, and its report names none of them. The windows of each
+draw were read from the window files that it writes (`make drc-draws`,
+`scripts/drc_windows.py`). The default draw and 16 draws with seeds 1 to 16
+checked 212 of the 260 windows together, with no marker beyond those of
+stock blocks (`runs/17_drc_draws.rst`). The 48 windows that no draw reached
+lie over the SRAMs and along their edges, where few signal wires run.
+
+## Release 1.0
+
+Release 1.0 is commit 6f43401. `doc/release.rst` lists what it holds, every
+target against its figure, what was not checked or rests on estimates, and
+the departures from the plan. `make release` rebuilds it and writes the
+hand-off folder `build/handoff/tse-1.0` with its manifest.
 
 The outline is 191.70 x 128.52 um (core 189.54 x 126.36 um), from 54%
 utilization of the first eight-lane netlist; `doc/physical.rst` derives it.
