@@ -122,14 +122,14 @@ Outline).
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface, physical notes, RTL units, model, verification, design review |
+| `doc/` | specification (`spec.rst`), interface, integration and physical notes, RTL units, model, verification, design review, release notes |
 | `rtl/` | SystemVerilog RTL, one module a file; `rtl/models/` holds the SRAM and clock-gate models for simulation |
 | `model/` | bit-exact reference model in Python |
 | `tb/` | testbench `tse_tb`, and the bench at the other lane counts |
-| `tests/` | model tests, unit benches, scan and reset benches, and the bench vectors in `tests/cases/` |
+| `tests/` | model tests, unit benches, scan and reset benches, the bench and long-run vectors in `tests/cases/`, and the planted faults of sign-off's faults check in `tests/faults/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks: floorplan, clock, scan flush, reset, power ratios, IR feed points |
+| `scripts/` | the project's own checks (floorplan, clock, scan flush, reset, power ratios), IR feed points, long runs, DRC window map, hand-off folder, layout picture |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -151,5 +151,9 @@ It runs the model tests, the testbench with its coverage and mutants in
 sign-off, the bench at the other lane counts, the flow through detailed
 placement with its own checks, the equivalence of the placed netlist with the
 RTL, the floorplan check and sign-off's early run on the placed design.
-`make signoff` builds the routed design, runs the whole sign-off and then the
-project's own target scripts.
+`make signoff` builds the routed design, runs the whole sign-off (with the
+planted faults of the own scripts), then the own target scripts and the long
+runs. `make release` does the same under the release bars and writes the
+hand-off folder; `make handoff` writes it for the last sign-off run alone.
+`make drc-draws` runs sign-off's DRC with further seeds and maps the windows
+that the draws checked.
