@@ -185,8 +185,8 @@ hold near zero. From these we assume:
 - T0 = 50 ps, twice the 25 ps setup. With the hold near zero, the setup time
   bounds the window in which a data edge can leave the stage undecided.
 - t_r is the setup slack from the first to the second stage, which includes
-  the 28 ps uncertainty and the 5% derate. We read it with ``report_checks``
-  at SS on the routed layout with its extracted parasitics.
+  the 28 ps uncertainty and the 5% derate. ``make integration-figures``
+  reads it at SS on the routed layout with its extracted parasitics.
 - A handshake level toggles twice per round trip. Each of a round trip's four
   edges must pass two flops of its receiving clock, so a round trip takes at
   least 4 x 2.5 + 4 x 0.941 = 13.8 ns, and back-to-back reads toggle a level
@@ -242,8 +242,9 @@ The shift constraints and the flush bench apply this order:
 #. With both clocks stopped again, ``scan_en`` goes low for capture.
 
 Neither mode times a change of ``scan_en``, because both hold it constant.
-Its buffer tree reaches the last of its 11,731 SE pins 1.33 ns after the pin
-at SS (a timing run on the routed layout with its case analysis lifted). It
+Its buffer tree reaches the last of its 11,731 SE pins 1.31 ns after the
+pin's own net at SS (``make integration-figures``, which lifts the case
+analysis on the routed layout). It
 should therefore change with both clocks stopped and at least one shift
 period (5 ns) before the next edge.
 

@@ -44,7 +44,7 @@ define no_unmatched_constraints
 endef
 
 .PHONY: synth floorplan place cts grt route final floorplan-check equivalence outline picture layout-picture \
-        views clock-report clock-report-cts congestion FORCE
+        views clock-report clock-report-cts congestion integration-figures FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -201,3 +201,9 @@ $(FLOW_BUILD)/equivalence.pass: $(RESULTS)/3_place.odb $(NETLIST)
 	rm -f $@
 	$(EQUIV_RUN) $(FLOW_BUILD)/equivalence $(RESULTS)/3_place.v $(SYNTH_DIR)/hints $(LANES) $(FLOW_THREADS) $(RTL)
 	touch $@
+
+# INTEGRATION FIGURES: synchronizer resolution time and the scan enable tree
+integration-figures: $(RESULTS)/6_final.def
+	TSE_DEF=$< TSE_SPEF=$(RESULTS)/6_final.spef TSE_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_splash $(TSE_ROOT)/scripts/integration_figures.tcl > $(REPORTS)/integration_figures.rpt 2>&1
+	grep -E '^(SYNC|SE pins)|slack' $(REPORTS)/integration_figures.rpt
