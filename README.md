@@ -107,8 +107,14 @@ Outline).
   macro's clock pin instead (`runs/04_sram_clocks.rst`).
 - Clock nets have double spacing on M5 to M7 but not double width, which
   the router cannot keep on this kit's M6 and M7 (`runs/05_first_route.rst`).
-- No metal fill. The SRAM timing, power and drop rest on typical-only
-  abstract views and are estimates, and the SRAMs have no layout in the GDS.
+- No metal fill, and no density rule was run. The SRAM timing, power and
+  drop rest on typical-only abstract views and are estimates, and the SRAMs
+  have no layout in the GDS.
+- DRC has not reached every window of the die (see DRC coverage above). The
+  windows left lie over the SRAMs and along their edges.
+- Only scan shift is simulated, not capture or test patterns. The
+  synchronizers' mean time between failures is an estimate from an assumed
+  tau and T0 (`doc/integration.rst`, Crossings).
 - The DR-15 fix leaves gain and phase to windows of independent content and
   skew to windows of diagonal training content, which the equalizer must
   select (`doc/spec.rst`, Solver). The fourth-order sums are read by
