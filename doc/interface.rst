@@ -155,6 +155,26 @@ with the last value.
 Configuration write in the first hclk cycle after a fabric reset. The address
 phase is taken, CTRL is written, and the new value is sent whole.
 
+Configuration write with no handshake in flight. The fabric side raises its
+request in the hclk cycle after the OKAY, and the clk copy takes the new value
+at the third clk edge after the request rises, at most 5.3 ns after the OKAY
+at these clocks. A start-of-block 8 clk cycles after the OKAY sees the new
+value. Every CTRL write, and the end of a compute reset, sends the
+configuration once.
+
+Configuration request against a compute reset. A request that has crossed
+into clk before ``rst_n`` is released belongs to the handshake that the reset
+ended. The clk side serves a request only after seeing it low since its
+reset, so a start-of-block in the second clk cycle after the reset still sees
+the kept configuration, and the fabric side resends the whole configuration
+once it sees the reset end.
+
+Fabric reset against a start-of-block. The clk copy of the configuration is
+reset at the fourth clk edge after the hclk edge that samples ``hresetn`` low
+(the registered fabric reset, two synchronizer stages and the registered
+copy that opens the copy's clock gate). A start-of-block that reaches the tap
+register at the third such edge is captured, and one at the fourth is not.
+
 Start-of-block in the cycle the controller is re-armed. It is captured.
 
 Start-of-block in the first clk cycle after a compute reset. It is captured if
