@@ -16,54 +16,65 @@ All draws ran on the signed-off layout (DEF sha256 5ca2a8b2..., the same file
 in every rebuild since adfe717), with
 ``signoff run signoff/tse.toml --only drc --seed N`` and an output folder of
 their own (``make drc-draws``), one at a time or three side by side. Each
-took 3 to 14 minutes.
+took 3 to 14 minutes, 3 to 4 when run alone.
 
 Results
 -------
 
 Every draw passed, with no marker beyond the rules that stock blocks also
-break: 0 drc violations, and 58,757 to 62,986 stock markers in 16 to 18 such
+break: 0 drc violations, and 56,833 to 62,986 stock markers in 16 to 18 such
 rules per draw, which sign-off does not judge.
 
-========================  =======  ===========================
-draws                     windows  windows checked together
-========================  =======  ===========================
-default (release run)     52       52
-seeds 1 to 3              156      135
-seeds 4 to 9              312      202
-seeds 10 to 16            364      212
-========================  =======  ===========================
+=================================  ==============  ===========================
+draws                              windows drawn   windows checked together
+=================================  ==============  ===========================
+default (clean rebuild, release)   52              52
+and seeds 1 to 3                   208             135
+and seeds 4 to 9                   520             190
+and seeds 10 to 16                 884             212
+and seeds 17 to 26                 1,404           218
+and seeds 27 to 33                 1,768           223
+and seeds 34 to 41                 2,184           229
+=================================  ==============  ===========================
 
-The map of the windows checked by the default draw and seeds 1 to 16, north
-at the top and west at the left (``#`` checked, ``.`` not)::
+The default draw and 41 seeded draws checked 229 of the 260 windows (88%).
+The map, north at the top and west at the left (``#`` checked, ``.`` not)::
 
   ..########.###...#..
-  #.########.###...##.
   #.########.###..####
-  #.########.###...###
+  ###############.####
+  ##########.###.#.###
   ###############.####
   .###################
-  .###################
   ####################
-  ##############.#.###
-  ..#######..#####.###
-  #########..####.####
-  ..#######..###...###
-  #########..####..##.
+  ####################
+  ####################
+  ..#######.######.###
+  #########..#########
+  .#########.####..###
+  #########.######.##.
 
 Unchecked windows
 -----------------
 
-The 48 windows that no draw reached lie in three places: over the west
-capture column (x 0 to 19 um), over the east capture column (x 86 to 105 um)
-and over the two moment tables (x 134 to 163 um), plus four at the east
-corners. Over the macros only the SRAM grid and a few M5 to M7 signal wires
-run, and the draws keep returning to the windows dense with signal wiring,
-so a window over a macro came up in only a few of the draws. The stacked gap
-of the west column and most pin edges facing the lane street were checked,
-while the stacked gap of the east column (y 22.7 to 23.0 um) and the tables'
-west edges at y 10 to 40 and 89 to 128 um were not.
+The 31 windows that no draw reached lie over the west capture column
+(x 0 to 19 um), the east capture column (x 86 to 105 um) and the two moment
+tables (x 134 to 163 um), and five at the east corners. Over the macros only
+the SRAM grid and a few M5 to M7 signal wires run, and the draws keep
+returning to the windows dense with signal wiring. The last 25 draws added
+11 windows, about one in a hundred of the remaining windows a draw, so
+checking the last 31 this way would take some 300 more draws, about
+19 hours of the machine.
+
+- Checked: the tables' pin edges (x 131 um) over their whole height, both
+  stacked gaps of the west column, the upper gap of the east column, and
+  the west column's pin edge (x 17.8 um) except at y 30 to 40 and 109 to
+  128 um.
+- Not checked: the east column's lower stacked gap (y 22.7 to 23.0 um), its
+  pin edge (x 87.9 um) at y 0 to 10 and 20 to 40 um, and parts of the
+  interior of every macro column.
 
 We did not run a DRC of our own on the unchecked windows, since sign-off's
 drc is the check of record and a second deck would be a copy of it. The
-coverage stands as above and is listed as not checked in the release notes.
+coverage stands as above and is listed as not checked in the README and the
+release notes.
