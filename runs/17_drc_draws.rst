@@ -59,7 +59,7 @@ Unchecked windows
 
 The 31 windows that no draw reached lie over the west capture column
 (x 0 to 19 um), the east capture column (x 86 to 105 um) and the two moment
-tables (x 134 to 163 um), and five at the east corners. Over the macros only
+tables (x 134 to 163 um), and three at the east corners. Over the macros only
 the SRAM grid and a few M5 to M7 signal wires run, and the draws keep
 returning to the windows dense with signal wiring. The last 25 draws added
 11 windows, about one in a hundred of the remaining windows a draw, so
