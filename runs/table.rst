@@ -115,3 +115,21 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 62.6% utilization
+   * - 15_clean_signoff
+     - 13c6aa9
+     - clean rebuild, whole sign-off with faults and outline goal, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.6% utilization
+   * - 16_release
+     - 6f43401
+     - clean rebuild, whole sign-off under the release bars, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.6% utilization
