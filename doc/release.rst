@@ -97,9 +97,10 @@ What was not checked or rests on estimates
 - The synchronizers' mean time between failures is an estimate from an
   assumed tau and T0, since the Liberty gives no metastability constants
   (``doc/integration.rst``).
-- Sign-off's comparison of the RTL with the synthesized netlist holds with
-  ``scan_en`` low, and 1,466 of its 35,917 compare points rest on 20,000
-  random cycles rather than a proof.
+- Sign-off compares the final netlist with the synthesized one and with the
+  RTL with ``scan_en`` low, leaving out the scan outputs. In the comparison
+  with the RTL, 1,466 of the 35,917 compare points rest on 20,000 random
+  cycles rather than a proof.
 - The long runs and the own scripts run at ``LANES`` = 8 only. The bench at
   2 and 4 lanes runs the main checks.
 - Two mutants survive, each explained in ``doc/verification.rst`` (Mutants)
