@@ -87,10 +87,10 @@ What was not checked or rests on estimates
 - The static drop rests on an assumed bump array (``doc/physical.rst``, Grid
   and IR drop). The chip's own array needs a new run.
 - DRC runs on a draw of 52 of the die's 260 windows of 10 um. The release
-  run's draw and 41 further draws with other seeds checked 229 of the 260
+  run's draw and 63 further draws with other seeds checked 240 of the 260
   windows together, with no marker beyond those of stock blocks (run record
-  *DRC draws over the die*). The 31 windows that no draw reached lie over
-  the SRAMs and at the east corners, where few signal wires run.
+  *DRC draws over the die*). The 20 windows that no draw reached lie over
+  the SRAMs and at two east corners, where few signal wires run.
 - The block carries no metal fill, and no density rule was run. Fill and an
   extraction after it are left to the chip.
 - Only scan shift is simulated. Capture, and test patterns, are not.

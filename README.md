@@ -66,11 +66,11 @@ sign-off level is flat, so sign-off's own timing is the flat timing.
 **DRC coverage.** Each sign-off run checks a draw of 52 of the die's 260
 windows of 10 um, and its report names none of them. The windows of each
 draw were read from the window files that it writes (`make drc-draws`,
-`scripts/drc_windows.py`). The default draw and 41 draws with seeds 1 to 41
-checked 229 of the 260 windows (88%) together, with no marker beyond those
-of stock blocks (`runs/17_drc_draws.rst`). The 31 windows that no draw
-reached lie over the SRAMs and at the east corners, where few signal wires
-run. At the rate of the last draws they would take some 300 more.
+`scripts/drc_windows.py`). The default draw and 63 draws with seeds 1 to 63
+checked 240 of the 260 windows (92%) together, with no marker beyond those
+of stock blocks (`runs/17_drc_draws.rst`). The 20 windows that no draw
+reached lie over the SRAMs and at two east corners, where few signal wires
+run. At the rate of the last draws they would take some 150 more.
 
 ## Release 1.0
 
