@@ -8,7 +8,8 @@ synth_sdc_check = ! grep -H 'SDC-002' $(1)/synth.log || { echo "A constraint mat
 
 # PLACE AND ROUTE: laypnr in OpenROAD-flow-scripts
 PNR_VERSION   := $(shell /usr/local/bin/laypnr -version 2>/dev/null)
-PNR_FLOW_VARS  = OPENROAD_EXE=/usr/local/bin/laypnr PNR_SDC_TCL=$(TSE_ROOT)/tools/pnr_sdc.tcl
+PNR_FLOW_VARS  = OPENROAD_EXE=/usr/local/bin/laypnr PNR_SDC_TCL=$(TSE_ROOT)/tools/pnr_sdc.tcl \
+                 PNR_ECO_TCL=$(TSE_ROOT)/tools/eco_hooks.tcl
 PNR_RUN        = /usr/local/bin/laypnr -threads $(FLOW_THREADS) -exit
 
 # EQUIVALENCE: eqcheck
