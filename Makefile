@@ -1,6 +1,7 @@
 include flow/flow.mk
 include scripts/targets.mk
 include scripts/long.mk
+include scripts/eco.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
@@ -33,12 +34,17 @@ lanes-test:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Sign-off: the routed design and its views, the command, then the project's
-# own targets on the same netlist and the long runs.
+# Sign-off of every level: the released layout and its own targets, then
+# the ECO on it, its sign-off, and the own targets and long runs on the
+# patched copy.
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) long-runs
+	$(MAKE) eco eco-views eco-source
+	signoff run signoff/tse_eco.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_eco
+	$(MAKE) eco-targets
+	$(MAKE) eco-long-runs
 
 # FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
 # one seed a run, and the windows that the draws checked together
@@ -55,24 +61,31 @@ drc-draws: final
 	  $(addprefix $(DRC_DRAWS)/seed,$(DRC_SEEDS))
 
 # HAND-OFF: the views of the signed-off layout, with a manifest
-HANDOFF_DIR    ?= $(TSE_ROOT)/build/handoff/tse
-HANDOFF_REPORT ?= $(SIGNOFF_OUT)/tse/report.json
-HANDOFF_VIEWS  := tse.gds=$(RESULTS)/6_final.gds tse.lef=$(RESULTS)/tse.lef \
-                  tse_SS.lib=$(RESULTS)/tse_SS.lib tse_TT.lib=$(RESULTS)/tse_TT.lib tse_FF.lib=$(RESULTS)/tse_FF.lib \
-                  tse.v=$(RESULTS)/6_final.v tse.spef=$(RESULTS)/6_final.spef \
-                  func.sdc=constraints/func.sdc shift.sdc=constraints/shift.sdc \
-                  integration.rst=doc/integration.rst interface.rst=doc/interface.rst
+HANDOFF_DIR     ?= $(TSE_ROOT)/build/handoff/tse
+HANDOFF_REPORT  ?= $(SIGNOFF_OUT)/tse/report.json
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_VIEWS    = tse.gds=$(HANDOFF_RESULTS)/6_final.gds tse.lef=$(HANDOFF_RESULTS)/tse.lef \
+                   tse_SS.lib=$(HANDOFF_RESULTS)/tse_SS.lib tse_TT.lib=$(HANDOFF_RESULTS)/tse_TT.lib \
+                   tse_FF.lib=$(HANDOFF_RESULTS)/tse_FF.lib tse.v=$(HANDOFF_RESULTS)/6_final.v \
+                   tse.spef=$(HANDOFF_RESULTS)/6_final.spef func.sdc=constraints/func.sdc shift.sdc=constraints/shift.sdc \
+                   integration.rst=doc/integration.rst interface.rst=doc/interface.rst
 
 handoff: final views
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
-	  --gds $(RESULTS)/6_final.gds $(HANDOFF_VIEWS)
+	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_VIEWS)
 
-# RELEASE: rebuild, the whole sign-off under the release bars, the own
-# scripts, the long runs, and the hand-off folder of the release
-RELEASE ?= 1.0
+# RELEASE 1.1: the released layout and its sign-off, the ECO, the ECO's
+# sign-off under the release bars, the own scripts and long runs on the
+# patched copy, and the hand-off folder from the ECO layout
+RELEASE ?= 1.1
 
 release: final views
-	signoff run signoff/tse.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
+	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) long-runs
-	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-$(RELEASE)
+	$(MAKE) eco eco-views eco-source
+	signoff run signoff/tse_eco.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
+	$(MAKE) eco-targets
+	$(MAKE) eco-long-runs
+	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_RESULTS=$(ECO_RESULTS) \
+	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-$(RELEASE)

@@ -648,6 +648,125 @@ is for the layout before the grid of ``runs/11_ir_grid.rst``. On the layout
 with that grid and the macro gap, the whole sign-off passed with +26.1 ps of
 setup at SS and +5.1 ps of hold at FF (``runs/13_signoff_pass.rst``).
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the identification register (``doc/interface.rst``) as a
+functional ECO on the routed 1.0 database, which the flow rebuilds unchanged.
+The 1.0 layout has no spare cells, so this ECO changes the base layers. It
+also places spare cells, so that the next fix can be made in metal alone.
+
+The stage (``make eco``) works in ``build/eco``:
+
+- The whole checkout is copied and the patches in ``eco/`` are applied to
+  the copy. The patched RTL is synthesized with the 1.0 script.
+- The patched netlist takes the release's register cells, scan chains and
+  scan enable from the routed netlist (``scripts/eco_target.py``). Only the
+  changed logic then differs from the layout.
+- The router's netlist update pairs registers, clock gates and macros by
+  name, proves equal nets equal, copies the fan-in cones that changed and
+  removes the gates left without loads. Every 1.0 cell is locked first.
+- The new cells and the spares are placed in free sites near their loads,
+  the changed nets are routed incrementally, and the result is extracted.
+- Both modes are timed at SS and FF on that extraction. Setup and hold are
+  repaired with the 1.0 cells marked dont_touch, so repair can only add
+  buffers, and it may not reroute 1.0 nets on faster layers.
+- Fill goes back in, and the DEF, netlist, SPEF and GDS are written. The
+  stage fails if any 1.0 cell moved.
+
+Bounds
+~~~~~~
+
+The change reaches the read data register of the AHB slave. Its ten bits
+that are 1 in the word 0x75E0_0101 get a new next-state function, and the
+other 22 bits keep theirs. We set these bounds before the recorded run:
+
+=====================  =======  ==========================================
+figure                 bound    reason
+=====================  =======  ==========================================
+cells moved            0        every 1.0 cell is locked
+cells added            200      about 30 gates of the read mux, 125 spares
+                                and up to 45 repair buffers
+cells removed          20       the read mux gates of the ten changed bits
+nets rerouted          300      the changed nets, the spares' tie nets and
+                                neighbours that the router moves, about
+                                0.5% of the 62,756 nets
+=====================  =======  ==========================================
+
+Sign-off's frozen check gives these figures, and its goals hold them.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after hand-off most likely touches control logic: a decode, an enable,
+a counter limit or a state bit. The datapath (lanes, trees, accumulators
+and wide data registers) is left out. We count the control register bits
+of each region, taking every register of 16 bits or fewer outside the lanes:
+
+===================================  ==========  ======  ====================
+region                               control     groups  group anchors
+                                     bits
+===================================  ==========  ======  ====================
+AHB slave, crossings and status      157         3       ``u_ahb``,
+                                                         ``u_read_cdc``,
+                                                         ``u_status`` and
+                                                         ``u_cfg_cdc``
+capture controller and pair reader   61          2       ``u_capture``,
+                                                         ``u_reader``
+window, merge and table ports        114         2       ``u_window``,
+                                                         ``u_port``
+solver                               73          2       south and north
+                                                         halves
+result buffer and link               3           1       ``u_result_buf``
+===================================  ==========  ======  ====================
+
+Each region gets one group, and five more are shared in proportion to the
+control bits. A group is placed at the mean place of its unit's control
+registers, so the groups lie where a fix's loads are. The tap data register
+is left out of the capture anchor. Its bits run along the west edge.
+
+Each group holds 11 gates and a tie-low cell:
+
+- two NAND2, two NOR2 and two inverters, which build any small function,
+- a buffer, an AO21 and an OA21,
+- an AO22, which with one of the inverters makes a 2:1 multiplexer (the
+  library has no multiplexer cell),
+- an XOR2, for a parity or a counter bit.
+
+One group in each region also holds a spare scan flop, the design's
+SDFHx1, so there are five. Gates are RVT, as most of the design's logic.
+Every input is tied to the group's tie-low cell. Every spare is named
+``spare_<group>_<cell>`` and marked dont_touch, so that no repair sizes,
+moves or removes it.
+
+=======================  =======  ==========
+item                     cells    area (um2)
+=======================  =======  ==========
+spare gates              110      9.57
+tie-low cells            10       0.44
+spare scan flops         5        1.82
+total                    125      12.32
+=======================  =======  ==========
+
+The spares add 0.05% of the core (23,950 um2) to the utilization.
+
+A later metal-only fix cuts a spare input from its tie net and joins it to
+the nets of the fix, and takes the output to its loads. A spare flop needs
+three more connections:
+
+- Its clock comes from the nearest leaf net of the right clock and gate,
+  which adds one sink to that leaf and a few picoseconds of skew. The fix
+  must be timed with the leaf's new load.
+- Its SE pin joins the nearest net of the ``scan_en`` tree.
+- It joins a scan chain by cutting the chain between two flops near it:
+  the earlier flop's QN drives the spare's SI, and the spare's QN drives
+  the later flop's SI. The chain gets one bit longer, which the scan flush
+  and the test patterns must be told. Since SDFH has only QN, the chain
+  inverts once more at that point.
+
+Until then the own scripts count spares apart from the design
+(``doc/verification.rst``).
+
 Open items
 ----------
 

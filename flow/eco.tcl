@@ -1,0 +1,170 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set release $::env(TSE_RELEASE)
+set results $::env(TSE_ECO_RESULTS)
+set reports $::env(TSE_ECO_REPORTS)
+
+# LIBRARIES
+source $::env(TSE_ROOT)/flow/eco_libraries.tcl
+
+# RELEASED LAYOUT AND ITS CONSTRAINTS
+read_db $release/6_final.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(TSE_SDC)
+if {[info exists ::env(PNR_SDC_TCL)]} { source $::env(PNR_SDC_TCL) }
+reset_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+reset_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set rules $platform/rcx_patterns.rules
+
+# TIMING OF THE RELEASE
+source $::env(TSE_ROOT)/flow/eco_report.tcl
+source $::env(PNR_ECO_TCL)
+eco_extract_for_timing $rules
+report_corners func $reports/eco_0_release_func.rpt
+
+# RELEASED CELLS
+# They are locked, so that only new cells are placed. Fill is not locked: it
+# gives way where a new cell needs room.
+set released {}
+set out [open $results/released_cells.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    dict set released [$inst getName] 1
+    puts $out [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$master getName]]
+    $inst setPlacementStatus LOCKED
+}
+close $out
+puts "ECO: [dict size $released] released cells, fill aside"
+
+# FUNCTIONAL PATCH
+# The target netlist is the patched RTL's, with the release's scan and
+# register cells. Cells whose logic still serves stay where they are.
+eco_open_changes
+eco_update_netlist $::env(TSE_ECO_TARGET)
+
+# PORT BUFFERS
+# The update may join new logic to an input port ahead of the port's buffer,
+# where it proved the two nets equal. Such loads move behind the buffer.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set buffer NULL
+    set others {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            set buffer $inst
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {$buffer eq "NULL" || [llength $others] == 0} continue
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "ECO: [llength $others] loads of [$bterm getName] moved behind [$buffer getName]"
+}
+
+# SPARE CELLS
+# Groups of spare gates and a scan flop sit by the control logic that a
+# later fix is likely to reach. Each group is placed at the mean place of
+# its unit's control registers, and its inputs are tied low.
+set spare_kit {
+    nand2_0 NAND2x1_ASAP7_75t_R  nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0  NOR2x1_ASAP7_75t_R   nor2_1  NOR2x1_ASAP7_75t_R
+    inv_0   INVx1_ASAP7_75t_R    inv_1   INVx1_ASAP7_75t_R
+    buf_0   BUFx2_ASAP7_75t_R    ao21_0  AO21x1_ASAP7_75t_R
+    oa21_0  OA21x2_ASAP7_75t_R   ao22_0  AO22x1_ASAP7_75t_R
+    xor2_0  XOR2x1_ASAP7_75t_R
+}
+set spare_groups {
+    ahb      {u_ahb.*}                 1
+    read     {u_read_cdc.*}            0
+    status   {u_status.* u_cfg_cdc.*}  0
+    capture  {u_capture.*}             1
+    reader   {u_reader.*}              0
+    window   {u_window.*}              1
+    port     {g_pol*.u_port.*}         0
+    solver_s {u_solver.*}              1
+    solver_n {u_solver.*}              0
+    result   {u_result_buf.*}          1
+}
+
+# The tap data register is datapath, spread along the west edge.
+set control {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match *tap_data_q* [$inst getName]]} {
+        lappend control $inst
+    }
+}
+
+foreach {group patterns has_flop} $spare_groups {
+    set xs {}
+    set ys {}
+    foreach inst $control {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+                break
+            }
+        }
+    }
+    if {[llength $xs] == 0} { error "ECO: no control registers for the spare group $group" }
+
+    # The solver is tall, so its two groups take its south and north halves.
+    set order [lsort -integer -indices $ys]
+    set half [expr {[llength $order] / 2}]
+    if {$group eq "solver_s"} { set order [lrange $order 0 [expr {$half - 1}]] }
+    if {$group eq "solver_n"} { set order [lrange $order $half end] }
+    set x 0
+    set y 0
+    foreach index $order {
+        incr x [lindex $xs $index]
+        incr y [lindex $ys $index]
+    }
+    set x [expr {double($x) / [llength $order] / 1000.0}]
+    set y [expr {double($y) / [llength $order] / 1000.0}]
+
+    set tie spare_${group}_tie
+    place_inst -name $tie -cell TIELOx1_ASAP7_75t_L -location [list $x $y]
+    set low [make_net spare_${group}_low]
+    connect_pin spare_${group}_low $tie/L
+    set cells $spare_kit
+    if {$has_flop} { lappend cells flop_0 SDFHx1_ASAP7_75t_L }
+    foreach {name master} $cells {
+        set inst spare_${group}_$name
+        place_inst -name $inst -cell $master -location [list $x $y]
+        foreach mterm [[[$block findInst $inst] getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                connect_pin spare_${group}_low $inst/[$mterm getName]
+            }
+        }
+    }
+    puts [format "ECO: spare group %-8s at (%.1f, %.1f) um, %d cells" $group $x $y [expr {[llength $cells] / 2 + 1}]]
+}
+
+# PLACEMENT AND ROUTING OF THE CHANGE
+set edits [eco_route_changes $rules]
+puts "ECO: routed changes $edits"
+
+set_dont_touch [get_cells spare_*]
+
+report_corners func $reports/eco_1_routed_func.rpt
+write_def $results/eco_placed.def
+
+# REPAIR
+# Released cells keep their size and place, so repair can only add buffers.
+foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+eco_repair $rules
+report_corners func $reports/eco_2_repaired_func.rpt
+write_db $results/eco_func.odb
