@@ -77,7 +77,8 @@ address    name            access  contents
 0x00C      DROPPED_BLOCKS  RO      [15:0] dropped or abandoned blocks
 0x010      WINDOWS         RO      [15:0] closed windows
 0x014      DROPPED_SETS    RO      [15:0] dropped correction sets
-0x018-FFC  (none)          RO      reads as 0
+0x018      ID              RO      [31:16] block code, [15:0] release
+0x01C-FFC  (none)          RO      reads as 0
 0x1000     TABLE           RO      haddr[11] table (0 X, 1 Y), haddr[10:5]
  -0x1FFC                           word {half, subband}, haddr[4:2] offset
 =========  ==============  ======  ==========================================
@@ -108,6 +109,20 @@ bits       field
 The counters count from zero after a compute reset and wrap at 2^16. STATUS
 and the counters are snapshots taken in the clk cycle that serves the read.
 
+ID is a constant that names the block and its release:
+
+=========  =================================================
+bits       field
+=========  =================================================
+[7:0]      release minor number
+[15:8]     release major number
+[31:16]    block code, 0x75E0
+=========  =================================================
+
+Release 1.1 reads 0x75E0_0101. Release 1.0 had no ID register and reads 0
+at 0x018, like every unmapped register address. Software can therefore tell
+1.0 from a later release by a block code of 0.
+
 A table word is 256 bits (``doc/spec.rst``, moment tables). Offset 0 reads bits
 [31:0] from the SRAM and copies the whole word into a holding register. Offsets
 1 to 7 return bits [32k+31:32k] of that copy, whatever table and word their
@@ -124,7 +139,7 @@ with ``hreadyout`` low, as AHB-Lite requires.
 =====================  ===========================================
 access                 response
 =====================  ===========================================
-CTRL read              OKAY, no wait
+CTRL or ID read        OKAY, no wait
 CTRL write             OKAY after one wait state (ERROR for a bad W)
 unmapped register      OKAY, no wait
 STATUS, counters,      waits for the clk domain, at most 16 hclk

@@ -121,6 +121,24 @@ the numbers of the loaded and dropped sets. The solver's finish cycles come
 from the testbench, because the specification bounds the solver's cycle count
 but does not fix it.
 
+Registers
+---------
+
+``register_read(address, release, ctrl, status, counters)`` returns the word
+that an OKAY read of a register address gives at release ``"1.0"`` or
+``"1.1"`` (the default). CTRL, STATUS and the counters come from the
+arguments, with the bits that the register map leaves out cleared and the
+counters taken modulo 2^16. ``id_word(release)`` is the ID register alone,
+0x75E0_0101 at release 1.1 and 0 at 1.0, which had no such register. Every
+other address below 0x1000 reads 0. A table address, a misaligned address or
+an unknown release raises ``ValueError``.
+
+.. code-block:: python
+
+    tm.register_read(0x018)                  # 0x75E00101
+    tm.register_read(0x018, release="1.0")   # 0
+    tm.register_read(0x000, ctrl=0x0603)     # 0x0603
+
 Synthetic blocks
 ----------------
 

@@ -591,6 +591,53 @@ def run_link(sets, cor_ready, end_cycle=None):
     return result
 
 
+# AHB REGISTERS
+
+REGISTER_SPACE = 0x1000
+CTRL_RESET = 0x0000_0400
+CTRL_MASK = 0x0000_1F03         # enable, content, W
+COUNTER_MASK = 0xFFFF
+ID_ADDRESS = 0x018
+BLOCK_CODE = 0x75E0
+RELEASES = ("1.0", "1.1")
+ID_RELEASES = ("1.1",)          # releases that have the ID register
+
+
+def id_word(release="1.1"):
+    """ID register of a release: block code in [31:16], major and minor in [15:8] and [7:0]."""
+    if release not in RELEASES:
+        raise ValueError(f"release {release!r}, expected one of {', '.join(RELEASES)}")
+    if release not in ID_RELEASES:
+        return 0
+    major, minor = (int(part) for part in release.split("."))
+    return BLOCK_CODE << 16 | major << 8 | minor
+
+
+def register_read(address, release="1.1", ctrl=CTRL_RESET, status=0, counters=(0, 0, 0, 0)):
+    """Word that an OKAY read of a register address returns.
+
+    counters are BLOCKS, DROPPED_BLOCKS, WINDOWS and DROPPED_SETS as counted,
+    and each reads modulo 2^16. Table addresses and accesses that get ERROR
+    are not register reads and raise ValueError.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"release {release!r}, expected one of {', '.join(RELEASES)}")
+    if not 0 <= address < REGISTER_SPACE:
+        raise ValueError(f"address 0x{address:x} outside the register space")
+    if address % 4:
+        raise ValueError(f"address 0x{address:x} is not word aligned")
+    index = address >> 2
+    if index == 0:
+        return ctrl & CTRL_MASK
+    if index == 1:
+        return status & 0xFFFF_FFFF
+    if 2 <= index <= 5:
+        return counters[index - 2] & COUNTER_MASK
+    if address == ID_ADDRESS:
+        return id_word(release)
+    return 0
+
+
 # SYNTHETIC BLOCKS
 
 def make_blocks(count, content=0, epsilon=0.0, phi=0.0, tau=0.0, seed=0,
