@@ -60,16 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=quarter",
-      "+test=idle",
-      "+test=registers",
-      "+test=recovery_skew",
-      "+test=recovery_gain",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=stall",
-      "+test=extremes"
+      "+test=workload +sram_fill=ones",
+      "+test=quarter +sram_fill=ones",
+      "+test=idle +sram_fill=ones",
+      "+test=registers +sram_fill=ones",
+      "+test=recovery_skew +sram_fill=ones",
+      "+test=recovery_gain +sram_fill=ones",
+      "+test=reset_compute +sram_fill=ones",
+      "+test=reset_fabric +sram_fill=ones",
+      "+test=stall +sram_fill=ones",
+      "+test=extremes +sram_fill=ones",
+      "+test=workload +sram_fill=alternate",
+      "+test=reset_compute +sram_fill=alternate"
     ]
   },
   "spec": "doc/spec.rst",

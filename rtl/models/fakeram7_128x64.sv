@@ -10,17 +10,32 @@ module fakeram7_128x64 (
 
     logic [63:0] memory [128];
 
-    // A word never written reads as zero, so the array needs no power-up load.
-    function automatic logic [63:0] known(input logic [63:0] word);
-        return (^word === 1'bx) ? '0 : word;
-    endfunction
+    // POWER-UP CONTENT
+    // The macro powers up with unknown content. Without +sram_fill the array
+    // stays unset, which is X in a four-state simulator. A two-state simulator
+    // takes ones, a checkerboard (alternate) or zeros from the plusarg instead.
+    initial begin
+        string fill;
 
-    always_ff @(posedge clk) begin
+        if ($value$plusargs("sram_fill=%s", fill)) begin
+            for (int word = 0; word < 128; word++) begin
+                case (fill)
+                    "ones":      memory[word] = '1;
+                    "alternate": memory[word] = {32{word[0], ~word[0]}};
+                    "zeros":     memory[word] = '0;
+                    default:     $fatal(1, "fakeram7_128x64: +sram_fill=%s is not ones, alternate or zeros", fill);
+                endcase
+            end
+        end
+    end
+
+    // Not always_ff, because the power-up fill also writes the array.
+    always @(posedge clk) begin
         if (ce_in) begin
             if (we_in)
                 memory[addr_in] <= wd_in;
             else
-                rd_out <= known(memory[addr_in]);
+                rd_out <= memory[addr_in];
         end
     end
 
