@@ -1,10 +1,8 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
 set release $::env(TSE_RELEASE)
 set results $::env(TSE_ECO_RESULTS)
 set reports $::env(TSE_ECO_REPORTS)
 
-# LIBRARIES
-source $::env(TSE_ROOT)/flow/eco_libraries.tcl
+source $::env(TSE_ROOT)/flow/eco_setup.tcl
 
 # RELEASED LAYOUT AND ITS CONSTRAINTS
 read_db $release/6_final.odb
@@ -15,14 +13,9 @@ if {[info exists ::env(PNR_SDC_TCL)]} { source $::env(PNR_SDC_TCL) }
 reset_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 reset_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set rules $platform/rcx_patterns.rules
+set rules [set_wire_values]
 
 # TIMING OF THE RELEASE
-source $::env(TSE_ROOT)/flow/eco_report.tcl
-source $::env(PNR_ECO_TCL)
 eco_extract_for_timing $rules
 report_corners func $reports/eco_0_release_func.rpt
 

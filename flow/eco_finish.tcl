@@ -1,4 +1,3 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(TSE_ECO_RESULTS)
 set reports $::env(TSE_ECO_REPORTS)
 
@@ -54,7 +53,7 @@ foreach lib [[ord::get_db] getLibs] {
         if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} { lappend physical [$master getName] }
     }
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results/6_final.spef
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -1,7 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-# LIBRARIES
-source $::env(TSE_ROOT)/flow/eco_libraries.tcl
+source $::env(TSE_ROOT)/flow/eco_setup.tcl
 
 # ONE MODE ON EXTRACTED PARASITICS
 read_db $::env(TSE_TIMING_ODB)
@@ -11,6 +8,5 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(TSE_TIMING_SPEF)
 }
-source $::env(TSE_ROOT)/flow/eco_report.tcl
 report_corners $::env(TSE_TIMING_MODE) $::env(TSE_TIMING_REPORT)
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $::env(TSE_TIMING_REPORT)

@@ -50,7 +50,7 @@ $(ECO_BUILD)/target.v: $(ECO_NETLIST) $(RESULTS)/6_final.def $(TSE_ROOT)/scripts
 # ECO ON THE RELEASED LAYOUT
 # The functional patch, spares, placement and routing of the change, repair
 # in both modes, then fill and the final files.
-ECO_SCRIPTS := $(addprefix $(TSE_ROOT)/flow/,eco.tcl eco_shift.tcl eco_finish.tcl eco_report.tcl eco_libraries.tcl) \
+ECO_SCRIPTS := $(addprefix $(TSE_ROOT)/flow/,eco.tcl eco_shift.tcl eco_finish.tcl eco_setup.tcl) \
                $(TSE_ROOT)/tools/eco_hooks.tcl
 
 eco: $(ECO_RESULTS)/6_final.gds
@@ -81,7 +81,7 @@ $(ECO_RESULTS)/tse.lef: $(ECO_DEF) $(TSE_ROOT)/flow/views.tcl
 # Each mode in a session of its own, on the release's and the ECO's
 # extracted parasitics.
 define eco_timing
-	TSE_ROOT=$(TSE_ROOT) TSE_TIMING_ODB=$(1)/6_final.odb TSE_TIMING_SPEF=$(1)/6_final.spef TSE_TIMING_SDC=$(3) \
+	TSE_ROOT=$(TSE_ROOT) $(PNR_FLOW_VARS) TSE_TIMING_ODB=$(1)/6_final.odb TSE_TIMING_SPEF=$(1)/6_final.spef TSE_TIMING_SDC=$(3) \
 	  TSE_TIMING_MODE=$(2) TSE_TIMING_REPORT=$(ECO_REPORTS)/timing_$(4)_$(2).rpt \
 	  $(PNR_RUN) $(TSE_ROOT)/flow/eco_timing.tcl > $(ECO_LOGS)/timing_$(4)_$(2).log 2>&1
 	head -4 $(ECO_REPORTS)/timing_$(4)_$(2).rpt
