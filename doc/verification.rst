@@ -207,9 +207,58 @@ run stops early after 40 errors.
      -
      - 560,319
 
-The ten runs take 3.1 s together in Verilator at ``LANES`` = 8, after a
-build of about 90 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are physical or
-timing findings, covered by runs of the flow and sign-off.
+Sign-off runs all ten at one SRAM fill and two of them again at a second
+(below). The twelve runs take 3.9 s together in Verilator at ``LANES`` = 8,
+after a build of about 90 s. DR-6 to DR-8, DR-10, DR-12 and DR-18 are
+physical or timing findings, covered by runs of the flow and sign-off.
+
+SRAM power-up content
+---------------------
+
+The SRAM macros power up with unknown content, and so do their models in
+``rtl/models``. Without a plusarg the array is left unset, so the four-state
+simulator reads a word that was never written as X. The long runs and the
+four-state reset check run this way. Verilator has two states, so each
+sign-off run names a fill with ``+sram_fill``:
+
+=============  ================================================
+fill           every word before its first write
+=============  ================================================
+``ones``       all ones
+``alternate``  0x5555... at even addresses, 0xAAAA... at odd ones
+``zeros``      all zeros
+=============  ================================================
+
+All ten runs use ``ones``, and ``workload`` and ``reset_compute`` run again
+at ``alternate``. No run uses ``zeros``, because an unwritten word that reads
+as zero looks like a cleared one, and a merge that failed to clear the first
+block of a window would pass. ``ones`` turns every field of an unwritten
+table word into -1 or its largest value, and every unwritten capture bin
+into (-1, -1). ``alternate`` gives a second value, which also differs
+between neighbouring words. ``workload`` reads every capture word and both
+halves of both tables over 17 windows. ``reset_compute`` starts windows
+after compute resets that cut a block in capture and another with merges in
+flight, the case where a failed clear would leave stale content in a sum.
+
+Release 1.0 passes all twelve runs, the ten runs in the four-state simulator
+with X content, both long runs, the reset check and the bench at ``LANES``
+= 2 and 4. No read of an unwritten word reaches a checked output. The merge
+ANDs the read word with zero for a window's first block, which writes all
+32 subbands of its half, so later blocks and the solver read only written
+words. The pair reader reads a capture block only after all 256 beats of it
+were written. A host read of an unwritten table word returns that content
+as data, which no control output depends on.
+
+We checked that the fills see a failed clear on a copy of the merge that
+adds to the read word in every block, first or not. With the earlier model,
+which read an unwritten word as zero, ``quarter``, ``registers``,
+``recovery_skew`` and ``recovery_gain`` still passed, because none of them
+checks a window that reuses a half. At ``ones``, at ``alternate`` and with
+X content, every run but ``idle`` failed:
+
+.. code-block:: text
+
+   ERROR 7315.3 ns cycle 7774: table X half 0 subband 0: C_re ff expected 100 C_im af77f expected af780 ...
 
 Throughput figure
 -----------------
@@ -344,7 +393,7 @@ A run in Verilator, from the project root::
 
     verilator --binary --timing -Wno-fatal --top-module tse_tb -Mdir build/bench/obj \
         rtl/models/*.sv rtl/*.sv tb/tse_tb_ahb.sv tb/tse_tb_tap.sv tb/tse_tb_link.sv tb/tse_tb.sv
-    build/bench/obj/Vtse_tb +test=workload +period_ns=0.941
+    build/bench/obj/Vtse_tb +test=workload +sram_fill=ones +period_ns=0.941
 
 The same files run in the four-state simulator (``tools/README.rst``) with
 the same results. ``make lanes-test`` builds and runs ``tse_lanes_tb`` from
@@ -542,6 +591,11 @@ from the first known bit at its output. The script passes when:
 - the simulated length and inversion of each chain equal the traced ones;
 - every bit after the first known one comes out right.
 
+Spare scan flops (instances named ``spare_*``) are counted apart and left
+out of these rules while CLK, D, SE and SI are tied to a tie cell or a
+constant and QN drives nothing. A spare that fails this counts as a design
+flop, so a clocked flop that only carries the name must still be on a chain.
+
 On the signed-off layout the 16 chains hold 11,562 flops, 764 or 765 on
 each clk chain and 91 on the hclk chain. They flush in 1,658 shift cycles,
 and the target takes 5 s.
@@ -557,12 +611,12 @@ Four-state reset check
 
 ``make reset-check`` runs ``scripts/reset_check.py``, which simulates the
 RTL at ``LANES`` = 8 under ``tests/reset_check/tse_reset_tb.sv`` with every
-flop unknown at the start. It runs on the RTL, so ``TARGET_STAGE`` does not
-apply. Both resets are held for four cycles of their own clocks. The bench
-then checks that ``cor_valid`` is low in each of 400 clk cycles and that
-``hreadyout`` and ``hresp`` are known in every hclk cycle. It reads CTRL,
-STATUS and the four counters, and checks that some control output was
-unknown before the reset. The script passes when the bench reports no error
+flop and SRAM word unknown at the start. It runs on the RTL, so
+``TARGET_STAGE`` does not apply. Both resets are held for four cycles of
+their own clocks. The bench then checks that ``cor_valid`` is low in each of
+400 clk cycles and that ``hreadyout`` and ``hresp`` are known in every hclk
+cycle. It reads CTRL, STATUS and the four counters, and checks that some
+control output was unknown before the reset. The script passes when the bench reports no error
 and ``RESET CHECK PASS``.
 
 The check passes. It watched 400 clk and 148 hclk cycles with no control
@@ -625,6 +679,13 @@ default ``TARGET_STAGE`` of ``3_place``, so ``make targets`` is run with
 ``TARGET_STAGE=6_final``, as ``make signoff`` does. ``make clock-report``
 runs the same script as a flow target that depends on the routed DEF.
 
+Spare cells (``spare_*``) are counted apart and left out of the sinks, the
+count of unclocked pins, the gated share and the SLVT share. A cell counts as
+a spare only while every input is on a tie cell or a supply net and its
+outputs drive nothing, a tie cell aside. Any other cell of that name is a
+design cell, so a spare flop whose CLK is not tied is still reported as
+reached by neither clock.
+
 ================================  ==============================
 figure                            signed-off layout
 ================================  ==============================
@@ -669,6 +730,17 @@ On the signed-off layout all 45 pass in about 60 s:
 - placed utilization is 60.5% and the lane street density 49.9%;
 - every one of the 11,562 scan flops is on a chain, and ``scan_en`` has 3
   loads at its pin.
+
+Spare flops are counted apart by the rule of the clock report and left out
+of the checks that every scan flop is on a chain and every flop is a scan
+flop. Spare cells still count in utilization and street density, because
+they take area.
+
+For release 1.1 the check judges the ECO placement before fill
+(``build/eco/results/eco_placed.def``, ``make eco-floorplan-check-placed``).
+The chain trace follows buffers, hold cells and inverters, because repair
+on the routed layout put inverter pairs on some chains, where a trace
+through buffers alone broke 6,100 flops off their chains.
 
 Fault ``table_turned`` turns ``g_pol[0].u_table.u_macro`` from R0 to R180 in
 the placed DEF. The check prints ``FAIL macro g_pol\[0\].u_table.u_macro is

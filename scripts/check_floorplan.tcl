@@ -216,14 +216,22 @@ proc clock_port {net} {
     }
     return ""
 }
-# The scan flop whose SI a net reaches, directly or through repair buffers.
+# Repair puts buffers, hold cells and, on a routed layout, inverter pairs on
+# the chains.
+proc repeater {term} {
+    set master [[[$term getInst] getMaster] getName]
+    return [expr {[[$term getMTerm] getName] eq "A"
+                  && ([string match BUF* $master] || [string match HB* $master] || [string match INV* $master])}]
+}
+
+# The scan flop whose SI a net reaches, directly or through repeaters.
 proc next_scan_flop {net} {
     foreach term [$net getITerms] {
         if {[[$term getMTerm] getName] eq "SI"} { return [$term getInst] }
     }
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[repeater $term]} {
             set flop [next_scan_flop [[$inst findITerm Y] getNet]]
             if {$flop ne ""} { return $flop }
         }
@@ -231,12 +239,12 @@ proc next_scan_flop {net} {
     return ""
 }
 
-# The scan output port that a net reaches through buffers, if any.
+# The scan output port that a net reaches through repeaters, if any.
 proc scan_output {net} {
     foreach port [$net getBTerms] { return [$port getName] }
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[repeater $term]} {
             set port [scan_output [[$inst findITerm Y] getNet]]
             if {[string match scan_out* $port]} { return $port }
         }
@@ -244,9 +252,13 @@ proc scan_output {net} {
     return ""
 }
 
+# Spares are counted apart and left out of the pass rules.
+source [file join [file dirname [info script]] spares.tcl]
+array set spares [spare_cells $block]
+
 set flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists spares([$inst getName])]} { incr flops }
 }
 set on_chains 0
 set chain_faults {}
@@ -279,7 +291,7 @@ set scan_enable_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 check [expr {$scan_enable_fanout <= 64}] "scan_en is buffered ($scan_enable_fanout loads at the pin)"
 set plain_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { incr plain_flops }
+    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] && ![info exists spares([$inst getName])]} { incr plain_flops }
 }
 check [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops are not)"
 

@@ -45,11 +45,18 @@ set block [ord::get_db_block]
 set misses {}
 puts "Clock report of [file tail $::env(TSE_DEF)] at $corner, parasitics $parasitics"
 
+# SPARE CELLS
+# Spares are counted apart and left out of the pass rules.
+source [file join [file dirname [info script]] spares.tcl]
+array set spares [spare_cells $block]
+puts "spare cells: [array size spares] (not in the SLVT share)"
+
 # INSERTION AND SKEW
 # Sinks are the clock pins of every flop and SRAM. Clock gates are not sinks.
 proc clock_sinks {clock} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[info exists ::spares([[sta::sta_to_db_inst [$pin instance]] getName])]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival > 1e6} {
             utl::error FLW 980 "No $clock edge reaches [get_full_name $pin]."
@@ -105,7 +112,11 @@ foreach clock {clk hclk} {
     }
 }
 
-set unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]
+set registers 0
+foreach pin [all_registers -clock_pins] {
+    if {![info exists spares([[sta::sta_to_db_inst [$pin instance]] getName])]} { incr registers }
+}
+set unclocked [expr {$registers - $clocked}]
 if {$unclocked} {
     lappend misses "$unclocked flop or SRAM clock pins are reached by neither clock"
 }
@@ -147,6 +158,7 @@ set gated 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+    if {[info exists spares([$inst getName])]} continue
     incr flops
     set net [[$inst findITerm CLK] getNet]
     if {$net ne "NULL" && [behind_gate $net]} { incr gated }
@@ -164,7 +176,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [info exists spares([$inst getName])]} continue
     set signal 0
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1; break }

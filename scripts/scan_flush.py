@@ -9,6 +9,8 @@ from gate_level import ROOT, Netlist, NetlistError, kit_models, output_pins, sim
 CHAINS = 16
 HCLK_CHAINS = {15}
 BENCH = os.path.join(ROOT, "tests/scan_flush/tse_scan_tb.sv")
+SPARE_PREFIX = "spare_"
+SCAN_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 def is_buffer(cell):
@@ -42,6 +44,26 @@ def clock_port(netlist, net, cache):
     for visited in path:
         cache[visited] = cache[net]
     return cache[net]
+
+
+# SPARE FLOPS
+# A scan flop named as a spare is left out only while it is unused: all four
+# inputs on a tie cell or a constant and its output driving nothing.
+# Otherwise it counts as a design flop, and the reason is returned.
+def spare_fault(netlist, name):
+    cell, pins = netlist.cells[name]
+    for pin in SCAN_FLOP_INPUTS:
+        if pin not in pins:
+            return f"{pin} is open"
+        net = pins[pin]
+        driver = netlist.drivers.get(net)
+        if net is not None and (driver is None or not netlist.cells[driver[0]][0].startswith("TIE")):
+            return f"{pin} is on {net}, which no tie cell drives"
+    for pin, net in pins.items():
+        if pin in netlist.outputs[cell] and net is not None:
+            if netlist.loads.get(net) or netlist.ports.get(net) == "output":
+                return f"{pin} drives {net}"
+    return None
 
 
 # CHAINS
@@ -107,6 +129,14 @@ def main():
     models = kit_models(os.path.join(options.out, "cells"))
     netlist = Netlist(options.netlist, output_pins(models + sram_models()))
     scan_flops = {name for name, (cell, _) in netlist.cells.items() if cell.startswith("SDFH")}
+    spares = set()
+    for name in sorted(flop for flop in scan_flops if flop.startswith(SPARE_PREFIX)):
+        fault = spare_fault(netlist, name)
+        if fault is None:
+            spares.add(name)
+        else:
+            print(f"{name} counts as a design flop: {fault}")
+    scan_flops -= spares
     traced = {}
     domains = {}
     cache = {}
@@ -166,6 +196,7 @@ def main():
         if wrong:
             problems.append(f"chain {chain}: {wrong} bits shifted out wrong")
     total = sum(length for length, _ in traced.values())
+    print(f"spare scan flops: {len(spares)} (not in the pass rules)")
     for problem in problems:
         print(problem)
     if problems:

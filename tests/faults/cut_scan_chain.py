@@ -8,7 +8,8 @@ with open(path) as handle:
     text = handle.read()
 
 flops = list(re.finditer(r"^ SDFH\w+ (\S+)\s+\((.*?)\);$", text, re.M | re.S))
-outputs = {re.search(r"\.QN\(([^()]+)\)", match.group(2)).group(1) for match in flops}
+# A spare flop's QN drives nothing and has no connection.
+outputs = {found.group(1) for found in (re.search(r"\.QN\(([^()]+)\)", match.group(2)) for match in flops) if found}
 for match in flops:
     scan_input = re.search(r"\.SI\(([^()]+)\)", match.group(2))
     if scan_input and scan_input.group(1) in outputs:
