@@ -43,6 +43,6 @@ foreach clock {clk hclk} {
 foreach {load saif} $::env(TSE_ACTIVITY) {
     read_saif -scope tse $saif
     puts "LOAD $load"
-    report_activity_annotation
+    report_activity_annotation -report_unannotated
     report_power -digits 5
 }

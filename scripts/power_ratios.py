@@ -130,13 +130,22 @@ def parse_power(text):
         load = block.split()[0]
         annotated = re.search(r"^saif\s+(\d+)", block, re.M)
         unannotated = re.search(r"^unannotated\s+(\d+)", block, re.M)
+        listed = re.search(r"^Unannotated pins:\n((?: \S+\n)*)", block, re.M)
         total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", block, re.M)
         macro = re.search(r"^Macro\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", block, re.M)
         if not (annotated and unannotated and total and macro):
             raise NetlistError(f"the power report of load {load} could not be read")
+        pins = listed.group(1).split() if listed else []
+        if len(pins) != int(unannotated.group(1)):
+            raise NetlistError(f"the power report of load {load} lists {len(pins)} pins without activity, "
+                               f"not {unannotated.group(1)}")
+        # A spare cell's output drives nothing, so the simulation gives it no
+        # activity. Its inputs are tied, so the output is constant.
+        spares = [pin for pin in pins if pin.startswith("spare_")]
         results[load] = {
             "annotated": int(annotated.group(1)),
-            "unannotated": int(unannotated.group(1)),
+            "unannotated": len(pins) - len(spares),
+            "spare_outputs": len(spares),
             "total": float(total.group(4)),
             "macro": float(macro.group(4)),
         }
@@ -219,6 +228,9 @@ def main():
         power[load]["cells"] = power[load]["total"] - power[load]["macro"] + root
         if power[load]["unannotated"]:
             problems.append(f"{load}: {power[load]['unannotated']} pins have no activity from the simulation")
+        if power[load]["spare_outputs"]:
+            print(f"{load}: {power[load]['spare_outputs']} spare cell outputs drive nothing and have no activity "
+                  "(not in the pass rule)")
 
     # The quarter window runs on past 64 block periods until its set has
     # left. Those extra cycles are idle time in a steady quarter load, so
