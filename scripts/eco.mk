@@ -9,7 +9,8 @@ ECO_DEF      := $(ECO_RESULTS)/6_final.def
 SHIFT_SDC    := $(TSE_ROOT)/constraints/shift.sdc
 
 # The patches in the order they apply to the released sources
-ECO_PATCHES  := $(TSE_ROOT)/eco/id_register.patch $(TSE_ROOT)/eco/tb_id_register.patch
+ECO_PATCHES  := $(TSE_ROOT)/eco/id_register.patch $(TSE_ROOT)/eco/tb_id_register.patch \
+                $(TSE_ROOT)/eco/reset_check_id.patch
 
 ECO_ENV = TSE_ROOT=$(TSE_ROOT) TSE_RELEASE=$(RESULTS) TSE_ECO_RESULTS=$(ECO_RESULTS) TSE_ECO_REPORTS=$(ECO_REPORTS) \
           TSE_ECO_TARGET=$(ECO_BUILD)/target.v TSE_SDC=$(FUNC_SDC) TSE_SHIFT_SDC=$(SHIFT_SDC) $(PNR_FLOW_VARS)

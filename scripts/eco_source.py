@@ -35,7 +35,8 @@ def apply_patches(destination, patches):
 
 # DESIGN DESCRIPTION OF THE COPY
 # Sign-off runs from the checkout's root, so every source path gets the
-# copy's prefix. The bench data stay where they are when no patch touches them.
+# copy's prefix. The layout is built with the checkout's own constraints and
+# flow settings, which the patches leave alone.
 def describe(root, destination, output):
     design = json.loads((destination / "design.json").read_text())
     prefix = Path(os.path.relpath(destination, root)).as_posix()
@@ -48,8 +49,6 @@ def describe(root, destination, output):
     design["bench"]["data"] = moved(design["bench"]["data"])
     design["spec"] = f"{prefix}/{design['spec']}"
     design["model"] = f"{prefix}/{design['model']}"
-    design["flow"]["sdc"] = moved(design["flow"]["sdc"])
-    design["flow"]["config"] = f"{prefix}/{design['flow']['config']}"
     for path in design["files"] + design["bench"]["files"]:
         if not (root / path).is_file():
             sys.exit(f"eco_source: {path} is missing from the copy")
