@@ -152,3 +152,94 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - The registered synchronized fabric reset is ORed into that gate's
        enable.
      - bench run ``reset_fabric`` (STATUS enable reads 0, capture stops)
+
+Release 1.1 plan
+----------------
+
+The plan of release 1.1 (the identification register by ECO, with spare
+cells) was read once against the released design's documents and scripts,
+which found ECO-1 to ECO-8. Each has its fix and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ECO-1
+     - serious
+     - A spare scan flop is on no chain and its tied clock is reached by no
+       clock, so the scan flush, the floorplan check and the clock report
+       fail, and sign-off's frozen clock tree counts each spare flop as
+       added.
+     - Spare flops are the design's SDFHx1 with clock, enable and data tied,
+       named ``spare_*``. The own scripts count spares apart and leave them
+       out of their pass rules. The ECO configuration's frozen table lists
+       them under ``except`` with the reason.
+     - own scripts and frozen check on the ECO layout, with the spares
+       counted apart; the six planted faults of the ECO configuration
+   * - ECO-2
+     - serious
+     - With only ``rtl/`` and ``tb/`` copied, the reset check, power ratios,
+       scan flush and long runs take the 1.0 design from the checkout's
+       root. The floorplan check given the final ECO DEF counts fill and
+       decap as logic.
+     - ``make eco-source`` copies the whole checkout under ``build/eco/src``
+       and applies the patches there. The own scripts and long runs run from
+       that copy, and the floorplan check reads the ECO placement before
+       fill (``eco_placed.def``).
+     - ``make eco-targets`` and ``make eco-long-runs``, with the ID read in
+       the bench and reset check logs of the copy
+   * - ECO-3
+     - serious
+     - A bench run that fails with the new SRAM fill would be listed as
+       pending, and the release bars allow nothing open.
+     - A failure found on 1.0 stays in 1.0's pending list and is fixed in
+       the ECO patch. None was found: every run passes at both fills and
+       with X content, so no fix patch exists.
+     - 1.0 sign-off with the new models; the ECO configuration under the
+       release bars
+   * - ECO-4
+     - serious
+     - ``make signoff`` signed off 1.0 only, so the 1.1 layout was never
+       rebuilt and judged by it.
+     - ``make signoff`` runs the 1.0 build and sign-off, then the ECO stage,
+       the ECO configuration and the own scripts and long runs on the
+       patched copy.
+     - ``make signoff`` on a clean clone, with both verdicts recorded
+   * - ECO-5
+     - serious
+     - 1.0 holds by +5.1 ps at FF, and an ECO route moves neighbouring wires
+       and clock trunks. A stage that goes from route to extraction has no
+       repair for a new hold miss.
+     - The ECO stage times both modes at SS and FF on its own extraction and
+       repairs setup and hold with the 1.0 cells dont_touch. Repair buffers
+       count among the cells added.
+     - sign-off's slack on the ECO layout; the before-and-after table of the
+       ECO run record
+   * - ECO-6
+     - minor
+     - ``make release`` signed off 1.0's configuration and collected the
+       hand-off from the 1.0 layout.
+     - ``make release`` signs off the ECO configuration under the release
+       bars and writes ``build/handoff/tse-1.1`` from the ECO layout.
+     - the hand-off manifest, which names the ECO GDS and its sign-off run
+   * - ECO-7
+     - minor
+     - The ECO configuration has no rows in the run record, and the release
+       bars refuse ``--record``, so its first release run fails the record
+       check.
+     - Its rows are committed from a recorded run before the release run.
+     - the record check in the release run
+   * - ECO-8
+     - minor
+     - The long runs use the four-state simulator, where unknown power-up
+       content is X, so long runs at two fills cannot be run.
+     - X in the four-state runs, and a fill chosen by ``+sram_fill`` in the
+       two-state bench, which runs at two fills.
+     - sign-off's bench at ``ones`` and ``alternate``; long runs and reset
+       check with X power-up

@@ -13,3 +13,17 @@ tse,setup_slack_ns,0.026143
 tse,synth_cells,47575
 tse,timed_endpoints,49023
 tse,wire_length_um,372822
+tse_eco,bench_block_cycles,384
+tse_eco,cell_area_um2,8920.54
+tse_eco,core_area_um2,23950.3
+tse_eco,die_area_um2,24637.3
+tse_eco,excepted_endpoints,112
+tse_eco,exceptions,7
+tse_eco,hold_slack_ns,0.005141
+tse_eco,max_delays_ns,0.941
+tse_eco,period_ns,0.941
+tse_eco,power_mw,62.334
+tse_eco,setup_slack_ns,0.026143
+tse_eco,synth_cells,47846
+tse_eco,timed_endpoints,49023
+tse_eco,wire_length_um,373716
