@@ -20,6 +20,44 @@ placement density and congestion maps are in `doc/physical.rst`.
 
 ## Status
 
+**Release 1.1 adds the identification register at 0x018 by a functional ECO
+on the signed-off 1.0 layout, with 125 spare cells for later metal-only
+fixes.** The RTL in `rtl/` stays at 1.0. The change is a set of patches in
+`eco/`, applied to a copy of the checkout under `build/eco/src`, and `make
+eco` applies it to the routed 1.0 database (`doc/physical.rst`, Release 1.1
+ECO). The ECO layout's own sign-off configuration is
+`signoff/tse_eco.toml`.
+
+- ECO layout: a recorded `signoff run signoff/tse_eco.toml` of every check
+  but faults passed all 29 that apply, with setup, hold, drop and power as
+  on 1.0 (`runs/20_eco_signoff.rst`). Its faults check is being rerun after
+  the power-ratio fix below.
+- Release 1.0 stays signed off (`runs/16_release.rst`). Its bench now runs at
+  two SRAM fills, and its sign-off with the new SRAM models has not yet been
+  run whole.
+- `make release` (now release 1.1) and `make signoff` on a clean clone are
+  not yet run.
+
+| figure | 1.0 | 1.1 (ECO) | from |
+|---|---|---|---|
+| cells added, removed, moved | | 148, 10, 0 | sign-off frozen |
+| nets rerouted | | 83 | sign-off frozen |
+| placed cells | 55,075 | 55,213 | sign-off |
+| utilization | 62.6% | 62.7% | sign-off |
+| setup at SS, func | +26.1 ps | +26.1 ps | sign-off |
+| hold at FF, func and shift | +5.1 ps | +5.1 ps | sign-off |
+| scan shift setup, SS | +2,944 ps | +2,814 ps | sign-off |
+| power | 62.3 mW | 62.3 mW | sign-off |
+| static IR drop | 1.60% VDD, 0.90% VSS | 1.60% VDD, 0.90% VSS | sign-off |
+| clk latest sink, skew | 245.4 ps, 49.1 ps | 245.4 ps, 49.1 ps | own clock report |
+| coverage | 99.7% and 98.7% | 99.7% and 98.7% | sign-off |
+| mutants | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
+
+The 1.1 figures come from the recorded run of the ECO configuration on the
+layout that commit 8baf7ab builds (DEF sha256 886e4443...).
+
+### Release 1.0
+
 **Signed off at 941 ps and released as 1.0.** `make release` on a clean
 clone of 6f43401, with an empty build folder, rebuilt the layout, and the
 whole `signoff run` under the release bars ended in `SIGNOFF PASS tse: 30
