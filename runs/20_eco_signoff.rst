@@ -117,6 +117,8 @@ Own scripts and long runs on the patched copy
   clk   sinks  11481  latest  245.4 ps  mean  229.6 ps  earliest  196.3 ps  skew  49.1 ps
   CLOCK REPORT PASS
   FLOORPLAN CHECK PASSED
+  window: PASS in 1 s
+  wrap: PASS in 16 s
 
 The first run of the power ratios on the ECO layout failed, because the 115
 outputs of the spares drive nothing and get no activity. The script now
@@ -127,7 +129,11 @@ repair had put inverter pairs on chains. It now follows inverters too.
 
 The first faults run of the ECO configuration caught five of its six faults
 and errored on ``lane_gate_open``, whose clean copy failed the power ratios
-for the reason above. It was run again after the fix (``runs/table.rst``).
+for the reason above. Run again after the fix, it passed 6 of 6 in 401 s::
+
+  PASS  faults       6 of 6 items passed, 401 s
+        pass lane_gate_open: the command exited with 2 and printed 'of full load, over 15%'
+
 
 Not run here: DRC beyond the default draw (``runs/19_eco_drc_draws.rst``),
 and the release bars, which the release run applies.

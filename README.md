@@ -30,8 +30,8 @@ ECO). The ECO layout's own sign-off configuration is
 
 - ECO layout: a recorded `signoff run signoff/tse_eco.toml` of every check
   but faults passed all 29 that apply, with setup, hold, drop and power as
-  on 1.0 (`runs/20_eco_signoff.rst`). Its faults check is being rerun after
-  the power-ratio fix below.
+  on 1.0, and its faults check then passed 6 of 6. The own scripts and long
+  runs passed on the patched copy (`runs/20_eco_signoff.rst`).
 - Release 1.0 stays signed off (`runs/16_release.rst`). Its bench now runs at
   two SRAM fills, and its sign-off with the new SRAM models has not yet been
   run whole.
