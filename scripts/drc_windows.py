@@ -71,6 +71,35 @@ def find_window(boxes, xs, ys):
     return best, best_count / len(boxes), second / len(boxes)
 
 
+def draw_windows(folder, xs, ys):
+    total = (len(xs) - 1) * (len(ys) - 1)
+    if not os.path.isfile(os.path.join(folder, "report.json")):
+        sys.exit(f"drc_windows: {folder} holds no report.json")
+    with open(os.path.join(folder, "report.json")) as handle:
+        report = json.load(handle)
+    check = report["checks"].get("drc")
+    if not check or check["status"] != "pass":
+        sys.exit(f"drc_windows: {folder} holds no passing drc check")
+    notes = " ".join(check.get("notes", []))
+    stated = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+    if not stated or int(stated.group(2)) != total:
+        sys.exit(f"drc_windows: {folder} does not state its windows out of {total}")
+    files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
+                   key=lambda name: int(re.search(r"window(\d+)", name).group(1)))
+    if len(files) != int(stated.group(1)):
+        sys.exit(f"drc_windows: {folder} has {len(files)} window files for {stated.group(1)} windows")
+    found = []
+    for path in files:
+        window, share, second = find_window(shape_boxes(path), xs, ys)
+        # The tile must hold nearly every shape, and clearly more than any other.
+        if share < 0.95 or second > 0.9 * share:
+            sys.exit(f"drc_windows: {path} matches no single window ({share:.2f}, next {second:.2f})")
+        found.append((int(window[0]), int(window[1])))
+    if len(set(found)) != len(found):
+        sys.exit(f"drc_windows: {folder} gives one window twice")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die")
@@ -82,28 +111,7 @@ def main():
     total = columns * rows
     seen, draws = {}, {}
     for folder in args.draw:
-        with open(os.path.join(folder, "report.json")) as handle:
-            report = json.load(handle)
-        check = report["checks"].get("drc")
-        if not check or check["status"] != "pass":
-            sys.exit(f"drc_windows: {folder} holds no passing drc check")
-        notes = " ".join(check.get("notes", []))
-        stated = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
-        if not stated or int(stated.group(2)) != total:
-            sys.exit(f"drc_windows: {folder} does not state its windows out of {total}")
-        files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
-                       key=lambda name: int(re.search(r"window(\d+)", name).group(1)))
-        if len(files) != int(stated.group(1)):
-            sys.exit(f"drc_windows: {folder} has {len(files)} window files for {stated.group(1)} windows")
-        found = []
-        for path in files:
-            window, share, second = find_window(shape_boxes(path), xs, ys)
-            # The tile must hold nearly every shape, and clearly more than any other.
-            if share < 0.95 or second > 0.9 * share:
-                sys.exit(f"drc_windows: {path} matches no single window ({share:.2f}, next {second:.2f})")
-            found.append((int(window[0]), int(window[1])))
-        if len(set(found)) != len(found):
-            sys.exit(f"drc_windows: {folder} gives one window twice")
+        found = draw_windows(folder, xs, ys)
         draws[os.path.basename(folder.rstrip("/"))] = found
         for window in found:
             seen[window] = seen.get(window, 0) + 1

@@ -120,7 +120,8 @@ eco-long-runs: eco-source
 
 eco-picture: $(ECO_REPORTS)/eco_cells.png
 
-$(ECO_REPORTS)/eco_cells.png: $(ECO_DEF) $(ECO_REPORTS)/eco_cells.rpt $(TSE_ROOT)/scripts/eco_picture.py
+$(ECO_REPORTS)/eco_cells.png: $(ECO_DEF) $(ECO_REPORTS)/eco_cells.rpt \
+                              $(addprefix $(TSE_ROOT)/scripts/,eco_picture.py eco_windows.py drc_windows.py)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) $(TSE_ROOT)/scripts/eco_picture.py --def $(ECO_DEF) \
 	  --cells $(ECO_REPORTS)/eco_cells.rpt --released $(ECO_RESULTS)/released_cells.txt \
 	  $(addprefix --lef $(PLATFORM_LEF)/,$(PICTURE_LEFS)) --out $@ --width 800
