@@ -133,3 +133,21 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 62.6% utilization
+   * - 20_eco_signoff
+     - 8baf7ab
+     - ECO on the 1.0 layout, recorded sign-off of the ECO layout (faults run again after a fix), PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.7% utilization
+   * - 21_release_1_1
+     - a0c328f
+     - clean rebuild of 1.0 and the ECO, 1.0 sign-off and ECO sign-off under the release bars, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.7% utilization
