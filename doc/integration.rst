@@ -7,12 +7,20 @@ supply pair, two asynchronous clocks and ten SRAMs. It was signed off at
 every figure in these notes is from that layout. Where a figure comes from
 another run on it, the run is named beside the figure.
 
+Release 1.1 is an ECO on that layout. It keeps the ports, pins, outline,
+clock tree and the place of every 1.0 cell, and the figures of these notes
+hold for it as well: insertion, skew, port budgets and static drop came out
+the same in its sign-off (run record *ECO of release 1.1 and its first
+sign-off*). Software tells the releases apart by the ID register at 0x018,
+which reads 0x75E0_0101 in 1.1 and zero in 1.0 (``doc/interface.rst``).
+
 Hand-off
 --------
 
-``make handoff`` (and ``make release``, into ``build/handoff/tse-1.0``)
-collects the views of the signed-off layout into one folder, with a manifest
-of sizes, checksums, the commit and the sign-off run that judged the GDS.
+``make release`` writes ``build/handoff/tse-1.1`` from the ECO layout, and
+``make handoff`` collects the views of the 1.0 layout. Each folder holds the
+views of its signed-off layout, with a manifest of sizes, checksums, the
+commit and the sign-off run that judged the GDS.
 
 ==========================  =================================================
 view                        file in the hand-off folder

@@ -1,5 +1,111 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only identification register at 0x018
+(``doc/interface.rst``) by a functional ECO on the signed-off layout of
+release 1.0, and places 125 spare cells so that the next fix can be made in
+metal alone. The RTL in ``rtl/`` is that of 1.0. The change is the patches
+in ``eco/``, and ``make eco`` applies it to the routed 1.0 database
+(``doc/physical.rst``, Release 1.1 ECO). The ECO layout has its own sign-off
+configuration, ``signoff/tse_eco.toml``, which holds the same locked limits
+and modes as 1.0's and a frozen table whose start is the 1.0 layout.
+
+Release 1.1 is commit a0c328f. ``make release`` on a clean clone of it, with
+an empty build folder, rebuilt the 1.0 layout and signed it off (``SIGNOFF
+PASS tse: 30 passed``), ran the ECO stage, and signed off the ECO layout
+under the release bars: ``SIGNOFF PASS tse_eco: 31 passed`` with the release
+flag set. The own scripts and long runs passed on the patched copy, and the
+hand-off folder was written. The run took 63 minutes (run record *Release
+1.1*).
+
+Contents
+~~~~~~~~
+
+``make release`` writes the hand-off folder ``build/handoff/tse-1.1`` from
+the ECO layout, with the same files as 1.0's (below). Its ``MANIFEST.txt``
+names the commit and the ECO configuration's release run, whose report
+judged the same GDS. The pins, their order and shapes, the outline and the
+clock tree are those of 1.0, and the LEF abstract is the same as 1.0's. The
+timing models differ in small steps of their tables, such as the largest
+slew index at SS (302.214 ps in 1.0, 302.153 ps in 1.1), from the new
+extraction.
+
+Change against 1.0
+~~~~~~~~~~~~~~~~~~
+
+=====================  =======  =========================================
+figure                 bound    release 1.1
+=====================  =======  =========================================
+cells moved            0        0
+cells added            200      148: 23 gates of the read mux, 125 spares
+cells removed          20       10 gates left without loads
+nets rerouted          300      83
+=====================  =======  =========================================
+
+The bounds were set in ``doc/physical.rst`` before the recorded run, and
+sign-off's goals hold them. No repair buffer was needed.
+
+Targets
+~~~~~~~
+
+Every target of 1.0 holds on the ECO layout. The figures are from the
+release run.
+
+=====================================  =============================  ===========================
+target                                 specification                  release 1.1
+=====================================  =============================  ===========================
+throughput                             at most 512 cycles a block     384
+placed cells                           about 51,000                   55,213
+outline                                die at most 24,638 um2         24,637.3 um2
+setup, func, SS                        941 ps, 5% OCV, 28 ps          +26.1 ps
+hold, func and shift, FF               8 ps uncertainty               +5.1 ps
+scan shift setup, SS                   200 MHz                        +2,814 ps
+clk insertion, latest sink, SS         at most 350 ps                 245.4 ps
+clk skew, flops and SRAM clock pins    within 80 ps                   49.1 ps
+idle power                             at most 15% of full load       11.9%
+quarter-load power                     at most 40% of full load       33.2%
+flops behind clock gates               at least 90%                   99.3%
+SLVT share                             at most 28% of cells           4.4%
+static IR drop                         2% a rail                      1.60% VDD, 0.90% VSS
+routing, DRC, LVS, equivalence         clean                          pass
+crossings                              every crossing synchronized    pass
+scan                                   16 chains, 200 MHz shift       16 chains flushed
+four-state reset                       no control output unknown      pass
+coverage                               90% lines and branches         99.7% and 98.7%
+mutants                                26 of 30, 14 of 20 control     30 of 30, 19 of 20
+=====================================  =============================  ===========================
+
+The clock figures, gating, SLVT share, power ratios, scan flush and reset
+check are from the own scripts on the ECO layout and the patched copy, which
+leave the 125 spares out of their pass rules and count them apart.
+
+What was not checked or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for 1.0 below still applies, and:
+
+- DRC draws on the ECO layout, the default and seeds 1 to 25, checked 29
+  of the 37 windows that hold an ECO change, with no marker beyond stock.
+  Every window that holds a new gate, a spare, a removed gate or changed fill
+  was checked. The 8 left hold only changed wires of the ``haddr`` nets and
+  the new read mux, over the lower SRAMs or in the strip along the south
+  edge, where draws seldom fall (run record *DRC draws over the ECO
+  changes*).
+- ``hrdata`` during a write to ID is not checked, since AHB leaves it
+  undefined, and ID is not read in the first hclk cycle after a fabric
+  reset (``doc/verification.rst``, Release 1.1).
+- The spares are placed and tied but have never been used. How a metal-only
+  fix reaches them, a spare flop's clock and scan chain included, is
+  described in ``doc/physical.rst`` and is untried.
+- The SRAM models now power up unknown. Release 1.0 passes its bench at two
+  fills and its long runs and reset check with X content, so no design fault
+  was found and the ECO carries no fix for one (design review ECO-3).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the transmitter skew and imbalance estimator is commit
 6f43401. It is the flat ASAP7 hard macro at 941 ps with ten SRAMs and
@@ -12,7 +118,7 @@ folder (run record *Release 1.0*). Sign-off ended in ``SIGNOFF PASS tse:
 passed, and the whole run took 28 minutes.
 
 Contents
---------
+~~~~~~~~
 
 ``make release`` writes the hand-off folder ``build/handoff/tse-1.0``. Built
 views are not committed. ``MANIFEST.txt`` there gives each file's size and
@@ -39,7 +145,7 @@ testbench and its vectors, the constraints, the flow scripts, the sign-off
 configuration and the run records.
 
 Targets
--------
+~~~~~~~
 
 Every target of the specification against its figure on the released
 layout. The runs are the release run (*Release 1.0*) and the clean rebuild
@@ -78,7 +184,7 @@ the model (``doc/verification.rst``, Long runs). Each own script was seen to
 fail on a planted fault in sign-off's faults check.
 
 What was not checked or rests on estimates
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have only typical abstract views from the kit. Their timing is a
   typical view derated by 10%, their power is the specification's 3 and
@@ -108,7 +214,7 @@ What was not checked or rests on estimates
   latch condition and the solver's word address condition.
 
 Departures from the plan
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================  =================================================================
 departure                                      reason
@@ -133,7 +239,7 @@ block every 512 cycles                         then comes only on a multiple of 
 =============================================  =================================================================
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make release`` on a clean clone rebuilds everything from committed files
 and needs the installed ``signoff`` command and the tools of

@@ -421,6 +421,47 @@ What is not checked
   hundred. Their wraps at 256 and 2^16 are checked by the long runs below,
   outside sign-off's bench.
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL and bench of 1.0 in ``rtl/`` and ``tb/``. Its
+changes are patches in ``eco/``, which ``make eco-source`` applies to a copy
+of the whole checkout in ``build/eco/src``. The ECO configuration
+(``signoff/tse_eco.toml``) runs the bench, coverage, mutants and gate-level
+runs from that copy, and ``make eco-targets`` and ``make eco-long-runs`` run
+the own scripts and long runs there.
+
+=============================  ============================================
+patch                          change
+=============================  ============================================
+``id_register.patch``          the ID register in the AHB slave
+``tb_id_register.patch``       ``registers`` reads ID after reset, after
+                               writes of all ones and of zero (both OKAY
+                               with no wait) and after traffic, and checks
+                               14 unmapped addresses from 0x01C to 0xFFC;
+                               ``workload`` reads ID after traffic
+``reset_check_id.patch``       the four-state reset check reads ID after
+                               reset
+=============================  ============================================
+
+Each ID read prints a line such as ``ID 0x75e00101 after reset`` to the log.
+The patched bench fails on the 1.0 RTL at the first ID read (run record
+*Bench of the identification register*). On the patched copy, coverage is
+99.66% of lines and 98.66% of branches, and the mutants were caught 30 of 30
+and 19 of 20 in the recorded ECO run. No drawn mutant falls in the new
+logic.
+
+Not checked in release 1.1:
+
+- ``hrdata`` during a write to ID, which AHB leaves undefined. A change that
+  loaded the ID word on a write would pass.
+- An ID read in the first hclk cycle after a fabric reset.
+- In one run of the mutants on a copy of the checkout, mutant 18 (the
+  scan enable stuck low in a capture SRAM's read enable) survived instead of
+  being set aside by rule. The same happened with the unpatched RTL on a
+  copy, and the recorded ECO run set it aside, so it follows from where the
+  copy stands rather than from the change.
+
 Long runs
 ---------
 

@@ -20,23 +20,29 @@ placement density and congestion maps are in `doc/physical.rst`.
 
 ## Status
 
-**Release 1.1 adds the identification register at 0x018 by a functional ECO
-on the signed-off 1.0 layout, with 125 spare cells for later metal-only
-fixes.** The RTL in `rtl/` stays at 1.0. The change is a set of patches in
-`eco/`, applied to a copy of the checkout under `build/eco/src`, and `make
-eco` applies it to the routed 1.0 database (`doc/physical.rst`, Release 1.1
-ECO). The ECO layout's own sign-off configuration is
+**Release 1.1 is signed off and released: the identification register at
+0x018, added by a functional ECO on the signed-off 1.0 layout, with 125
+spare cells for later metal-only fixes.** `make release` on a clean clone of
+a0c328f, with an empty build folder, rebuilt the 1.0 layout and signed it
+off (`SIGNOFF PASS tse: 30 passed`), ran the ECO stage, and signed off the
+ECO layout under the release bars (`SIGNOFF PASS tse_eco: 31 passed`, the
+frozen, goals, faults and record checks among them). The own scripts and
+long runs passed on the patched copy, and `build/handoff/tse-1.1` was
+written from the ECO layout (`runs/21_release_1_1.rst`, 63 minutes). No 1.0
+cell moved. `signoff/pending` is empty.
+
+The RTL in `rtl/` stays at 1.0, which the lock holds. The change is the
+patches in `eco/`, which `make eco-source` applies to a copy of the whole
+checkout in `build/eco/src`. `make eco` then synthesizes the patched RTL and
+applies the change to the routed 1.0 database (`doc/physical.rst`, Release
+1.1 ECO). The ECO layout has its own sign-off configuration,
 `signoff/tse_eco.toml`.
 
-- ECO layout: a recorded `signoff run signoff/tse_eco.toml` of every check
-  but faults passed all 29 that apply, with setup, hold, drop and power as
-  on 1.0, and its faults check then passed 6 of 6. The own scripts and long
-  runs passed on the patched copy (`runs/20_eco_signoff.rst`).
-- Release 1.0 stays signed off (`runs/16_release.rst`). Its bench now runs at
-  two SRAM fills, and its sign-off with the new SRAM models has not yet been
-  run whole.
-- `make release` (now release 1.1) and `make signoff` on a clean clone are
-  not yet run.
+<img src="doc/eco_cells.png" alt="the ECO's new gates, spares and removed gates on the layout" width="480">
+
+The ECO on the layout (`make eco-picture`): the new gates of the read mux in
+red, the ten spare groups in blue, the places of the ten removed gates in
+black, over the grid of sign-off's DRC windows.
 
 | figure | 1.0 | 1.1 (ECO) | from |
 |---|---|---|---|
@@ -49,12 +55,15 @@ ECO). The ECO layout's own sign-off configuration is
 | scan shift setup, SS | +2,944 ps | +2,814 ps | sign-off |
 | power | 62.3 mW | 62.3 mW | sign-off |
 | static IR drop | 1.60% VDD, 0.90% VSS | 1.60% VDD, 0.90% VSS | sign-off |
+| idle and quarter load, of full | 11.9%, 33.2% | 11.9%, 33.2% | own power ratios |
 | clk latest sink, skew | 245.4 ps, 49.1 ps | 245.4 ps, 49.1 ps | own clock report |
+| flops behind clock gates, SLVT | 99.3%, 4.4% | 99.3%, 4.4% | own clock report |
 | coverage | 99.7% and 98.7% | 99.7% and 98.7% | sign-off |
 | mutants | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
 
-The 1.1 figures come from the recorded run of the ECO configuration on the
-layout that commit 8baf7ab builds (DEF sha256 886e4443...).
+Both columns come from the release run of a0c328f (`runs/21_release_1_1.rst`).
+Every other target of the specification holds on the ECO layout as on 1.0
+(`doc/release.rst`, Release 1.1).
 
 ### Release 1.0
 
@@ -65,8 +74,9 @@ passed`, the faults, goals (the frozen outline) and record checks among
 them. The own scripts and the long runs passed on the same build, and the
 hand-off folder was written (`runs/16_release.rst`, 28 minutes). `make
 signoff` on a clean clone of 13c6aa9 gave the same figures
-(`runs/15_clean_signoff.rst`). The list of open items in `signoff/pending`
-is empty.
+(`runs/15_clean_signoff.rst`). In the release 1.1 run of a0c328f the rebuilt
+1.0 layout passed again, with the SRAM models that now power up unknown and
+the bench at two SRAM fills (`SIGNOFF PASS tse: 30 passed`, same figures).
 
 Figures come from the release run of 6f43401 (`runs/16_release.rst`), whose
 layout is the one first signed off at adfe717 (the rebuilt DEF is the same
@@ -110,12 +120,15 @@ of stock blocks (`runs/17_drc_draws.rst`). The 20 windows that no draw
 reached lie over the SRAMs and at two east corners, where few signal wires
 run. At the rate of the last draws they would take some 150 more.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 6f43401. `doc/release.rst` lists what it holds, every
-target against its figure, what was not checked or rests on estimates, and
-the departures from the plan. `make release` rebuilds it and writes the
-hand-off folder `build/handoff/tse-1.0` with its manifest.
+Release 1.1 is commit a0c328f, and release 1.0 is commit 6f43401.
+`doc/release.rst` lists what each holds, every target against its figure,
+what was not checked or rests on estimates, and the departures from the
+plan. `make release` now releases 1.1: it rebuilds and signs off 1.0, runs
+the ECO, signs off the ECO layout under the release bars and writes
+`build/handoff/tse-1.1` with its manifest. The ID register tells the
+releases apart: it reads 0x75E0_0101 in 1.1 and zero in 1.0.
 
 The outline is 191.70 x 128.52 um (core 189.54 x 126.36 um), from 54%
 utilization of the first eight-lane netlist; `doc/physical.rst` derives it.
@@ -162,6 +175,20 @@ Outline).
   or of the counters at 2^16. The long runs (`make long-runs`, also run by
   `make signoff`) cover both and a window of 2^16 blocks
   (`doc/verification.rst`, Long runs).
+- Release 1.1: DRC draws on the ECO layout (the default and seeds 1 to 25)
+  checked 29 of the 37 windows that hold an ECO change, with no marker
+  beyond stock. Every window with a new, spare or removed gate was checked;
+  the 8 left hold only changed wires over the lower SRAMs or along the south
+  edge (`runs/19_eco_drc_draws.rst`, `scripts/eco_windows.py`).
+- Release 1.1: the spares are placed, tied and dont_touch, but no metal-only
+  fix has used them yet. `doc/physical.rst` (Spare cells) describes how one
+  reaches them, a spare flop's clock and scan chain included.
+- Release 1.1: the bench does not check `hrdata` during a write to ID, which
+  AHB leaves undefined, or an ID read in the first hclk cycle after a fabric
+  reset (`doc/verification.rst`, Release 1.1).
+- The SRAM models now power up unknown (X in four states, a fill by plusarg
+  in two). Release 1.0 passes with them, so no design fault was found and
+  none is fixed in the ECO.
 
 ## Layout of the repository
 
@@ -173,10 +200,11 @@ Outline).
 | `tb/` | testbench `tse_tb`, and the bench at the other lane counts |
 | `tests/` | model tests, unit benches, scan and reset benches, the bench and long-run vectors in `tests/cases/`, and the planted faults of sign-off's faults check in `tests/faults/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for OpenROAD-flow-scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for OpenROAD-flow-scripts, and the ECO stage (`eco*.tcl`) |
 | `scripts/` | the project's own checks (floorplan, clock, scan flush, reset, power ratios), IR feed points, long runs, DRC window map, hand-off folder, layout picture |
+| `eco/` | the release 1.1 patches against the 1.0 RTL, bench and reset check, applied to a copy of the checkout by `make eco-source` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of 1.0 (`tse.toml`) and of the ECO layout (`tse_eco.toml`), locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -196,9 +224,14 @@ It runs the model tests, the testbench with its coverage and mutants in
 sign-off, the bench at the other lane counts, the flow through detailed
 placement with its own checks, the equivalence of the placed netlist with the
 RTL, the floorplan check and sign-off's early run on the placed design.
-`make signoff` builds the routed design, runs the whole sign-off (with the
-planted faults of the own scripts), then the own target scripts and the long
-runs. `make release` does the same under the release bars and writes the
-hand-off folder; `make handoff` writes it for the last sign-off run alone.
+`make signoff` signs off every level from a clean checkout: it builds the
+routed 1.0 design, runs its whole sign-off (with the planted faults of the
+own scripts), its own target scripts and long runs, then the ECO stage, the
+whole sign-off of the ECO layout, and the own scripts and long runs on the
+patched copy. `make release` does the same with the ECO configuration under
+the release bars and writes the hand-off folder of the ECO layout; `make
+handoff` writes the 1.0 one. The ECO's steps also run alone: `make
+eco-source`, `eco`, `eco-views`, `eco-timing` (slack before and after, both
+modes), `eco-signoff`, `eco-targets`, `eco-long-runs` and `eco-picture`.
 `make drc-draws` runs sign-off's DRC with further seeds and maps the windows
 that the draws checked.
