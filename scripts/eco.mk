@@ -45,7 +45,10 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha
 # TARGET NETLIST
 # The patched netlist takes the release's register cells, scan chains and
 # scan enable, so that only the changed logic differs from the layout.
-$(ECO_BUILD)/target.v: $(ECO_NETLIST) $(RESULTS)/6_final.def $(TSE_ROOT)/scripts/eco_target.py
+$(ECO_BUILD)/target.sha: $(ECO_NETLIST) $(RESULTS)/6_final.def FORCE
+	$(call content_stamp,$(ECO_NETLIST) $(RESULTS)/6_final.v $(TSE_ROOT)/scripts/eco_target.py,)
+
+$(ECO_BUILD)/target.v: $(ECO_BUILD)/target.sha
 	$(PYTHON) $(TSE_ROOT)/scripts/eco_target.py --new $(ECO_NETLIST) --routed $(RESULTS)/6_final.v --out $@
 
 # ECO ON THE RELEASED LAYOUT
@@ -56,7 +59,10 @@ ECO_SCRIPTS := $(addprefix $(TSE_ROOT)/flow/,eco.tcl eco_shift.tcl eco_finish.tc
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_DEF): $(ECO_BUILD)/target.v $(RESULTS)/6_final.def $(ECO_SCRIPTS)
+$(ECO_BUILD)/eco.sha: $(ECO_BUILD)/target.v FORCE
+	$(call content_stamp,$(ECO_BUILD)/target.v $(RESULTS)/6_final.def $(ECO_SCRIPTS),$(PNR_VERSION))
+
+$(ECO_DEF): $(ECO_BUILD)/eco.sha
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* $(ECO_REPORTS)/eco_*
 	$(ECO_ENV) $(PNR_RUN) $(TSE_ROOT)/flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; false; }
@@ -71,7 +77,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_DEF)
 # HAND-OFF VIEWS OF THE ECO LAYOUT
 eco-views: $(ECO_RESULTS)/tse.lef
 
-$(ECO_RESULTS)/tse.lef: $(ECO_DEF) $(TSE_ROOT)/flow/views.tcl
+$(ECO_BUILD)/views.sha: $(ECO_DEF) FORCE
+	$(call content_stamp,$(ECO_DEF) $(TSE_ROOT)/flow/views.tcl $(FUNC_SDC),$(PNR_VERSION))
+
+$(ECO_RESULTS)/tse.lef: $(ECO_BUILD)/views.sha
 	for corner in SS TT FF; do \
 	  TSE_CORNER=$$corner TSE_SDC=$(FUNC_SDC) RESULTS_DIR=$(ECO_RESULTS) \
 	    $(PNR_RUN) $(TSE_ROOT)/flow/views.tcl > $(ECO_LOGS)/views_$$corner.log 2>&1 || \
@@ -126,3 +135,29 @@ $(ECO_REPORTS)/eco_cells.png: $(ECO_DEF) $(ECO_REPORTS)/eco_cells.rpt \
 	  --cells $(ECO_REPORTS)/eco_cells.rpt --released $(ECO_RESULTS)/released_cells.txt \
 	  $(addprefix --lef $(PLATFORM_LEF)/,$(PICTURE_LEFS)) --out $@ --width 800
 	test -s $@
+
+# FURTHER DRC DRAWS ON THE ECO LAYOUT
+# Sign-off's drc on other windows, one seed a run, then the windows that hold
+# an ECO change and the draws that checked each. The map fails while a
+# changed window is unchecked.
+ECO_DRC_SEEDS ?= $(shell seq 1 25) 26 27 36 37 42
+ECO_DRC_DRAWS  = $(SIGNOFF_OUT)/eco_drc
+CELL_LEFS     := $(addprefix $(PLATFORM_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                   asap7sc7p5t_28_SL_1x_220121a.lef)
+
+.PHONY: eco-drc-draws eco-drc-windows
+
+eco-drc-draws: eco
+	mkdir -p $(ECO_DRC_DRAWS)
+	for draw in default $(ECO_DRC_SEEDS); do \
+	  seed=$$( [ $$draw = default ] || echo "--seed $$draw" ); \
+	  folder=$(ECO_DRC_DRAWS)/$$( [ $$draw = default ] && echo default || echo seed$$draw ); \
+	  signoff run signoff/tse_eco.toml --only drc $$seed -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) \
+	    --out $$folder > $$folder.log 2>&1 || { tail -5 $$folder.log; exit 1; }; \
+	done
+	$(MAKE) eco-drc-windows
+
+eco-drc-windows:
+	$(KLAYOUT_PYTHON) $(TSE_ROOT)/scripts/eco_windows.py --release $(RESULTS)/6_final.def --eco $(ECO_DEF) \
+	  --cells $(ECO_REPORTS)/eco_cells.rpt $(addprefix --lef ,$(CELL_LEFS)) --json $(ECO_DRC_DRAWS)/eco_windows.json \
+	  $(ECO_DRC_DRAWS)/default $(addprefix $(ECO_DRC_DRAWS)/seed,$(ECO_DRC_SEEDS))
