@@ -19,7 +19,10 @@ PASS tse: 30 passed``), ran the ECO stage, and signed off the ECO layout
 under the release bars: ``SIGNOFF PASS tse_eco: 31 passed`` with the release
 flag set. The own scripts and long runs passed on the patched copy, and the
 hand-off folder was written. The run took 63 minutes (run record *Release
-1.1*).
+1.1*). ``make signoff`` on the same clone then gave both verdicts again,
+``SIGNOFF PASS tse: 30 passed`` and ``SIGNOFF PASS tse_eco: 31 passed``, with
+the own scripts and long runs passing at both levels (run record *Clean
+sign-off of every level*).
 
 Contents
 ~~~~~~~~
@@ -87,13 +90,13 @@ What was not checked or rests on estimates
 
 Everything listed for 1.0 below still applies, and:
 
-- DRC draws on the ECO layout, the default and seeds 1 to 25, checked 29
-  of the 37 windows that hold an ECO change, with no marker beyond stock.
-  Every window that holds a new gate, a spare, a removed gate or changed fill
-  was checked. The 8 left hold only changed wires of the ``haddr`` nets and
-  the new read mux, over the lower SRAMs or in the strip along the south
-  edge, where draws seldom fall (run record *DRC draws over the ECO
-  changes*).
+- DRC draws on the ECO layout, the default, seeds 1 to 25 and five more,
+  checked 34 of the 37 windows that hold an ECO change, with no marker
+  beyond stock. Every window that holds a new gate, a spare, a removed gate
+  or changed fill was checked. The 3 left hold only changed wires of the
+  ``haddr`` nets and the new read mux, over the lower SRAMs or in the strip
+  along the south edge, where no draw falls (run record *DRC draws over the
+  ECO changes*).
 - ``hrdata`` during a write to ID is not checked, since AHB leaves it
   undefined, and ID is not read in the first hclk cycle after a fabric
   reset (``doc/verification.rst``, Release 1.1).

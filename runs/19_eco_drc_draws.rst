@@ -169,8 +169,35 @@ reach least, since the draws keep returning to windows dense with signal
 wiring. On the 1.0 layout the same seeds drew the same windows in 24 of
 these 25 draws (seed 7 differed in one window). There, seeds 26, 27, 36,
 37 and 42 drew 10,0, 16,4, 15,0, 9,1 and 15,1, and none of the 63 seeded
-draws drew 9,0, 10,1 and 16,0. Further draws on the ECO layout would likely
-reach five of the eight by seed 42 and leave the other three.
+draws drew 9,0, 10,1 and 16,0.
 
-We did not run a DRC of our own on these windows, because sign-off's drc is
-the check of record. They stay listed as not checked.
+Further seeds
+-------------
+
+Those five seeds then ran on the ECO layout (``make eco-drc-draws`` now
+runs the default draw, seeds 1 to 25 and these five, and ``make
+eco-drc-windows`` maps them). Each passed with 0 violations:
+
+=====  ===============  ===========  ==================================
+seed   stock markers    stock rules  changed windows first checked
+=====  ===============  ===========  ==================================
+26     60,995           18           15,0
+27     60,166           17           16,4
+36     60,543           18           10,0
+37     62,087           18           9,1
+42     62,557           17           15,1
+=====  ===============  ===========  ==================================
+
+The map then gives 34 of the 37 changed windows checked::
+
+  34 of 37 changed windows checked
+  unchecked: 9,0 16,0 10,1
+
+The three windows left hold wires only: five nets of ``haddr`` input
+buffers in 9,0 (M2 and M4 in the south strip, M6 over the east capture
+column's lower SRAM), six such nets and ``eco_net9026`` in 16,0 (the south
+strip and the lower moment table), and one M6 wire of ``net174`` over the
+same SRAM in 10,1. No draw of 63 seeds on the 1.0 layout reached them
+either. We did not run a DRC of our own on these windows, because sign-off's
+drc is the check of record. They stay listed as not checked, and ``make
+eco-drc-windows`` exits 1 while they are.

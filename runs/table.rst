@@ -151,3 +151,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 62.7% utilization
+   * - 22_clean_signoff_1_1
+     - a0c328f
+     - make signoff on the release clone, 1.0 and ECO sign-off, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.7% utilization

@@ -29,7 +29,10 @@ ECO layout under the release bars (`SIGNOFF PASS tse_eco: 31 passed`, the
 frozen, goals, faults and record checks among them). The own scripts and
 long runs passed on the patched copy, and `build/handoff/tse-1.1` was
 written from the ECO layout (`runs/21_release_1_1.rst`, 63 minutes). No 1.0
-cell moved. `signoff/pending` is empty.
+cell moved. `make signoff` on the same clone then gave both verdicts again,
+`SIGNOFF PASS tse: 30 passed` and `SIGNOFF PASS tse_eco: 31 passed`, with the
+own scripts and long runs passing at both levels
+(`runs/22_clean_signoff_1_1.rst`). `signoff/pending` is empty.
 
 The RTL in `rtl/` stays at 1.0, which the lock holds. The change is the
 patches in `eco/`, which `make eco-source` applies to a copy of the whole
@@ -175,11 +178,12 @@ Outline).
   or of the counters at 2^16. The long runs (`make long-runs`, also run by
   `make signoff`) cover both and a window of 2^16 blocks
   (`doc/verification.rst`, Long runs).
-- Release 1.1: DRC draws on the ECO layout (the default and seeds 1 to 25)
-  checked 29 of the 37 windows that hold an ECO change, with no marker
-  beyond stock. Every window with a new, spare or removed gate was checked;
-  the 8 left hold only changed wires over the lower SRAMs or along the south
-  edge (`runs/19_eco_drc_draws.rst`, `scripts/eco_windows.py`).
+- Release 1.1: DRC draws on the ECO layout (the default, seeds 1 to 25 and
+  five more) checked 34 of the 37 windows that hold an ECO change, with no
+  marker beyond stock. Every window with a new, spare or removed gate was
+  checked. The 3 left (9,0, 16,0 and 10,1) hold only changed wires over the
+  lower SRAMs or along the south edge, where no draw of 63 seeds on 1.0 fell
+  either (`runs/19_eco_drc_draws.rst`, `make eco-drc-windows`).
 - Release 1.1: the spares are placed, tied and dont_touch, but no metal-only
   fix has used them yet. `doc/physical.rst` (Spare cells) describes how one
   reaches them, a spare flop's clock and scan chain included.
