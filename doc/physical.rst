@@ -666,6 +666,9 @@ The stage (``make eco``) works in ``build/eco``:
 - The router's netlist update pairs registers, clock gates and macros by
   name, proves equal nets equal, copies the fan-in cones that changed and
   removes the gates left without loads. Every 1.0 cell is locked first.
+- Where the update joins new logic to an input port ahead of the port's
+  buffer, because it proved the two nets equal, the stage moves those loads
+  behind the buffer, as the 1.0 logic is.
 - The new cells and the spares are placed in free sites near their loads,
   the changed nets are routed incrementally, and the result is extracted.
 - Both modes are timed at SS and FF on that extraction. Setup and hold are
