@@ -119,9 +119,19 @@ bits       field
 [31:16]    block code, 0x75E0
 =========  =================================================
 
-Release 1.1 reads 0x75E0_0101. Release 1.0 had no ID register and reads 0
-at 0x018, like every unmapped register address. Software can therefore tell
-1.0 from a later release by a block code of 0.
+The word read at 0x018 in each release:
+
+=======  ============
+release  ID read
+=======  ============
+1.0      0x0000_0000
+1.1      0x75E0_0101
+1.2      0x75E0_0102
+=======  ============
+
+Release 1.0 had no ID register and reads 0 at 0x018, like every unmapped
+register address. Software can therefore tell 1.0 from a later release by a
+block code of 0.
 
 A table word is 256 bits (``doc/spec.rst``, moment tables). Offset 0 reads bits
 [31:0] from the SRAM and copies the whole word into a holding register. Offsets
@@ -197,7 +207,10 @@ the clk copy of the configuration is enabled, because a compute reset keeps
 that copy.
 
 A set finishing in the cycle the last beat of the previous set is
-transferred. The buffer is not yet empty, so the set is dropped and counted.
+transferred. In releases 1.0 and 1.1 the buffer is not yet empty, so the set is
+dropped and counted. Release 1.2 loads the set, keeps ``cor_valid`` high and
+offers its XI beat from the next cycle. A set finishing while that last beat
+is offered and ``cor_ready`` is low is dropped and counted in every release.
 
 STATUS or counter read against an increment in the same cycle. The snapshot may
 hold either value.

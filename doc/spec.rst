@@ -260,13 +260,25 @@ ratio M / P^2 tells constant-modulus training from payload).
 Result buffer and correction link
 ---------------------------------
 
-A finished set is four beats, XI, XQ, YI and YQ in that order. The result
-buffer takes a set only when it is empty. A set that finishes while the buffer
-still holds an unsent beat is dropped and counted, so a set is never torn and
-the solver never waits. ``cor_valid`` rises in the cycle after the set is
-loaded: a set finished in cycle t while the buffer is empty is taken, and
-``cor_valid`` is high from cycle t + 1. ``cor_data`` and ``cor_valid`` hold
-while ``cor_valid`` is high and ``cor_ready`` is low. A beat is transferred in a cycle with both high.
+A finished set is four beats, XI, XQ, YI and YQ in that order. ``cor_data``
+and ``cor_valid`` hold while ``cor_valid`` is high and ``cor_ready`` is low. A
+beat is transferred in a cycle with both high. A set that the result buffer
+cannot take is dropped and counted in DROPPED_SETS in the cycle in which it
+finishes, so a set is never torn and the solver never waits.
+
+In releases 1.0 and 1.1 the result buffer takes a set only when it is empty.
+A set that finishes while the buffer still holds an unsent beat is dropped and
+counted. ``cor_valid`` rises in the cycle after the set is loaded: a set
+finished in cycle t while the buffer is empty is taken, and ``cor_valid`` is
+high from cycle t + 1.
+
+In release 1.2 the buffer takes a set when it is empty, or when the last beat
+(YQ) of the set it holds is transferred in the same cycle. A set finished in
+cycle t while the buffer is empty is offered from t + 1 as before. A set
+finished in the cycle t of that last transfer is loaded at t, ``cor_valid``
+stays high, and its XI beat is offered from t + 1. A set that finishes while
+an earlier beat is unsent, or while YQ is offered and ``cor_ready`` is low, is
+still dropped and counted.
 
 =========  =====================================
 bits       field
@@ -279,8 +291,9 @@ bits       field
 =========  =====================================
 
 The window sequence number counts closed windows from zero after a compute
-reset, dropped sets included. A set carries the sequence number that its
-window had while open, so the first window after a reset sends 0.
+reset, dropped sets included, in every release. A set carries the sequence
+number that its window had while open, so the first window after a reset
+sends 0.
 
 Clocks and resets
 -----------------

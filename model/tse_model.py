@@ -19,6 +19,7 @@ LANES = ("XI", "XQ", "YI", "YQ")
 LEGAL_LANES = (2, 4, 8)
 W_MIN = 4
 W_MAX = 16
+RELEASES = ("1.0", "1.1", "1.2")
 
 # TABLE WORD LAYOUT
 FIELDS = ("c_re", "c_im", "p_pos", "p_neg", "m_pos", "m_neg")
@@ -38,6 +39,11 @@ BEAT_FIELD_WIDTH = 18
 BEAT_FIELD_MASK = (1 << BEAT_FIELD_WIDTH) - 1
 
 MIRROR_INDEX = (BINS - np.arange(PAIRS)) % BINS
+
+
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError(f"release {release!r}, expected one of {', '.join(RELEASES)}")
 
 
 def to_signed(value, width):
@@ -492,10 +498,20 @@ def run_estimator(blocks, w=4, content=0, changes=None):
 
 # RESULT BUFFER AND CORRECTION LINK
 
-class ResultBuffer:
-    """Cycle model of the four-beat result buffer."""
+TAKE_ON_LAST = ("1.2",)         # releases that take a set as the last beat leaves
 
-    def __init__(self):
+
+class ResultBuffer:
+    """Cycle model of the four-beat result buffer of a release.
+
+    Releases 1.0 and 1.1 take a set only into an empty buffer. Release 1.2 also
+    takes it in the cycle in which the last beat of the held set is transferred.
+    """
+
+    def __init__(self, release="1.1"):
+        check_release(release)
+        self.release = release
+        self.take_on_last = release in TAKE_ON_LAST
         self.reset()
 
     def reset(self):
@@ -515,14 +531,15 @@ class ResultBuffer:
 
         set_beats is the finished set in this cycle (set_valid) or None.
         Returns (transferred beat or None, set loaded, set dropped), judged on
-        the state at the start of the cycle.
+        the state at the start of the cycle and on cor_ready in it.
         """
         transferred = self.held[0] if self.held and cor_ready else None
+        last_out = transferred is not None and len(self.held) == 1
         loaded = dropped = False
         if set_beats is not None:
             if len(set_beats) != 4:
                 raise ValueError("a set is four beats")
-            if self.held:
+            if self.held and not (self.take_on_last and last_out):
                 dropped = True
                 self.dropped += 1
             else:
@@ -545,13 +562,14 @@ class LinkResult:
         return len(self.dropped)
 
 
-def run_link(sets, cor_ready, end_cycle=None):
+def run_link(sets, cor_ready, end_cycle=None, release="1.1"):
     """Correction link for sets that the solver finishes at given cycles.
 
     sets is a list of (finish cycle, four beats) in cycle order. cor_ready is
     a list indexed by cycle or a function of the cycle. The run covers cycles
     0 to end_cycle - 1, by default the length of a cor_ready list, or for a
-    function until the last set is loaded and sent.
+    function until the last set is loaded and sent. release selects the
+    buffer's rule.
     """
     finish = [cycle for cycle, _ in sets]
     if any(later <= earlier for earlier, later in zip(finish, finish[1:])):
@@ -568,7 +586,7 @@ def run_link(sets, cor_ready, end_cycle=None):
     if end_cycle is None and not finish:
         return LinkResult()
 
-    buffer = ResultBuffer()
+    buffer = ResultBuffer(release)
     by_cycle = {cycle: number for number, (cycle, _) in enumerate(sets)}
     result = LinkResult()
     cycle = 0
@@ -599,14 +617,12 @@ CTRL_MASK = 0x0000_1F03         # enable, content, W
 COUNTER_MASK = 0xFFFF
 ID_ADDRESS = 0x018
 BLOCK_CODE = 0x75E0
-RELEASES = ("1.0", "1.1")
-ID_RELEASES = ("1.1",)          # releases that have the ID register
+ID_RELEASES = ("1.1", "1.2")    # releases that have the ID register
 
 
 def id_word(release="1.1"):
     """ID register of a release: block code in [31:16], major and minor in [15:8] and [7:0]."""
-    if release not in RELEASES:
-        raise ValueError(f"release {release!r}, expected one of {', '.join(RELEASES)}")
+    check_release(release)
     if release not in ID_RELEASES:
         return 0
     major, minor = (int(part) for part in release.split("."))
@@ -620,8 +636,7 @@ def register_read(address, release="1.1", ctrl=CTRL_RESET, status=0, counters=(0
     and each reads modulo 2^16. Table addresses and accesses that get ERROR
     are not register reads and raise ValueError.
     """
-    if release not in RELEASES:
-        raise ValueError(f"release {release!r}, expected one of {', '.join(RELEASES)}")
+    check_release(release)
     if not 0 <= address < REGISTER_SPACE:
         raise ValueError(f"address 0x{address:x} outside the register space")
     if address % 4:
