@@ -2,6 +2,7 @@ include flow/flow.mk
 include scripts/targets.mk
 include scripts/long.mk
 include scripts/eco.mk
+include scripts/metal.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
