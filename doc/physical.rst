@@ -770,6 +770,122 @@ three more connections:
 Until then the own scripts count spares apart from the design
 (``doc/verification.rst``).
 
+Release 1.2 metal-only change
+-----------------------------
+
+Release 1.2 changes the result buffer's acceptance rule and the ID word
+(``doc/spec.rst``, ``doc/interface.rst``) in metal and vias alone. Every
+cell of the 1.1 layout keeps its name, master, place and orientation, fill
+and spares included. The stage (``make metal``) works in ``build/metal`` and
+starts from the 1.1 database that ``make eco`` rebuilds:
+
+- The checkout is copied and the 1.1 patches are applied, then those in
+  ``metal/``. The patched RTL is synthesized with the 1.0 script. This
+  netlist is only the reference for equivalence.
+- ``flow/metal.tcl`` finds the nets it needs by query from register and
+  port names (the valid, count and set registers of the result buffer and
+  solver, the ``cor_ready`` port, the read data register's bits), moves
+  pins between nets and logs every move in ``metal_edits.rpt``. It clears
+  the dont_touch mark of each cell it rewires and sets it again after.
+- ``flow/metal_route.tcl`` reads the edited DEF in a scratch session,
+  turns every other net into special wiring with its shapes, and routes
+  only the changed nets. ``scripts/metal_splice.py`` puts their routing
+  into the edited DEF. The router can therefore not move a neighbour or a
+  clock trunk, and the fill stays as it is.
+- The spliced layout is extracted and written as DEF, netlist, SPEF and
+  GDS. ``make metal-timing`` times both modes at SS and FF.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+With s the solver's ``set_valid``, v the buffer's valid, r the buffered
+``cor_ready`` and z "no beat behind the one offered" (both count bits low),
+the buffer needs:
+
+=====================  =========================  ==============================
+signal                 function                   reaches
+=====================  =========================  ==============================
+take                   s & (!v | r & z)           clock gates of the fourth beat
+beat select            !v | s & z                 beat registers' D multiplexers
+drop                   s & v & !(r & z)           DROPPED_SETS gate, STATUS unit
+                                                  gate enable
+=====================  =========================  ==============================
+
+The beat registers of the first three beats are clocked on the old load
+(s & !v) or a transfer, which equals take or a transfer, so their clock
+gates keep their enable. In a clocked cycle with v and z set, a transfer is
+under way, and s alone tells the new set from the shift. The beat select
+therefore does not read ``cor_ready``. It arrives at 709 ps at SS, and the
+select fans out to 256 multiplexers through the 1.1 buffer tree. The valid
+register's next state keeps its gate, whose term with r reads !s in place
+of !load.
+
+The ID load term (a read of ID, no table response due, fabric out of reset)
+reaches the high bits of the read data register inverted, as one net. Bit 0
+is ANDed with it and bit 1 is ORed with it, so the release field reads
+0x0102.
+
+Spares used
+~~~~~~~~~~~
+
+We set this table, the layers and the bound before the recorded run.
+
+===========================  ======  ==================================  ===============================
+spare                        cell    inputs                              output drives
+===========================  ======  ==================================  ===============================
+``spare_result_inv_0``       INVx1   z                                   !z
+``spare_result_nor2_1``      NOR2x1  !r, !z                              r & z
+``spare_result_ao21_0``      AO21x1  s, z, !v                            the beat select: the three
+                                                                         inverter branches of the valid
+                                                                         flop's tree and nine select
+                                                                         pins of its buffer branch
+``spare_result_oa21_0``      OA21x2  !v, r & z, s                        take: the two clock gates of
+                                                                         the fourth beat
+``spare_result_nor2_0``      NOR2x1  !v, r & z                           v & !(r & z): the drop gate
+``spare_result_inv_1``       INVx1   !v                                  the ``cor_valid`` port buffer
+``spare_ahb_oa21_0``         OA21x2  bit 0 next state (twice), no ID     ``hrdata_q[0]`` D
+                                     load
+``spare_ahb_inv_0``          INVx1   bit 1 next state                    the NAND below
+``spare_ahb_nand2_0``        NAND2x1 inverted bit 1, no ID load          ``hrdata_q[1]`` D
+===========================  ======  ==================================  ===============================
+
+The ``cor_valid`` port buffer sat on an inverter branch whose other loads
+are beat selects, so it takes v from a spare inverter of its own. The drop
+gate (s & v or reset) reads v & !(r & z) in place of v. No design gate is
+left without loads. No spare flop is used, so the clock tree keeps its
+sinks and the scan chains their length.
+
+Layers and bound
+~~~~~~~~~~~~~~~~
+
+The changed nets are routed on M2 to M5, with M1 pins and the vias V1 to
+V4. V5 to V8 and M6 to M9 stay as they are, and sign-off's frozen check
+holds them under ``layers``. The change moves 47 pins and touches 24 nets,
+9 of them new spare outputs. We bound the nets rerouted at 30, which
+leaves room for one fix of a miss with a spare buffer and its nets.
+
+=====================  =======  ==========================================
+figure                 bound    reason
+=====================  =======  ==========================================
+cells added            0        metal-only
+cells removed          0        metal-only
+cells resized          0        metal-only
+cells moved            0        metal-only
+nets rerouted          30       24 changed nets and room for one fix
+=====================  =======  ==========================================
+
+Next base-layer release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release number of the ID word is synthesized into the read logic. No
+ID bit stands on a cell of its own, so 1.2 needed three spare gates to
+change two bits. In the next release that changes the base layers, each of
+the 16 release bits gets its own tie cell (TIEHI or TIELO by its value),
+placed beside the read data register and marked dont_touch, and the RTL
+reads the bit from that cell's output through a kept instance. A later
+release number is then set by moving each bit's pin between the group's
+TIEHI and TIELO nets, in M1 and M2 alone, with no spare.
+
 Open items
 ----------
 
