@@ -106,15 +106,17 @@ function                                      result
 Result buffer
 -------------
 
-``ResultBuffer`` is a cycle model. Each call of ``cycle(set_beats,
+``ResultBuffer(release)`` is a cycle model. Each call of ``cycle(set_beats,
 cor_ready)`` is one clk cycle, with ``set_beats`` the set that the solver
 finishes in that cycle or ``None``. Its ``cor_valid`` and ``cor_data`` are the
 outputs during the cycle, and the call returns the beat transferred, whether
 the set was loaded, and whether it was dropped. A set loaded in cycle t is
-offered from cycle t + 1. A set that finishes while any beat is still held,
-including the cycle in which the last beat is transferred, is dropped.
+offered from cycle t + 1. At releases ``"1.0"`` and ``"1.1"`` (the default) a
+set that finishes while any beat is still held, including the cycle in which
+the last beat is transferred, is dropped. At ``"1.2"`` a set that finishes in
+the cycle of the last beat's transfer is loaded instead.
 
-``run_link(sets, cor_ready, end_cycle)`` runs the same model over a list of
+``run_link(sets, cor_ready, end_cycle, release)`` runs the same model over a list of
 (finish cycle, beats) pairs, with ``cor_ready`` as a list indexed by cycle or
 a function of the cycle. It returns the transfers as (cycle, beat) pairs and
 the numbers of the loaded and dropped sets. The solver's finish cycles come
@@ -125,11 +127,12 @@ Registers
 ---------
 
 ``register_read(address, release, ctrl, status, counters)`` returns the word
-that an OKAY read of a register address gives at release ``"1.0"`` or
-``"1.1"`` (the default). CTRL, STATUS and the counters come from the
+that an OKAY read of a register address gives at release ``"1.0"``,
+``"1.1"`` (the default) or ``"1.2"``. CTRL, STATUS and the counters come from the
 arguments, with the bits that the register map leaves out cleared and the
 counters taken modulo 2^16. ``id_word(release)`` is the ID register alone,
-0x75E0_0101 at release 1.1 and 0 at 1.0, which had no such register. Every
+0x75E0_0101 at release 1.1, 0x75E0_0102 at 1.2 and 0 at 1.0, which had no
+such register. Every
 other address below 0x1000 reads 0. A table address, a misaligned address or
 an unknown release raises ``ValueError``.
 
