@@ -35,9 +35,9 @@ lanes-test:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Sign-off of every level: the released layout and its own targets, then
-# the ECO on it, its sign-off, and the own targets and long runs on the
-# patched copy.
+# Sign-off of every level in turn: the released 1.0 layout, the 1.1 ECO on
+# it and the 1.2 metal-only change on that, each with its own scripts and
+# long runs on its own patched copy.
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
@@ -46,6 +46,10 @@ signoff: final views
 	signoff run signoff/tse_eco.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_eco
 	$(MAKE) eco-targets
 	$(MAKE) eco-long-runs
+	$(MAKE) metal metal-views metal-source metal-synth
+	signoff run signoff/tse_metal.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_metal
+	$(MAKE) metal-targets
+	$(MAKE) metal-long-runs
 
 # FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
 # one seed a run, and the windows that the draws checked together
@@ -75,18 +79,18 @@ handoff: final views
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
 	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_VIEWS)
 
-# RELEASE 1.1: the released layout and its sign-off, the ECO, the ECO's
-# sign-off under the release bars, the own scripts and long runs on the
-# patched copy, and the hand-off folder from the ECO layout
-RELEASE ?= 1.1
+# RELEASE 1.2: the 1.0 layout and the 1.1 ECO rebuilt to their released
+# DEFs, the metal-only change and its sign-off under the release bars, the
+# own scripts and long runs on the 1.2 copy, and the hand-off folder from
+# the 1.2 layout
+RELEASE ?= 1.2
 
-release: final views
-	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
-	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
-	$(MAKE) long-runs
-	$(MAKE) eco eco-views eco-source
-	signoff run signoff/tse_eco.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
-	$(MAKE) eco-targets
-	$(MAKE) eco-long-runs
-	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_RESULTS=$(ECO_RESULTS) \
+release: final
+	$(MAKE) eco
+	sha256sum -c runs/released_defs.sha256
+	$(MAKE) metal metal-views metal-source metal-synth
+	signoff run signoff/tse_metal.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
+	$(MAKE) metal-targets
+	$(MAKE) metal-long-runs
+	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_RESULTS=$(METAL_RESULTS) \
 	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-$(RELEASE)
