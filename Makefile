@@ -46,7 +46,7 @@ signoff: final views
 	signoff run signoff/tse_eco.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_eco
 	$(MAKE) eco-targets
 	$(MAKE) eco-long-runs
-	$(MAKE) metal metal-views metal-source metal-synth
+	$(MAKE) metal metal-views metal-source metal-synth metal-unfilled
 	signoff run signoff/tse_metal.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_metal
 	$(MAKE) metal-targets
 	$(MAKE) metal-long-runs
@@ -88,7 +88,7 @@ RELEASE ?= 1.2
 release: final
 	$(MAKE) eco
 	sha256sum -c runs/released_defs.sha256
-	$(MAKE) metal metal-views metal-source metal-synth
+	$(MAKE) metal metal-views metal-source metal-synth metal-unfilled
 	signoff run signoff/tse_metal.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
 	$(MAKE) metal-targets
 	$(MAKE) metal-long-runs
