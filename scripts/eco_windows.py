@@ -1,4 +1,4 @@
-"""Which DRC windows of the ECO layout hold a change, and which draw checked each."""
+"""Which DRC windows of an ECO or metal-only layout hold a change, and which draw checked each."""
 
 import argparse
 import json
@@ -17,6 +17,7 @@ ROTATED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
 WIRE_MARGIN_UM = 0.05
 
 KINDS = ("functional", "spare", "removed", "fill", "rerouted", "new net")
+METAL_KINDS = ("rerouted", "new net")
 
 
 # DEF READING
@@ -53,6 +54,11 @@ def components(def_file):
         at = words.index("(")
         placed[words[1]] = (words[2], int(words[at + 1]), int(words[at + 2]), words[at + 4])
     return placed
+
+
+def connections(statement):
+    head = re.split(r"\s\+\s", statement, 1)[0]
+    return set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
 def net_statements(def_file):
@@ -171,8 +177,16 @@ def find_changes(args):
             raise SystemExit(f"eco_windows: the {name} sections of the two DEFs differ")
 
     before, after = components(args.release), components(args.eco)
-    added, removed = cell_report(args.cells)
     changes = []
+
+    # A metal-only change keeps every cell, fill included, as it was.
+    if args.metal_only:
+        for name in sorted(set(before) | set(after)):
+            if before.get(name) != after.get(name):
+                raise SystemExit(f"eco_windows: {name} differs between the DEFs, which a metal-only change must not do")
+        added, removed = [], []
+    else:
+        added, removed = cell_report(args.cells)
 
     for name in added:
         if name not in after or name in before:
@@ -221,7 +235,23 @@ def find_changes(args):
     for name in gone:
         for element in routing(old_nets[name]):
             changes.append(("rerouted", name, tuple(value / units for value in element_box(element, margin))))
-    return changes, rerouted + gone, new
+
+    # Cells whose pins moved between nets, to name what a window holds
+    rewired = {}
+    for name in (rerouted + gone + new) if args.metal_only else []:
+        moved = connections(old_nets.get(name, "")) ^ connections(new_nets.get(name, ""))
+        for cell, _ in moved:
+            if cell != "PIN" and cell in after:
+                rewired[cell] = cell_box(after[cell], sizes, units)
+    return changes, rerouted + gone, new, rewired
+
+
+def listed_nets(path):
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        raise SystemExit(f"eco_windows: {path} lists no net")
+    return names
 
 
 def windows_of(box, xs, ys):
@@ -234,24 +264,43 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True, help="DEF of the released layout")
     parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
-    parser.add_argument("--cells", required=True, help="the ECO's report of cells added and removed")
+    report = parser.add_mutually_exclusive_group(required=True)
+    report.add_argument("--cells", help="the ECO's report of cells added and removed")
+    report.add_argument("--metal-only", action="store_true", help="no cell may differ, only signal routing")
+    parser.add_argument("--nets", help="the stage's list of changed nets, which must match the routing that differs")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' sizes")
     parser.add_argument("--json", help="write the changed windows and their draws here")
-    parser.add_argument("draw", nargs="+", help="output folder of a drc draw on the ECO layout")
+    parser.add_argument("draw", nargs="*", help="output folder of a drc draw on the ECO layout")
     args = parser.parse_args()
 
     if die_size(args.release) != die_size(args.eco):
         sys.exit("eco_windows: the two DEFs have different dies")
     columns, rows, xs, ys = tiles(*die_size(args.eco))
-    changes, rerouted, new = find_changes(args)
+    changes, rerouted, new, rewired = find_changes(args)
     if not changes:
         sys.exit("eco_windows: the DEFs differ in nothing")
     print(f"nets rerouted {len(rerouted)}, new {len(new)}, together {len(rerouted) + len(new)}")
+    if args.nets:
+        listed, found = set(listed_nets(args.nets)), set(rerouted) | set(new)
+        if listed != found:
+            sys.exit(f"eco_windows: {args.nets} and the DEFs differ: not routed anew "
+                     f"{' '.join(sorted(listed - found)) or '-'}, not listed {' '.join(sorted(found - listed)) or '-'}")
+        print(f"the {len(listed)} nets of {args.nets} are the nets that differ")
 
     held = defaultdict(lambda: defaultdict(set))
     for kind, name, box in changes:
         for window in windows_of(box, xs, ys):
             held[window][kind].add(name)
+
+    # Rewired cells name what a changed window holds, but mark none, because
+    # their layout is unchanged.
+    kinds = KINDS
+    if args.metal_only:
+        kinds = METAL_KINDS + ("rewired",)
+        for name, box in rewired.items():
+            for window in windows_of(box, xs, ys):
+                if window in held:
+                    held[window]["rewired"].add(name)
 
     checked = defaultdict(list)
     for folder in args.draw:
@@ -261,11 +310,11 @@ def main():
 
     # WINDOW TABLE
     print(f"{len(held)} of {columns * rows} windows hold a change; {len(args.draw)} draws")
-    print("window  x um          y um          " + "  ".join(f"{kind:>10}" for kind in KINDS) + "  checked by")
+    print("window  x um          y um          " + "  ".join(f"{kind:>10}" for kind in kinds) + "  checked by")
     unchecked = []
     for window in sorted(held, key=lambda item: (item[1], item[0])):
         column, row = window
-        counts = "  ".join(f"{len(held[window][kind]):>10}" for kind in KINDS)
+        counts = "  ".join(f"{len(held[window][kind]):>10}" for kind in kinds)
         draws = " ".join(checked[window]) or "-"
         print(f"{column:>2},{row:<2}   {xs[column]:6.2f}-{xs[column + 1]:6.2f} {ys[row]:6.2f}-{ys[row + 1]:6.2f}"
               f"  {counts}  {draws}")

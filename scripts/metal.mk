@@ -101,7 +101,7 @@ $(METAL_RESULTS)/tse.lef: $(METAL_BUILD)/views.sha
 	done
 
 # SIGN-OFF OF THE 1.2 LAYOUT
-metal-signoff: metal metal-views metal-source metal-synth
+metal-signoff: metal metal-views metal-source metal-synth metal-unfilled
 	signoff run signoff/tse_metal.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_metal
 
 # OWN SCRIPTS AND LONG RUNS ON THE 1.2 COPY
@@ -126,3 +126,41 @@ $(addprefix metal-,$(ECO_OWN_TARGETS)): metal-source
 
 metal-long-runs: metal-source
 	$(MAKE) -C $(METAL_SOURCE) long-runs LONG_BUILD=$(METAL_BUILD)/long
+
+# FURTHER DRC DRAWS ON THE 1.2 LAYOUT
+# Sign-off's drc on other windows, one seed a run, then the windows that
+# hold a changed wire and the draws that checked each. The map fails while
+# a changed window is unchecked. The seeds reach the changed windows that
+# the default draw misses.
+METAL_DRC_SEEDS ?= 4 31 58
+METAL_DRC_DRAWS  = $(SIGNOFF_OUT)/metal_drc
+
+.PHONY: metal-drc-draws metal-drc-windows
+
+metal-drc-draws: metal
+	mkdir -p $(METAL_DRC_DRAWS)
+	for draw in default $(METAL_DRC_SEEDS); do \
+	  seed=$$( [ $$draw = default ] || echo "--seed $$draw" ); \
+	  folder=$(METAL_DRC_DRAWS)/$$( [ $$draw = default ] && echo default || echo seed$$draw ); \
+	  signoff run signoff/tse_metal.toml --only drc $$seed -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) \
+	    --out $$folder > $$folder.log 2>&1 || { tail -5 $$folder.log; exit 1; }; \
+	done
+	$(MAKE) metal-drc-windows
+
+metal-drc-windows:
+	$(KLAYOUT_PYTHON) $(TSE_ROOT)/scripts/eco_windows.py --release $(ECO_DEF) --eco $(METAL_DEF) --metal-only \
+	  --nets $(METAL_RESULTS)/metal_nets.txt $(addprefix --lef ,$(CELL_LEFS)) \
+	  --json $(METAL_DRC_DRAWS)/metal_windows.json \
+	  $(METAL_DRC_DRAWS)/default $(addprefix $(METAL_DRC_DRAWS)/seed,$(METAL_DRC_SEEDS))
+
+# PICTURE OF THE 1.2 CHANGE
+.PHONY: metal-picture
+
+metal-picture: $(METAL_REPORTS)/metal_change.png
+
+$(METAL_REPORTS)/metal_change.png: $(METAL_DEF) $(ECO_DEF) $(METAL_RESULTS)/metal_nets.txt \
+                                   $(addprefix $(TSE_ROOT)/scripts/,metal_picture.py eco_picture.py eco_windows.py drc_windows.py)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) $(TSE_ROOT)/scripts/metal_picture.py --def $(METAL_DEF) \
+	  --release $(ECO_DEF) --nets $(METAL_RESULTS)/metal_nets.txt \
+	  $(addprefix --lef $(PLATFORM_LEF)/,$(PICTURE_LEFS)) --out $@ --width 1200
+	test -s $@
