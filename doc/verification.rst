@@ -458,9 +458,10 @@ Not checked in release 1.1:
 - An ID read in the first hclk cycle after a fabric reset.
 - In one run of the mutants on a copy of the checkout, mutant 18 (the
   scan enable stuck low in a capture SRAM's read enable) survived instead of
-  being set aside by rule. The same happened with the unpatched RTL on a
-  copy, and the recorded ECO run set it aside, so it follows from where the
-  copy stands rather than from the change.
+  being set aside by rule. The cause is the configuration of that run, which
+  did not hold ``scan_en`` at 0 under ``[[inserted]]``. Every configuration
+  of the project holds it, and with it mutant 18 is set aside wherever the
+  checkout or copy stands (``runs/24_mutant_18.rst``).
 
 Long runs
 ---------

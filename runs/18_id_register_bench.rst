@@ -85,8 +85,10 @@ caught by the same runs as in the release. Two mutants survive:
   The release run sets it aside as a change to a RAM's pins while idle, but
   in the copy that analysis finds a counterexample and keeps it a
   survivor. A third copy, with the 1.0 RTL and the 1.0 bench and no patch,
-  gave the same 29 of 30 with the same survivor (``--only mutants``, 370 s),
-  so the survivor comes from running on a copy, not from the ECO.
+  gave the same 29 of 30 with the same survivor (``--only mutants``, 370 s).
+  The cause is not the copy: the configurations of these copy runs held no
+  scan enable at 0, and the rule that sets 18 aside needs that hold
+  (``runs/24_mutant_18.rst``).
 
 Open
 ----
