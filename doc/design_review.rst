@@ -243,3 +243,102 @@ it.
        two-state bench, which runs at two fills.
      - sign-off's bench at ``ones`` and ``alternate``; long runs and reset
        check with X power-up
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2 (the result buffer's new acceptance rule and the
+ID word, as a metal-only change on the spares) was read once against the
+1.1 design, its scripts and sign-off configurations, which found MO-1 to
+MO-7. The same reading of the 1.1 release found R-10 to R-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - MO-1
+     - serious
+     - In the direct form the drop event reads ``cor_ready`` in the same
+       cycle and enables the STATUS unit gate, an SLVT clock gate with 60 to
+       90 ps of setup at SS. The margin was estimated near zero, and the
+       load select needs about 300 ps of the 400 left.
+     - Both endpoints are named and timed. The beat select was taken off
+       ``cor_ready`` (a clocked beat register with v and z set is in a
+       transfer, so s alone decides), and only the fourth beat's clock gate
+       and the drop read it. The registered forms were not needed.
+     - ``make metal-timing``: load select +51.3 ps, fourth beat's gate
+       +124.9 ps, STATUS gate enable +40.7 ps at SS; sign-off's slack on
+       the 1.2 layout
+   * - MO-2
+     - serious
+     - In the registered form the beat gate is enabled by ``set_valid`` or
+       valid, both low at t + 1, and a used spare flop is an added clock
+       sink.
+     - The direct form is built, so no spare flop is used and the beat
+       gates keep their enable. The fallback's fix (the held flop also
+       enables the gate, the flop listed under ``except`` and put on a
+       chain) stays in the plan.
+     - the patched bench's coincidence cases on the 1.2 netlist (sign-off's
+       gatesim); frozen check (clock tree unchanged); scan flush on the 1.2
+       layout
+   * - MO-3
+     - minor
+     - The floorplan check counts fill as logic, and a metal-only layout
+       keeps its fill.
+     - The check and its fault read a copy of the 1.2 DEF with the fill
+       removed (``scripts/remove_fill.py``, ``make metal-unfilled``).
+     - the floorplan check and the ``table_turned`` fault of
+       ``tse_metal``
+   * - MO-4
+     - minor
+     - The locked reset-check patch expects the 1.1 ID word.
+     - ``metal/reset_check_id.patch`` expects 0x75E0_0102.
+     - the reset check on the 1.2 copy logs ``ID 0x75e00102``
+   * - MO-5
+     - minor
+     - Adding the 1.2 patches to the 1.1 list would rebuild 1.1 from the
+       1.2 RTL with a new DEF.
+     - Release 1.2 has its own copy and build folder (``build/metal``),
+       made from the 1.1 patches and then those in ``metal/``.
+     - ``make release`` checks the 1.0 and 1.1 DEFs against
+       ``runs/released_defs.sha256``
+   * - MO-6
+     - minor
+     - A listed timing miss would fail the release bars.
+     - 1.2 is released only with nothing listed; a miss after three
+       attempts would stay listed and the README would say 1.2 is not
+       signed off.
+     - the release run's verdict
+   * - MO-7
+     - minor
+     - The 1.1 database marks every cell dont_touch, and the router moves
+       other wiring.
+     - The edit clears the mark on each cell it rewires and sets it again.
+       Every other net is held as special wiring in a scratch session, and
+       only the changed nets' routing is spliced into the DEF.
+     - ``metal_edits.rpt``; the frozen check's 25 nets rerouted, equal to
+       the stage's list
+   * - R-10
+     - minor
+     - The ID's release number is synthesized into the read logic, so no
+       bit can be flipped by metal alone.
+     - The next base-layer release puts each release bit on its own tie
+       cell (``doc/physical.rst``, Next base-layer release).
+     - none yet; a plan for the next base-layer release
+   * - R-11
+     - minor
+     - No ID read in the first hclk cycle after a fabric reset.
+     - The 1.2 bench reads ID in the first hclk cycle after two fabric
+       resets, one cutting a STATUS read and one an ID read.
+     - bench run ``reset_fabric`` on the 1.2 copy
+   * - R-12
+     - minor
+     - Mutant 18 was set aside in one run and survived in another.
+     - The cause is a configuration without the scan enable hold, which
+       every project configuration has; the records are corrected.
+     - ``runs/24_mutant_18.rst``: seven ``--only mutants`` runs
