@@ -306,6 +306,11 @@ set id_bit21 [find_register {u_ahb.hrdata_q\[21\]*}]
 set bit21_gate [[[pin_net $id_bit21 D] getFirstOutput] getInst]
 set no_id_load [pin_net $bit21_gate B]
 puts $log "no ID load [$no_id_load getName] from [describe [$bit21_gate findITerm B]]"
+# The ID load term's loads lie 35 um north of the AHB group, so the group
+# takes it through the nearest spare buffer, of the read group.
+set id_load_far $no_id_load
+set no_id_load [spare_output read buf_0 metal_id_no_load]
+move_pin [spare_pin read buf_0 A] $id_load_far
 set bit0_next [pin_net $id_bit0 D]
 set bit1_next [pin_net $id_bit1 D]
 
