@@ -823,12 +823,16 @@ of !load.
 The ID load term (a read of ID, no table response due, fabric out of reset)
 reaches the high bits of the read data register inverted, as one net. Bit 0
 is ANDed with it and bit 1 is ORed with it, so the release field reads
-0x0102.
+0x0102. That net's loads lie about 35 um north of the AHB group, so the
+group takes it through the spare buffer of the read group, which stands
+among them.
 
 Spares used
 ~~~~~~~~~~~
 
-We set this table, the layers and the bound before the recorded run.
+We set this table, the layers and the bound before the recorded run. The
+read group's buffer joined the table after the first sign-off run, which
+found the slew of the ID load net over its limit.
 
 ===========================  ======  ==================================  ===============================
 spare                        cell    inputs                              output drives
@@ -843,6 +847,7 @@ spare                        cell    inputs                              output 
                                                                          the fourth beat
 ``spare_result_nor2_0``      NOR2x1  !v, r & z                           v & !(r & z): the drop gate
 ``spare_result_inv_1``       INVx1   !v                                  the ``cor_valid`` port buffer
+``spare_read_buf_0``         BUFx2   no ID load                          the two AHB spares below
 ``spare_ahb_oa21_0``         OA21x2  bit 0 next state (twice), no ID     ``hrdata_q[0]`` D
                                      load
 ``spare_ahb_inv_0``          INVx1   bit 1 next state                    the NAND below
@@ -860,9 +865,11 @@ Layers and bound
 
 The changed nets are routed on M2 to M5, with M1 pins and the vias V1 to
 V4. V5 to V8 and M6 to M9 stay as they are, and sign-off's frozen check
-holds them under ``layers``. The change moves 47 pins and touches 24 nets,
-9 of them new spare outputs. We bound the nets rerouted at 30, which
-leaves room for one fix of a miss with a spare buffer and its nets.
+holds them under ``layers``. The first version of the change moved 47 pins
+and touched 24 nets, 9 of them new spare outputs, and we bounded the nets
+rerouted at 30 to leave room for one fix of a miss with a spare buffer and
+its nets. That fix was needed (the read group's buffer, ``runs/26_metal_stage.rst``),
+and the change now moves 49 pins and touches 26 nets, 10 of them new.
 
 =====================  =======  ==========================================
 figure                 bound    reason
