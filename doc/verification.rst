@@ -463,6 +463,79 @@ Not checked in release 1.1:
   of the project holds it, and with it mutant 18 is set aside wherever the
   checkout or copy stands (``runs/24_mutant_18.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 adds the patches in ``metal/`` to those of 1.1, and ``make
+metal-source`` applies both to a copy in ``build/metal/src``. The 1.2
+configuration (``signoff/tse_metal.toml``) runs the bench, coverage,
+mutants and gate-level runs from that copy, and ``make metal-targets`` and
+``make metal-long-runs`` run the own scripts and long runs there.
+
+==============================  ===========================================
+patch                           change
+==============================  ===========================================
+``result_take.patch``           the result buffer takes a set in the cycle
+                                of the last beat's transfer
+``id_release_1_2.patch``        ID reads 0x75E0_0102
+``tb_result_take.patch``        ``extremes`` lines up ``cor_ready`` around
+                                six set finishes, every ID read expects
+                                0x75E0_0102, ``reset_fabric`` reads ID in
+                                the first hclk cycle after two fabric
+                                resets, and the result buffer's unit bench
+                                follows the 1.2 rule
+``reset_check_id.patch``        the four-state reset check expects
+                                0x75E0_0102
+==============================  ===========================================
+
+The bench has twelve runs, the most that sign-off takes, so the cases went
+into ``extremes``. A set's finish cycle t is not a port signal. The bench
+takes it from ``cor_valid`` rising in t + 1 for two sets that finish into
+an empty buffer, 6,144 cycles apart, and predicts later ones. Each case
+checks the offered beat by lane and sequence number in every cycle from
+t - 5 to t + 5, every transferred beat against the vectors, and
+DROPPED_SETS over AHB before and after:
+
+==========================================  ==========================
+last beat of the held set                   set finishing in t
+==========================================  ==========================
+transferred one cycle before t              taken, XI in t + 1
+transferred in t                            taken, XI in t + 1
+transferred one cycle after t               dropped
+offered but not taken in t                  dropped
+transferred in t, new set then held         taken, XI from t + 1
+transferred in the finish cycle of that     taken, XI in t + 1
+set
+==========================================  ==========================
+
+The unit bench of the result buffer checks the same cycles exactly, with
+``set_dropped`` in t. On the 1.1 copy the patched bench fails (``extremes``:
+no XI in t + 1 in the coincidence case, and every ID read), and so do the
+unit bench and the reset check (run record *Release 1.2 bench on the 1.1
+design*). Sign-off's gate-level runs take every bench run, the cases
+included, on the 1.2 routed netlist. The routed netlist is also proved
+equivalent to the 1.2 RTL (sign-off's equiv and rtl).
+
+The own scripts tell a used spare from an unused one by its connections:
+a spare with an input off its tie net, or an output with loads, counts as
+a design cell (``scripts/spares.tcl``, ``scripts/scan_flush.py``). On the
+1.2 layout they count the 10 used spares as design cells and 115 as
+spares.
+
+Not checked in release 1.2:
+
+- The cases assume that the solver takes the same number of cycles for
+  every window. A design that breaks this fails the cases rather than
+  passing them.
+- Which sets the cases drop is the bench's own reading of the rule; the
+  committed vectors were made with ``cor_ready`` always high, and the final
+  DROPPED_SETS check adds the two sets that the cases drop.
+- Beats offered but not transferred are checked by lane and sequence
+  number only.
+- ``hrdata`` during a write to ID, as in 1.1.
+- A copy's bench reads the vectors of the checkout's ``tests/cases``, not
+  its own. No patch changes a vector file.
+
 Long runs
 ---------
 
