@@ -27,3 +27,17 @@ tse_eco,setup_slack_ns,0.026143
 tse_eco,synth_cells,47846
 tse_eco,timed_endpoints,49023
 tse_eco,wire_length_um,373716
+tse_metal,bench_block_cycles,384
+tse_metal,cell_area_um2,8920.54
+tse_metal,core_area_um2,23950.3
+tse_metal,die_area_um2,24637.3
+tse_metal,excepted_endpoints,112
+tse_metal,exceptions,7
+tse_metal,hold_slack_ns,0.00509
+tse_metal,max_delays_ns,0.941
+tse_metal,period_ns,0.941
+tse_metal,power_mw,62.3344
+tse_metal,setup_slack_ns,0.026143
+tse_metal,synth_cells,47790
+tse_metal,timed_endpoints,49023
+tse_metal,wire_length_um,373911
