@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 changes the result buffer so that a set finishing in the cycle
+of the last beat's transfer is taken, where 1.1 dropped it, and sets the ID
+word to 0x75E0_0102 (``doc/spec.rst``, ``doc/interface.rst``). It is a
+metal-only change on the 1.1 layout: ten spares are rewired and 26 nets
+are routed anew on M2 to M5, and every cell keeps its name, master, place
+and orientation (``doc/physical.rst``, Release 1.2 metal-only change). The
+RTL in ``rtl/`` is that of 1.0. The change is the patches in ``metal/``,
+applied after those of 1.1 to a copy in ``build/metal/src``. The 1.2
+layout has its own sign-off configuration, ``signoff/tse_metal.toml``,
+whose frozen table starts from the 1.1 layout.
+
+Release 1.2 is commit 3286f98. ``make release`` on a clean clone of it,
+with an empty build folder, rebuilt the 1.0 layout and the 1.1 ECO to their
+released DEFs, ran the metal-only stage, and signed off the 1.2 layout
+under the release bars: ``SIGNOFF PASS tse_metal: 31 passed``. The own
+scripts and long runs passed on the 1.2 copy, and the hand-off folder was
+written. The run took 33 minutes (run record *Release 1.2*).
+
+Contents
+~~~~~~~~
+
+``make release`` writes ``build/handoff/tse-1.2`` from the 1.2 layout, with
+the same files as 1.0's. Its ``MANIFEST.txt`` names the commit and the
+release run, whose report judged the same GDS. Pins, outline, clock tree
+and every cell are those of 1.1.
+
+Change against 1.1
+~~~~~~~~~~~~~~~~~~
+
+=====================  =======  =========================================
+figure                 bound    release 1.2
+=====================  =======  =========================================
+cells added, removed,  0        0
+resized, moved
+nets rerouted          30       26, 10 of them new spare outputs
+spares used                     10 (result group 6, AHB group 3, the read
+                                group's buffer)
+layers                 M1-M5,   M2 to M5 and V1 to V4; V5 to V8 and M6 to
+                       V1-V4    M9 unchanged
+=====================  =======  =========================================
+
+Targets
+~~~~~~~
+
+Every target of 1.0 holds on the 1.2 layout with the figures of 1.1
+(below), except these, from the release run:
+
+=====================================  =============================  ===========================
+target                                 specification                  release 1.2
+=====================================  =============================  ===========================
+setup, func, SS                        941 ps, 5% OCV, 28 ps          +26.1 ps
+hold, func and shift, FF               8 ps uncertainty               +5.1 ps
+scan shift setup, SS                   200 MHz                        +2,689 ps
+the two endpoints that read            closed at SS                   load select +51.3 ps,
+``cor_ready`` in the new cycle                                        STATUS gate enable +40.7 ps
+ID                                     0x75E0_0102                    bench, reset check
+=====================================  =============================  ===========================
+
+The named endpoints are from the stage's own timing (``make
+metal-timing``), which reads the 1.1 layout 6 ps worse than sign-off.
+
+What was not checked or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for 1.1 and 1.0 below still applies, but for the two ID
+items of 1.1: ID is now read in the first hclk cycle after a fabric reset,
+and the spares have been used. And:
+
+- The bench's coincidence cases assume that the solver takes the same
+  number of cycles for every window, and the sets they drop are the
+  bench's own reading of the rule (``doc/verification.rst``, Release 1.2).
+- The DRC draws that checked the 18 changed windows ran on the same DEF in
+  the working checkout, not in the release run (run record *DRC draws over
+  the metal-only change*).
+- The next base-layer release should put each ID release bit on its own
+  tie cell (design review R-10), which is a plan only.
+
 Release 1.1
 -----------
 

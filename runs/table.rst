@@ -160,3 +160,48 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 62.7% utilization
+   * - 23_metal_bench_on_1_1
+     - 3bcfff0
+     - 1.2 bench on the 1.1 copy, FAIL as intended (extremes, ID reads); PASS on the 1.2 copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 24_mutant_18
+     - 17dafa7
+     - seven mutants runs; 18 set aside wherever the scan enable is held
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 25_metal_drc_draws
+     - 89ebea8
+     - four DRC draws on the 1.2 layout, 18 of 18 changed windows checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - 26_metal_stage
+     - c5ce506
+     - metal-only stage, three mappings and a slew fix, stage timing
+     - +20.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 62.7% utilization
+   * - 27_release_1_2
+     - 3286f98
+     - clean rebuild of 1.0, 1.1 and 1.2; 1.2 sign-off under the release bars, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.7% utilization

@@ -20,9 +20,66 @@ placement density and congestion maps are in `doc/physical.rst`.
 
 ## Status
 
-**Release 1.1 is signed off and released: the identification register at
-0x018, added by a functional ECO on the signed-off 1.0 layout, with 125
-spare cells for later metal-only fixes.** `make release` on a clean clone of
+**Release 1.2 is signed off and released: a set that finishes in the cycle
+of the last beat's transfer is now taken, and ID reads 0x75E0_0102, by a
+metal-only change on the 1.1 layout that uses ten of its spare cells.**
+`make release` on a clean clone of 3286f98, with an empty build folder,
+rebuilt the 1.0 layout and the 1.1 ECO to their released DEFs, ran the
+metal-only stage and signed off the 1.2 layout under the release bars:
+`SIGNOFF PASS tse_metal: 31 passed`, with the frozen check (no cell added,
+removed, resized or moved; 26 nets rerouted, within the bound of 30; V5 to
+V8 and M6 to M9 unchanged), goals, faults and record among them. The own
+scripts and long runs passed on the 1.2 copy, and `build/handoff/tse-1.2`
+was written from the 1.2 layout (`runs/27_release_1_2.rst`, 33 minutes).
+`signoff/pending` is empty.
+
+The RTL in `rtl/` stays at 1.0, which the lock holds. The 1.2 change is the
+patches in `metal/`, which `make metal-source` applies after those of 1.1
+to a copy of the checkout in `build/metal/src`. `make metal` then rewires
+the spares of the 1.1 database by query from register and port names,
+routes only the changed nets with every other wire held, and writes the
+layout (`doc/physical.rst`, Release 1.2 metal-only change;
+`runs/26_metal_stage.rst`). The 1.2 layout has its own sign-off
+configuration, `signoff/tse_metal.toml`. The default DRC draw and seeds 4,
+31 and 58 checked all 18 windows that hold a changed wire, with no
+violation (`runs/25_metal_drc_draws.rst`).
+
+<img src="doc/metal_change.png" alt="the spares used and the changed wires of release 1.2" width="600">
+
+The 1.2 change on the layout (`make metal-picture`): the ten spares used in
+solid blue, the unused ones as frames, the wiring of the 26 changed nets in
+red, and the changed DRC windows shaded, with the result and AHB groups
+enlarged on the right.
+
+| figure | 1.1 | 1.2 | from |
+|---|---|---|---|
+| cells added, removed, resized, moved | | 0, 0, 0, 0 | sign-off frozen |
+| nets rerouted, spares used | | 26, 10 | sign-off frozen, stage log |
+| layers changed | | M2-M5, V1-V4 | sign-off frozen |
+| setup at SS, func | +26.1 ps | +26.1 ps | sign-off |
+| hold at FF, func and shift | +5.1 ps | +5.1 ps | sign-off |
+| scan shift setup, SS | +2,814 ps | +2,689 ps | sign-off |
+| load select, SS | | +51.3 ps | `make metal-timing` |
+| STATUS unit gate enable, SS | | +40.7 ps | `make metal-timing` |
+| power, static IR drop | 62.3 mW, 1.60%/0.90% | 62.3 mW, 1.60%/0.90% | sign-off |
+| idle and quarter load, of full | 11.9%, 33.2% | 11.9%, 33.2% | own power ratios |
+| clk latest sink, skew | 245.4 ps, 49.1 ps | 245.4 ps, 49.1 ps | own clock report |
+| flops behind clock gates, SLVT | 99.3%, 4.4% | 99.3%, 4.4% | own clock report |
+| placed cells, utilization | 55,213, 62.7% | 55,213, 62.7% | sign-off |
+| coverage, mutants | 99.7%/98.7%, 30/30 and 19/20 | 99.7%/98.7%, 30/30 and 19/20 | sign-off |
+
+The 1.1 column is from the release run of a0c328f, the 1.2 column from the
+release run of 3286f98. The named endpoints are from the stage's own
+timing, which reads 6 ps worse at SS than sign-off.
+
+`make signoff` (1.0, 1.1 and 1.2 in turn) on the same clone: not yet
+recorded here.
+
+### Release 1.1
+
+**Signed off and released as 1.1: the identification register at 0x018,
+added by a functional ECO on the signed-off 1.0 layout, with 125 spare
+cells for later metal-only fixes.** `make release` on a clean clone of
 a0c328f, with an empty build folder, rebuilt the 1.0 layout and signed it
 off (`SIGNOFF PASS tse: 30 passed`), ran the ECO stage, and signed off the
 ECO layout under the release bars (`SIGNOFF PASS tse_eco: 31 passed`, the
@@ -32,7 +89,7 @@ written from the ECO layout (`runs/21_release_1_1.rst`, 63 minutes). No 1.0
 cell moved. `make signoff` on the same clone then gave both verdicts again,
 `SIGNOFF PASS tse: 30 passed` and `SIGNOFF PASS tse_eco: 31 passed`, with the
 own scripts and long runs passing at both levels
-(`runs/22_clean_signoff_1_1.rst`). `signoff/pending` is empty.
+(`runs/22_clean_signoff_1_1.rst`).
 
 The RTL in `rtl/` stays at 1.0, which the lock holds. The change is the
 patches in `eco/`, which `make eco-source` applies to a copy of the whole
@@ -125,13 +182,16 @@ run. At the rate of the last draws they would take some 150 more.
 
 ## Releases
 
-Release 1.1 is commit a0c328f, and release 1.0 is commit 6f43401.
-`doc/release.rst` lists what each holds, every target against its figure,
-what was not checked or rests on estimates, and the departures from the
-plan. `make release` now releases 1.1: it rebuilds and signs off 1.0, runs
-the ECO, signs off the ECO layout under the release bars and writes
-`build/handoff/tse-1.1` with its manifest. The ID register tells the
-releases apart: it reads 0x75E0_0101 in 1.1 and zero in 1.0.
+Release 1.2 is commit 3286f98, release 1.1 is commit a0c328f, and release
+1.0 is commit 6f43401. `doc/release.rst` lists what each holds, every
+target against its figure, what was not checked or rests on estimates, and
+the departures from the plan. `make release` now releases 1.2: it rebuilds
+the 1.0 layout and the 1.1 ECO and checks their DEFs against the released
+checksums (`runs/released_defs.sha256`), runs the metal-only stage, signs
+off the 1.2 layout under the release bars, runs the own scripts and long
+runs on the 1.2 copy and writes `build/handoff/tse-1.2` with its manifest.
+The ID register tells the releases apart: it reads 0x75E0_0102 in 1.2,
+0x75E0_0101 in 1.1 and zero in 1.0.
 
 The outline is 191.70 x 128.52 um (core 189.54 x 126.36 um), from 54%
 utilization of the first eight-lane netlist; `doc/physical.rst` derives it.
@@ -184,12 +244,17 @@ Outline).
   checked. The 3 left (9,0, 16,0 and 10,1) hold only changed wires over the
   lower SRAMs or along the south edge, where no draw of 63 seeds on 1.0 fell
   either (`runs/19_eco_drc_draws.rst`, `make eco-drc-windows`).
-- Release 1.1: the spares are placed, tied and dont_touch, but no metal-only
-  fix has used them yet. `doc/physical.rst` (Spare cells) describes how one
-  reaches them, a spare flop's clock and scan chain included.
 - Release 1.1: the bench does not check `hrdata` during a write to ID, which
-  AHB leaves undefined, or an ID read in the first hclk cycle after a fabric
-  reset (`doc/verification.rst`, Release 1.1).
+  AHB leaves undefined (`doc/verification.rst`, Release 1.1). Release 1.2
+  reads ID in the first hclk cycle after a fabric reset.
+- Release 1.2: the bench's coincidence cases take a set's finish cycle from
+  `cor_valid` and assume the solver takes the same number of cycles every
+  window; the sets they drop are the bench's own reading of the rule
+  (`doc/verification.rst`, Release 1.2).
+- Release 1.2: the ID release number is still synthesized into the read
+  logic. The next base-layer release should give each release bit a tie
+  cell of its own, so that metal alone can change it (`doc/physical.rst`,
+  Next base-layer release). No spare flop has been used yet.
 - The SRAM models now power up unknown (X in four states, a fill by plusarg
   in two). Release 1.0 passes with them, so no design fault was found and
   none is fixed in the ECO.
@@ -204,11 +269,12 @@ Outline).
 | `tb/` | testbench `tse_tb`, and the bench at the other lane counts |
 | `tests/` | model tests, unit benches, scan and reset benches, the bench and long-run vectors in `tests/cases/`, and the planted faults of sign-off's faults check in `tests/faults/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for OpenROAD-flow-scripts, and the ECO stage (`eco*.tcl`) |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for OpenROAD-flow-scripts, the 1.1 ECO stage (`eco*.tcl`) and the 1.2 metal-only stage (`metal*.tcl`) |
 | `scripts/` | the project's own checks (floorplan, clock, scan flush, reset, power ratios), IR feed points, long runs, DRC window map, hand-off folder, layout picture |
 | `eco/` | the release 1.1 patches against the 1.0 RTL, bench and reset check, applied to a copy of the checkout by `make eco-source` |
+| `metal/` | the release 1.2 patches, applied after those of 1.1 by `make metal-source` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of 1.0 (`tse.toml`) and of the ECO layout (`tse_eco.toml`), locked limits and the list of open items |
+| `signoff/` | sign-off configurations of 1.0 (`tse.toml`), of the 1.1 ECO layout (`tse_eco.toml`) and of the 1.2 metal-only layout (`tse_metal.toml`), locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -230,12 +296,16 @@ placement with its own checks, the equivalence of the placed netlist with the
 RTL, the floorplan check and sign-off's early run on the placed design.
 `make signoff` signs off every level from a clean checkout: it builds the
 routed 1.0 design, runs its whole sign-off (with the planted faults of the
-own scripts), its own target scripts and long runs, then the ECO stage, the
-whole sign-off of the ECO layout, and the own scripts and long runs on the
-patched copy. `make release` does the same with the ECO configuration under
-the release bars and writes the hand-off folder of the ECO layout; `make
-handoff` writes the 1.0 one. The ECO's steps also run alone: `make
-eco-source`, `eco`, `eco-views`, `eco-timing` (slack before and after, both
-modes), `eco-signoff`, `eco-targets`, `eco-long-runs` and `eco-picture`.
+own scripts), its own target scripts and long runs, then the 1.1 ECO stage
+and the same for the ECO layout on its patched copy, then the 1.2
+metal-only stage and the same for the 1.2 layout on its copy. `make
+release` releases 1.2 (see Releases); `make handoff` writes the 1.0
+hand-off folder. The ECO's steps also run alone: `make eco-source`, `eco`,
+`eco-views`, `eco-timing` (slack before and after, both modes),
+`eco-signoff`, `eco-targets`, `eco-long-runs` and `eco-picture`, and so do
+those of 1.2: `make metal-source`, `metal-synth`, `metal`, `metal-views`,
+`metal-timing` (with the two endpoints that read `cor_ready`),
+`metal-signoff`, `metal-targets`, `metal-long-runs`, `metal-picture`,
+`metal-drc-draws` and `metal-drc-windows`.
 `make drc-draws` runs sign-off's DRC with further seeds and maps the windows
 that the draws checked.
