@@ -48,6 +48,7 @@ signoff: final views
 	$(MAKE) eco-long-runs
 	$(MAKE) metal metal-views metal-source metal-synth metal-unfilled
 	signoff run signoff/tse_metal.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_metal
+	$(MAKE) metal-timing
 	$(MAKE) metal-targets
 	$(MAKE) metal-long-runs
 
@@ -90,6 +91,7 @@ release: final
 	sha256sum -c runs/released_defs.sha256
 	$(MAKE) metal metal-views metal-source metal-synth metal-unfilled
 	signoff run signoff/tse_metal.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
+	$(MAKE) metal-timing
 	$(MAKE) metal-targets
 	$(MAKE) metal-long-runs
 	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_RESULTS=$(METAL_RESULTS) \
