@@ -1,15 +1,5 @@
-source $::env(TSE_ROOT)/flow/eco_setup.tcl
-
-# ONE MODE ON EXTRACTED PARASITICS
-read_db $::env(TSE_TIMING_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(TSE_TIMING_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TSE_TIMING_SPEF)
-}
+source $::env(TSE_ROOT)/flow/eco_timing.tcl
 set report $::env(TSE_TIMING_REPORT)
-report_corners $::env(TSE_TIMING_MODE) $report
 
 # ENDPOINTS THAT READ COR_READY
 # The beat registers' load (their select and the fourth beat's clock gate)
@@ -31,4 +21,3 @@ foreach {corner check} {slow max fast min} {
     report_checks -path_delay $check -corner $corner -through [get_nets metal_result_select] -to $beats -digits 1 >> $report
     report_checks -path_delay $check -corner $corner -to $status_enable -digits 1 >> $report
 }
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report

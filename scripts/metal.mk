@@ -78,14 +78,15 @@ define metal_timing
 	  TSE_TIMING_MODE=$(2) TSE_TIMING_REPORT=$(METAL_REPORTS)/timing_$(4)_$(2).rpt \
 	  $(PNR_RUN) $(TSE_ROOT)/flow/$(5).tcl > $(METAL_LOGS)/timing_$(4)_$(2).log 2>&1 || \
 	  { tail -20 $(METAL_LOGS)/timing_$(4)_$(2).log; false; }
-	head -$(6) $(METAL_REPORTS)/timing_$(4)_$(2).rpt
+	head -4 $(METAL_REPORTS)/timing_$(4)_$(2).rpt
+	grep -E '^(load select|fourth beat|status enable) ' $(METAL_REPORTS)/timing_$(4)_$(2).rpt || [ $(5) = eco_timing ]
 endef
 
 metal-timing: $(METAL_DEF)
-	$(call metal_timing,$(ECO_RESULTS),func,$(FUNC_SDC),release_1_1,eco_timing,4)
-	$(call metal_timing,$(ECO_RESULTS),shift,$(SHIFT_SDC),release_1_1,eco_timing,4)
-	$(call metal_timing,$(METAL_RESULTS),func,$(FUNC_SDC),release_1_2,metal_timing,8)
-	$(call metal_timing,$(METAL_RESULTS),shift,$(SHIFT_SDC),release_1_2,metal_timing,8)
+	$(call metal_timing,$(ECO_RESULTS),func,$(FUNC_SDC),release_1_1,eco_timing)
+	$(call metal_timing,$(ECO_RESULTS),shift,$(SHIFT_SDC),release_1_1,eco_timing)
+	$(call metal_timing,$(METAL_RESULTS),func,$(FUNC_SDC),release_1_2,metal_timing)
+	$(call metal_timing,$(METAL_RESULTS),shift,$(SHIFT_SDC),release_1_2,metal_timing)
 
 # HAND-OFF VIEWS OF THE 1.2 LAYOUT
 metal-views: $(METAL_RESULTS)/tse.lef
