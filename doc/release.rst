@@ -20,7 +20,11 @@ with an empty build folder, rebuilt the 1.0 layout and the 1.1 ECO to their
 released DEFs, ran the metal-only stage, and signed off the 1.2 layout
 under the release bars: ``SIGNOFF PASS tse_metal: 31 passed``. The own
 scripts and long runs passed on the 1.2 copy, and the hand-off folder was
-written. The run took 33 minutes (run record *Release 1.2*).
+written. The run took 33 minutes (run record *Release 1.2*). ``make
+signoff`` on the same clone then gave the three verdicts, ``SIGNOFF PASS
+tse: 30 passed``, ``SIGNOFF PASS tse_eco: 31 passed`` and ``SIGNOFF PASS
+tse_metal: 31 passed``, with the own scripts and long runs passing at each
+level (run record *Clean sign-off of 1.0, 1.1 and 1.2*).
 
 Contents
 ~~~~~~~~

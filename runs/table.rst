@@ -205,3 +205,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 62.7% utilization
+   * - 28_clean_signoff_1_2
+     - 3286f98
+     - make signoff on the release clone, 1.0, 1.1 and 1.2 sign-off, PASS
+     - +26.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.7% utilization

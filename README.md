@@ -72,8 +72,10 @@ The 1.1 column is from the release run of a0c328f, the 1.2 column from the
 release run of 3286f98. The named endpoints are from the stage's own
 timing, which reads 6 ps worse at SS than sign-off.
 
-`make signoff` (1.0, 1.1 and 1.2 in turn) on the same clone: not yet
-recorded here.
+`make signoff` on the same clone then gave the three verdicts, `SIGNOFF PASS
+tse: 30 passed`, `SIGNOFF PASS tse_eco: 31 passed` and `SIGNOFF PASS
+tse_metal: 31 passed`, with the own scripts and long runs passing at each
+level on its own copy (`runs/28_clean_signoff_1_2.rst`, 82 minutes).
 
 ### Release 1.1
 
