@@ -30,7 +30,12 @@ report_tns -digits 1 >> $reports/4_cts_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/4_cts_before_repair.rpt
 
 # TIMING REPAIR
+# A build that sets thresholds by slack moves failing cones after the repair.
 repair_timing_helper
+if {[info exists ::env(TSE_THRESHOLDS_TCL)]} {
+    set ::env(TSE_VT_STAGE) cts
+    source $::env(TSE_THRESHOLDS_TCL)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

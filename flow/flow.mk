@@ -4,6 +4,7 @@ include $(TSE_ROOT)/tools/tools.mk
 LANES        ?= 8
 FLOW_THREADS ?= 8
 FLOW_BUILD   ?= $(TSE_ROOT)/build/flow
+FLOW_CONFIG  ?= $(TSE_ROOT)/flow/config.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL          := $(sort $(wildcard $(TSE_ROOT)/rtl/*.sv))
@@ -24,7 +25,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SD
                  DFFHQN*_R DFFHQN*_SL SDFH*_R SDFH*_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(TSE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
        RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(FLOW_BUILD)/objects \
        TSE_ROOT=$(TSE_ROOT) TSE_NETLIST=$(NETLIST) NUM_CORES=$(FLOW_THREADS) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR_FLOW_VARS)
@@ -51,7 +52,7 @@ endef
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(RTL) $(FUNC_SDC) $(TSE_ROOT)/tools/synth.tcl,$(LANES) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL) $(FUNC_SDC) $(TSE_ROOT)/tools/synth.tcl,$(LANES) $(SYNTH_VERSION)$(if $(TSE_CLK_PS), clk $(TSE_CLK_PS))$(if $(TSE_LOGIC_VT), logic $(TSE_LOGIC_VT)))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/hints $(NETLIST)
@@ -64,7 +65,7 @@ outline: $(NETLIST)
 	TSE_NETLIST=$(NETLIST) openroad -exit -no_splash $(TSE_ROOT)/flow/outline.tcl | tail -4
 
 # FLOORPLAN: outline, pins, scan flops, macros, taps and grid
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(TSE_ROOT)/flow/config.mk \
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(sort $(TSE_ROOT)/flow/config.mk $(FLOW_CONFIG)) \
                     $(addprefix $(TSE_ROOT)/flow/,dont_use.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -81,7 +82,7 @@ $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sha
 	$(call no_unmatched_constraints,$(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log)
 
 # PLACEMENT: scan stitch after global placement, then detailed placement
-PLACE_INPUTS := $(FLOW_BUILD)/floorplan.sha $(addprefix $(TSE_ROOT)/flow/,scan_stitch.tcl place_check.tcl)
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.sha $(addprefix $(TSE_ROOT)/flow/,scan_stitch.tcl place_check.tcl) $(FLOW_PLACE_HOOKS)
 
 place: $(RESULTS)/3_place.odb
 
@@ -95,7 +96,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.sha
 	cat $(REPORTS)/3_place_wns.rpt
 
 # CLOCK TREE: tree, SRAM clocks, clock net rule, repair with the tree
-CTS_INPUTS := $(FLOW_BUILD)/place.sha $(addprefix $(TSE_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl)
+CTS_INPUTS := $(FLOW_BUILD)/place.sha $(addprefix $(TSE_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl) $(FLOW_CTS_HOOKS)
 
 cts: $(RESULTS)/4_cts.odb
 

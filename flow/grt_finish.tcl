@@ -14,6 +14,14 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# THRESHOLDS BY SLACK
+# A build that sets thresholds by slack moves the cones that the repair on
+# global routes left failing. The swap keeps every footprint and route.
+if {[info exists ::env(TSE_THRESHOLDS_TCL)]} {
+    set ::env(TSE_VT_STAGE) grt
+    source $::env(TSE_THRESHOLDS_TCL)
+}
+
 # TIMING ON GLOBAL ROUTES
 report_worst_slack -max -digits 1 > $reports/5_1_grt_wns.rpt
 report_tns -digits 1 >> $reports/5_1_grt_wns.rpt

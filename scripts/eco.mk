@@ -54,7 +54,7 @@ $(ECO_BUILD)/target.v: $(ECO_BUILD)/target.sha
 # ECO ON THE RELEASED LAYOUT
 # The functional patch, spares, placement and routing of the change, repair
 # in both modes, then fill and the final files.
-ECO_SCRIPTS := $(addprefix $(TSE_ROOT)/flow/,eco.tcl eco_shift.tcl eco_finish.tcl eco_setup.tcl) \
+ECO_SCRIPTS := $(addprefix $(TSE_ROOT)/flow/,eco.tcl eco_shift.tcl eco_finish.tcl eco_setup.tcl spare_groups.tcl) \
                $(TSE_ROOT)/tools/eco_hooks.tcl
 
 eco: $(ECO_RESULTS)/6_final.gds

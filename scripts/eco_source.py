@@ -37,8 +37,12 @@ def apply_patches(destination, patches):
 # Sign-off runs from the checkout's root, so every source path gets the
 # copy's prefix. The layout is built with the checkout's own constraints and
 # flow settings, which the patches leave alone.
-def describe(root, destination, output):
+def describe(root, destination, output, period_ns):
     design = json.loads((destination / "design.json").read_text())
+    if period_ns is not None:
+        clk = next(clock for clock in design["clocks"] if clock["port"] == "clk")
+        clk["period_ns"] = period_ns
+        clk["target_ns"] = period_ns
     prefix = Path(os.path.relpath(destination, root)).as_posix()
 
     def moved(paths):
@@ -60,6 +64,7 @@ def main():
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--design", type=Path, required=True)
+    parser.add_argument("--period-ns", type=float, help="clk period of a grade, in place of the checkout's")
     parser.add_argument("patches", type=Path, nargs="+")
     args = parser.parse_args()
 
@@ -67,7 +72,7 @@ def main():
     destination = Path(os.path.abspath(args.out))
     copy_checkout(root, destination)
     apply_patches(destination, args.patches)
-    describe(root, destination, args.design)
+    describe(root, destination, args.design, args.period_ns)
 
 
 if __name__ == "__main__":
