@@ -3,6 +3,7 @@ include scripts/targets.mk
 include scripts/long.mk
 include scripts/eco.mk
 include scripts/metal.mk
+include scripts/grade.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
