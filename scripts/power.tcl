@@ -35,6 +35,7 @@ if {[info exists ::env(TSE_SPEF)] && $::env(TSE_SPEF) ne ""} {
 # directly, and no cell carries the switching power of those nets.
 report_units
 foreach clock {clk hclk} {
+    puts "CLOCK PERIOD $clock [get_property [get_clocks $clock] period]"
     puts "CLOCK NET $clock"
     report_net -digits 5 $clock
 }

@@ -33,8 +33,8 @@ PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
 # SIMULATION
 # The first run finds the window and the second writes the activity in it.
 def simulate(command, out, file_list, load, test, block_period, timeout):
-    arguments = ["--gates", "--random-start", str(RANDOM_SEED)]
-    plusargs = [f"+test={test}", f"+load={load}", f"+block_period={block_period}"]
+    arguments = ["--gates", "--random-start", str(RANDOM_SEED), "--param", f"CLK_PS={CLK_PS}"]
+    plusargs = [f"+test={test}", f"+load={load}", f"+block_period={block_period}", f"+period_ns={CLK_PS / 1000:g}"]
     status, output = simulator(command, os.path.join(out, f"{load}_window.log"), "tse_power_top", file_list,
                                options=arguments, plusargs=plusargs, timeout=timeout)
     window = re.search(r"^POWER WINDOW \w+ from (\d+) ps, (\d+) clk cycles", output, re.M)
@@ -107,12 +107,15 @@ def captured_blocks(netlist, nets):
 
 # POWER
 # Energy C V^2 each clock period on a clock net that no cell drives.
-def clock_root_power(text, sdc):
+def clock_root_power(text):
     units = re.search(r"^\s*capacitance\s+1fF\s*$", text, re.M)
     if not units:
         raise NetlistError("the power analysis does not count capacitance in fF")
-    with open(sdc) as handle:
-        periods = dict(re.findall(r"create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)", handle.read()))
+    periods = dict(re.findall(r"^CLOCK PERIOD (\w+) ([\d.]+)$", text, re.M))
+    if "clk" not in periods:
+        raise NetlistError("the power analysis gives no period for clk")
+    if abs(float(periods["clk"]) - CLK_PS) > 0.5:
+        raise NetlistError(f"the constraints give clk a period of {periods['clk']} ps, not {CLK_PS}")
     power = 0.0
     for clock in ("clk", "hclk"):
         match = re.search(r"^CLOCK NET " + clock + r"\n.*?Total capacitance:\s*([\d.]+)(?:-([\d.]+))?", text,
@@ -122,6 +125,14 @@ def clock_root_power(text, sdc):
         capacitance = float(match.group(2) or match.group(1))
         power += capacitance * 1e-15 * SS_VOLTAGE ** 2 / (float(periods[clock]) * 1e-12)
     return power
+
+
+def open_output(netlist, name):
+    instance, _, pin = name.rpartition("/")
+    if instance not in netlist.cells:
+        return False
+    cell, pins = netlist.cells[instance]
+    return pin in netlist.outputs.get(cell, ()) and pins.get(pin) is None
 
 
 def parse_power(text):
@@ -145,6 +156,7 @@ def parse_power(text):
         results[load] = {
             "annotated": int(annotated.group(1)),
             "unannotated": len(pins) - len(spares),
+            "unannotated_pins": [pin for pin in pins if not pin.startswith("spare_")],
             "spare_outputs": len(spares),
             "total": float(total.group(4)),
             "macro": float(macro.group(4)),
@@ -153,6 +165,7 @@ def parse_power(text):
 
 
 def main():
+    global CLK_PS
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
@@ -162,7 +175,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--period-ps", type=int, default=CLK_PS, help="clk period of the build")
     options = parser.parse_args()
+    CLK_PS = options.period_ps
+    print(f"clk period {CLK_PS} ps")
     started = time.time()
     options.out = os.path.abspath(options.out)
     os.makedirs(options.out, exist_ok=True)
@@ -221,11 +237,19 @@ def main():
     if status != 0:
         raise NetlistError(f"the power analysis exited with {status}, see {log}")
     power = parse_power(text)
-    root = clock_root_power(text, options.sdc)
+    root = clock_root_power(text)
     for load, _, _ in LOADS:
         if load not in power:
             raise NetlistError(f"no power figure for load {load}, see {log}")
         power[load]["cells"] = power[load]["total"] - power[load]["macro"] + root
+        # An output that connects to no net, such as the unused sum or carry
+        # of an adder cell, has nothing to simulate. The power analysis takes
+        # its activity from the cell's inputs.
+        open_outputs = [pin for pin in power[load]["unannotated_pins"] if open_output(netlist, pin)]
+        power[load]["unannotated"] -= len(open_outputs)
+        if open_outputs:
+            print(f"{load}: {len(open_outputs)} cell outputs connect to no net and have no activity "
+                  "(not in the pass rule)")
         if power[load]["unannotated"]:
             problems.append(f"{load}: {power[load]['unannotated']} pins have no activity from the simulation")
         if power[load]["spare_outputs"]:

@@ -28,7 +28,7 @@ reset-check:
 # POWER AT IDLE, QUARTER AND FULL LOAD
 power-ratios:
 	$(PYTHON) $(TSE_ROOT)/scripts/power_ratios.py --netlist $(TARGET_NETLIST) --def $(TARGET_DEF) \
-	  --sdc $(TARGET_SDC) $(if $(TARGET_SPEF),--spef $(TARGET_SPEF)) --lanes $(LANES) \
+	  --sdc $(TARGET_SDC) $(if $(TARGET_SPEF),--spef $(TARGET_SPEF)) --lanes $(LANES) $(if $(TSE_CLK_PS),--period-ps $(TSE_CLK_PS)) \
 	  --out $(TARGETS_BUILD)/power_ratios --simulator '$(SIM_RUN)'
 
 # INSERTION, SKEW, GATED FLOPS AND SLVT

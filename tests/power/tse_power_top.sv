@@ -2,7 +2,7 @@
 
 module tse_power_top;
 
-  localparam int CLK_PS = 941;
+  parameter int CLK_PS = 941;
   localparam int IDLE_CYCLES = 4096;
   localparam int SET_BEATS = 4;
   localparam int SET_LIMIT = 16384;          // cycles past the nominal window for the last set
