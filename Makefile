@@ -9,11 +9,11 @@ PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
 LANES_BUILD  := $(TSE_ROOT)/build/lanes
 
-.PHONY: test model-test bench lanes-test early signoff handoff release drc-draws
+.PHONY: test model-test bench lanes-test early signoff handoff release release-1.2 grade-handoff drc-draws
 
 # CI: the model, the bench with its coverage and mutants in sign-off, the
 # other lane counts, and the flow through placement with its checks.
-test: model-test bench lanes-test place floorplan-check equivalence early
+test: model-test bench lanes-test place floorplan-check equivalence early grade-early
 
 model-test:
 	$(PYTHON) -m pytest tests/model -q
@@ -37,8 +37,8 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Sign-off of every level in turn: the released 1.0 layout, the 1.1 ECO on
-# it and the 1.2 metal-only change on that, each with its own scripts and
-# long runs on its own patched copy.
+# it, the 1.2 metal-only change on that and the 1,200 MHz grade of 1.2,
+# each with its own scripts and long runs on its own copy.
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
@@ -52,6 +52,11 @@ signoff: final views
 	$(MAKE) metal-timing
 	$(MAKE) metal-targets
 	$(MAKE) metal-long-runs
+	$(MAKE) grade grade-source grade-power-sources
+	signoff run signoff/tse_1200.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_1200
+	$(MAKE) grade-timing
+	$(MAKE) grade-targets
+	$(MAKE) grade-long-runs
 
 # FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
 # one seed a run, and the windows that the draws checked together
@@ -71,29 +76,50 @@ drc-draws: final
 HANDOFF_DIR     ?= $(TSE_ROOT)/build/handoff/tse
 HANDOFF_REPORT  ?= $(SIGNOFF_OUT)/tse/report.json
 HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_SDC     ?= constraints/func.sdc
 HANDOFF_VIEWS    = tse.gds=$(HANDOFF_RESULTS)/6_final.gds tse.lef=$(HANDOFF_RESULTS)/tse.lef \
                    tse_SS.lib=$(HANDOFF_RESULTS)/tse_SS.lib tse_TT.lib=$(HANDOFF_RESULTS)/tse_TT.lib \
                    tse_FF.lib=$(HANDOFF_RESULTS)/tse_FF.lib tse.v=$(HANDOFF_RESULTS)/6_final.v \
-                   tse.spef=$(HANDOFF_RESULTS)/6_final.spef func.sdc=constraints/func.sdc shift.sdc=constraints/shift.sdc \
+                   tse.spef=$(HANDOFF_RESULTS)/6_final.spef func.sdc=$(HANDOFF_SDC) shift.sdc=constraints/shift.sdc \
                    integration.rst=doc/integration.rst interface.rst=doc/interface.rst
 
 handoff: final views
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
 	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_VIEWS)
 
-# RELEASE 1.2: the 1.0 layout and the 1.1 ECO rebuilt to their released
-# DEFs, the metal-only change and its sign-off under the release bars, the
-# own scripts and long runs on the 1.2 copy, and the hand-off folder from
-# the 1.2 layout
+# RELEASE OF THE 1,200 MHz GRADE: the 1.0 layout, the 1.1 ECO and the 1.2
+# metal-only change rebuilt to their released DEFs, then the grade's layout,
+# its sign-off under the release bars, its own scripts and long runs, and
+# its hand-off folder with views at 833 ps
 RELEASE ?= 1.2
 
 release: final
 	$(MAKE) eco
+	$(MAKE) metal
 	sha256sum -c runs/released_defs.sha256
+	$(MAKE) grade grade-source grade-power-sources
+	signoff run signoff/tse_1200.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_1200
+	$(MAKE) grade-timing
+	$(MAKE) grade-targets
+	$(MAKE) grade-long-runs
+	$(MAKE) grade-handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release_1200/report.json
+
+# The grade's hand-off constraints name its period before the shared SDC.
+grade-handoff:
+	{ echo "# The 1,200 MHz grade: clk at $(GRADE_CLK_PS) ps"; echo "set ::env(TSE_CLK_PS) $(GRADE_CLK_PS)"; \
+	  cat $(FUNC_SDC); } > $(GRADE_RESULTS)/func_1200.sdc
+	$(MAKE) handoff HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_SDC=$(GRADE_RESULTS)/func_1200.sdc \
+	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse_1200-$(RELEASE)
+
+# RELEASE 1.2 as it was made: the metal-only change under the release bars
+# and its hand-off folder
+release-1.2: final
+	$(MAKE) eco
 	$(MAKE) metal metal-views metal-source metal-synth metal-unfilled
+	sha256sum -c runs/released_defs.sha256
 	signoff run signoff/tse_metal.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
 	$(MAKE) metal-timing
 	$(MAKE) metal-targets
 	$(MAKE) metal-long-runs
 	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release/report.json HANDOFF_RESULTS=$(METAL_RESULTS) \
-	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-$(RELEASE)
+	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-1.2

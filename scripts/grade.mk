@@ -49,6 +49,18 @@ grade: grade-final grade-views
 grade-early: grade-place
 	signoff run signoff/tse_1200.toml --early $(GRADE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_1200
 
+# TRIAL ON THE RELEASED PLACEMENT
+# The 1.0 placement timed at the grade's period, by path class, before and
+# after the threshold step
+.PHONY: grade-trial
+
+grade-trial: $(RESULTS)/3_place.odb
+	@mkdir -p $(GRADE_LOGS)
+	TSE_ROOT=$(TSE_ROOT) TSE_CLK_PS=$(GRADE_CLK_PS) $(PNR_FLOW_VARS) TSE_TRIAL_ODB=$(RESULTS)/3_place.odb \
+	  $(PNR_RUN) $(TSE_ROOT)/flow/grade_trial.tcl > $(GRADE_LOGS)/grade_trial.log 2>&1 || \
+	  { tail -20 $(GRADE_LOGS)/grade_trial.log; false; }
+	grep -E '^(PATH CLASSES|  |THRESHOLDS)' $(GRADE_LOGS)/grade_trial.log
+
 # TIMING OF THE GRADE
 # Both modes, each in a session of its own, with the three endpoints that
 # read cor_ready named
