@@ -13,6 +13,20 @@ tse,setup_slack_ns,0.026143
 tse,synth_cells,47575
 tse,timed_endpoints,49023
 tse,wire_length_um,372822
+tse_1200,bench_block_cycles,384
+tse_1200,cell_area_um2,9813.96
+tse_1200,core_area_um2,23950.3
+tse_1200,die_area_um2,24637.3
+tse_1200,excepted_endpoints,112
+tse_1200,exceptions,7
+tse_1200,hold_slack_ns,0.005684
+tse_1200,max_delays_ns,0.833
+tse_1200,period_ns,0.833
+tse_1200,power_mw,70.642
+tse_1200,setup_slack_ns,0.028627
+tse_1200,synth_cells,55376
+tse_1200,timed_endpoints,49023
+tse_1200,wire_length_um,415454
 tse_eco,bench_block_cycles,384
 tse_eco,cell_area_um2,8920.54
 tse_eco,core_area_um2,23950.3
