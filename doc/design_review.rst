@@ -342,3 +342,107 @@ MO-7. The same reading of the 1.1 release found R-10 to R-12.
      - The cause is a configuration without the scan enable hold, which
        every project configuration has; the records are corrected.
      - ``runs/24_mutant_18.rst``: seven ``--only mutants`` runs
+
+1,200 MHz grade plan
+--------------------
+
+The plan of the 1,200 MHz grade (release 1.2 synthesized and laid out again
+at 833 ps) was read against the released design's documents, constraints,
+flow settings and sign-off configurations, and against sign-off's notes on
+timing and frozen layouts, which found GR-1 to GR-5. Margins marked as
+estimates come from the plan's budgets, the 1.0 and 1.2 run records and the
+kit's SS Liberty, not from a run. R-13 concerns the README. A covering run
+marked open has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - GR-1
+     - serious
+     - The link outputs' 388 ps were counted from the clk pin, which left
+       about 30 ps after a 245 ps sink, so the plan moved the link registers
+       onto an early branch. Port budgets count from the mean clock
+       arrival, so about 250 ps is spare. A register 60 ps early leaves
+       sign-off's port-register window (5% of 833 ps, 41.7 ps, where 1.0
+       measured 13.9 ps) and cuts the ``cor_ready`` to load select budget
+       from 343 to 283 ps.
+     - Port budgets count from the mean arrival. The link registers stay on
+       ordinary leaves within the window, and the closure work goes to the
+       ``cor_ready`` side.
+     - sign-off timing on ``tse_1200``: the clocks check passed at every
+       corner with a port skew of 15.1 ps (window 41.7 ps), and setup from
+       ``cor_ready`` met at SS, +32.4 ps at the load select (run record
+       *Closure and sign-off of the 1,200 MHz grade*)
+   * - GR-2
+     - serious
+     - The 941 ps period stood in files that the grade shares with the
+       released levels: the functional constraints (period, the 40%
+       budgets of ``rst_n`` and scan, both crossing bounds, port delays),
+       the flow settings, the power-ratio script and its power top, and the
+       power-sources file. Left as they were, sign-off's sdc check fails the
+       grade at 0.941 ns. Edited in place, they rebuild 1.0 to 1.2
+       differently and the release's checksum step fails.
+     - ``constraints/func.sdc`` takes the period from ``TSE_CLK_PS``
+       (941 ps by default) with the port budgets of each period in a table.
+       ``flow/config_1200.mk`` includes the 1.0 settings and overrides the
+       period, the placement hooks and the threshold step. The power-ratio
+       script takes ``--period-ps`` and checks it against the constraints,
+       and the power top takes ``CLK_PS`` as a parameter. The grade reads
+       its own feed points (``signoff/power_sources_1200.toml``). The long
+       runs stay at 941 ps.
+     - the 1.0 DEF rebuilt with the shared constraints to its released
+       checksum (sha256 5ca2a8b2...); sign-off sdc and slack items on
+       ``tse_1200`` (23 of 23 and 36 of 36 passed, run record *Closure
+       and sign-off of the 1,200 MHz grade*); the 1.0, 1.1 and 1.2 DEFs
+       equal to ``runs/released_defs.sha256`` after the change, in the
+       working build and in the release run (run record *Release of the
+       1,200 MHz grade*); the power-ratio log naming the period
+       (``clk period 833 ps``, checked against the constraints' 833 ps)
+   * - GR-3
+     - minor
+     - The STATUS unit gate is clocked about 80 ps ahead of the mean and
+       has about 65 ps of setup, so its enable path from ``cor_ready`` has
+       about 241 ps at 833 ps. The 1.2 layout's path took 256 ps and would
+       miss by about 14 ps (estimate).
+     - The budget is derived in the physical notes (1,200 MHz grade,
+       Correction link). Synthesis brings ``cor_ready`` into the enable's
+       last gate. Otherwise the gate's enable is widened to every cycle in
+       which a set finishes while the buffer holds one, and the counter
+       keeps its exact enable on its data path.
+     - placed and sign-off timing at SS with the three ``cor_ready``
+       endpoints named (``make grade-timing``): +32.4, +34.8 and +41.9 ps
+       at SS, +36.4, +77.7 and +79.6 ps hold at FF. The enable met without
+       the widened form (run record *Closure and sign-off of the 1,200 MHz
+       grade*)
+   * - GR-4
+     - minor
+     - A grade patch that registered the drop event would change the
+       STATUS snapshot in the increment cycle under the same ID as 1.2.
+     - A grade patch must be proved equal to the 1.2 RTL at every port and
+       register by the equivalence checker, and the locked bench must pass
+       unchanged. A change that shows at the ports or registers is not
+       made but listed with its report.
+     - no grade patch was needed, so the grade's RTL is the 1.2 copy and
+       the locked bench passed on it at 833 ps (sign-off bench 16 of 16)
+   * - GR-5
+     - minor
+     - At 833 ps hclk (2,500 ps = 3 x 833 + 1 ps) hardly moves in phase
+       against clk, so the bench's reset and crossing cases meet nearly one
+       phase, against a drift of 618 ps an hclk cycle at 941 ps.
+     - With a grade patch, the bench runs at 941 ps as well as 833 ps.
+     - no grade patch exists, so no run at both periods was needed. The
+       1.2 copy's bench runs at 941 ps in ``tse_metal`` and at 833 ps in
+       ``tse_1200``
+   * - R-13
+     - minor
+     - The README had grown to three pictures and full tables for each
+       release.
+     - A short README with one picture and one table of targets for 1.2 and
+       the grade. The history of the releases moved to the release notes.
+     - the README itself

@@ -331,3 +331,49 @@ Software
   content and W of about 12. Skew windows need diagonal training content
   (the Q lane repeats the I lane) and set the content bit.
 - A table word is read through offset 0 first, which copies it whole.
+
+1,200 MHz grade
+---------------
+
+The grade is release 1.2 laid out again for ``clk`` at 833 ps (1.2 GHz). It
+is pin-compatible with the 1.2 macro. The outline, the pins, the pin order
+and the abstract LEF are the same, so it takes the 1.2 macro's place in a
+floorplan unchanged. Its GDS, netlist, parasitics and Liberty views are its
+own, and the Liberty views are written at the grade's period, so the chip
+times the grade with them and not with the views of 1.2. The hand-off
+folder is ``build/handoff/tse_1200-1.2``, with the same files as that of
+1.2. ``func.sdc`` takes the clk period from ``TSE_CLK_PS`` and gives 941 ps
+without it, so the grade's constraints are read with ``TSE_CLK_PS=833``.
+Software sees the 1.2 ID and cannot tell the grade from the 1.2 macro.
+
+At 1.2 GHz the predistorter link's wire must fit its 417 ps, where it had
+470 ps at 941 ps. Both directions count from the block's reference arrival
+of ``clk``:
+
+- The block drives ``cor_valid`` and ``cor_data`` at its pins within
+  833 - 417 = 416 ps of the reference edge. They must be valid at the
+  predistorter's registers 417 ps before the next edge, so the wire from the
+  east pins and those registers' setup share the 417 ps.
+- ``cor_ready`` must reach its pin within 417 ps of the reference edge, with
+  the predistorter's clock to output and the wire.
+
+The tap, ``rst_n`` and the clk scan ports get 333 ps, and the hclk and shift
+budgets do not change (specification, 1,200 MHz grade). A compute reset
+lasts at least 3.3 ns.
+
+The clock arrivals, skew, port skew, static drop and margins in the
+sections above are those of the 941 ps layouts. The grade's own come from
+its sign-off and run records, and the chip's clock tree must meet the
+grade's reference arrival, 215.6 ps at SS (127.4 ps at FF), not 210.8 ps.
+Two figures change enough to matter to the chip:
+
+- Full-load power rises with the clock to 70.6 mW, and the grade's VDD
+  drop is 11.3 mV (1.80%, sign-off of the grade), leaving the chip about
+  1.3 mV (0.20%) where it had 2.5 mV. The grade has its own feed points on
+  the same assumed bump array.
+- The t_r of the two request synchronizers into clk shrinks by the 108 ps
+  of period, which divides their mean time between failures by about
+  exp(108 / 17.5) x 1.13, roughly 540. Together they come to about 200
+  years at the highest rate that the protocol allows and about 2e7 years
+  at 1,000 reads a second, with tau = 17.5 ps as above. This is an
+  estimate from the 1.0 figures, not from the grade's own t_r.

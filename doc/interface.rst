@@ -129,6 +129,8 @@ release  ID read
 1.2      0x75E0_0102
 =======  ============
 
+The 1,200 MHz grade of 1.2 reads 0x75E0_0102 as well.
+
 Release 1.0 had no ID register and reads 0 at 0x018, like every unmapped
 register address. Software can therefore tell 1.0 from a later release by a
 block code of 0.
@@ -234,6 +236,27 @@ Access in the first cycle after each reset. After ``hresetn`` the address
 phase in the first cycle is taken. After ``rst_n`` a start-of-block is
 captured, ``cor_valid`` is low, and ``cor_ready`` is ignored until a set is
 offered.
+
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade is release 1.2 laid out again for ``clk`` at 833 ps. It
+has the ports, registers, ID and behaviour of 1.2. The times above that are
+given in nanoseconds are for 941 ps. Only the clk period and the port
+budgets that follow it differ:
+
+======================================  ======  ===========  ===========
+ports                                   clock   1.0 to 1.2   grade
+======================================  ======  ===========  ===========
+clk                                             941 ps       833 ps
+hclk                                            2.5 ns       2.5 ns
+tap_valid, tap_sob, tap_data            clk     376 ps       333 ps
+cor_ready, cor_valid, cor_data          clk     470 ps       417 ps
+rst_n, scan_in[14:0], scan_out[14:0]    clk     376 ps       333 ps
+AHB ports, hresetn                      hclk    1,100 ps     1,100 ps
+======================================  ======  ===========  ===========
+
+Both clocks still run at 200 MHz in scan shift.
 
 Integration rules
 -----------------

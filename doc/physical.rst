@@ -834,25 +834,25 @@ We set this table, the layers and the bound before the recorded run. The
 read group's buffer joined the table after the first sign-off run, which
 found the slew of the ID load net over its limit.
 
-===========================  ======  ==================================  ===============================
-spare                        cell    inputs                              output drives
-===========================  ======  ==================================  ===============================
-``spare_result_inv_0``       INVx1   z                                   !z
-``spare_result_nor2_1``      NOR2x1  !r, !z                              r & z
-``spare_result_ao21_0``      AO21x1  s, z, !v                            the beat select: the three
-                                                                         inverter branches of the valid
-                                                                         flop's tree and nine select
-                                                                         pins of its buffer branch
-``spare_result_oa21_0``      OA21x2  !v, r & z, s                        take: the two clock gates of
-                                                                         the fourth beat
-``spare_result_nor2_0``      NOR2x1  !v, r & z                           v & !(r & z): the drop gate
-``spare_result_inv_1``       INVx1   !v                                  the ``cor_valid`` port buffer
-``spare_read_buf_0``         BUFx2   no ID load                          the two AHB spares below
-``spare_ahb_oa21_0``         OA21x2  bit 0 next state (twice), no ID     ``hrdata_q[0]`` D
-                                     load
-``spare_ahb_inv_0``          INVx1   bit 1 next state                    the NAND below
-``spare_ahb_nand2_0``        NAND2x1 inverted bit 1, no ID load          ``hrdata_q[1]`` D
-===========================  ======  ==================================  ===============================
+===========================  =======  ==================================  ===============================
+spare                        cell     inputs                              output drives
+===========================  =======  ==================================  ===============================
+``spare_result_inv_0``       INVx1    z                                   !z
+``spare_result_nor2_1``      NOR2x1   !r, !z                              r & z
+``spare_result_ao21_0``      AO21x1   s, z, !v                            the beat select: the three
+                                                                          inverter branches of the valid
+                                                                          flop's tree and nine select
+                                                                          pins of its buffer branch
+``spare_result_oa21_0``      OA21x2   !v, r & z, s                        take: the two clock gates of
+                                                                          the fourth beat
+``spare_result_nor2_0``      NOR2x1   !v, r & z                           v & !(r & z): the drop gate
+``spare_result_inv_1``       INVx1    !v                                  the ``cor_valid`` port buffer
+``spare_read_buf_0``         BUFx2    no ID load                          the two AHB spares below
+``spare_ahb_oa21_0``         OA21x2   bit 0 next state (twice), no ID     ``hrdata_q[0]`` D
+                                      load
+``spare_ahb_inv_0``          INVx1    bit 1 next state                    the NAND below
+``spare_ahb_nand2_0``        NAND2x1  inverted bit 1, no ID load          ``hrdata_q[1]`` D
+===========================  =======  ==================================  ===============================
 
 The ``cor_valid`` port buffer sat on an inverter branch whose other loads
 are beat selects, so it takes v from a spare inverter of its own. The drop
@@ -892,6 +892,218 @@ placed beside the read data register and marked dont_touch, and the RTL
 reads the bit from that cell's output through a kept instance. A later
 release number is then set by moving each bit's pin between the group's
 TIEHI and TIELO nets, in M1 and M2 alone, with no spare.
+
+1,200 MHz grade
+---------------
+
+The grade is a second hard macro of the release 1.2 function, for a
+derivative that runs ``clk`` at 1.2 GHz (833 ps). Its RTL is that of 1.2,
+the 1.0 RTL with the 1.1 and 1.2 patches, synthesized again and laid out as
+a new base-layer layout. It keeps the outline (191.70 x 128.52 um), the pins
+and the pin order of 1.2, so it takes the place of the 1.0625 GHz macro in
+the derivative's floorplan. ID still reads 0x75E0_0102, because the RTL is
+unchanged. The sign-off level is ``tse_1200`` (``signoff/tse_1200.toml``),
+and the hand-off folder is ``build/handoff/tse_1200-1.2``.
+
+The grade shares the constraints and the flow of the released levels:
+
+- ``constraints/func.sdc`` takes the clk period from ``TSE_CLK_PS`` and uses
+  941 ps when it is not set. The specification's tap and link budgets stand
+  in a table by period (376 and 470 ps at 941 ps, 333 and 417 ps at
+  833 ps). ``rst_n`` and the clk scan ports take 40% of the period, and the
+  two clk/hclk crossing bounds equal it. The 1.0, 1.1 and 1.2 DEFs rebuild
+  to their released checksums with these constraints (1.0: sha256
+  5ca2a8b2...).
+- ``flow/config_1200.mk`` includes ``flow/config.mk`` and overrides only the
+  period, the placement hooks and the threshold step. After global placement
+  the hooks stitch the scan chains and place the spare groups. After
+  detailed placement they size and set thresholds.
+- ``make grade`` runs the flow in ``build/grade`` on a copy of the checkout
+  with the 1.1 and 1.2 patches applied (``scripts/grade.mk``).
+
+Stage budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The shorter period comes almost entirely out of the logic:
+
+==============================================  =========  =========
+item                                            941 ps     833 ps
+==============================================  =========  =========
+period                                          941        833
+setup uncertainty                               -28        -28
+clock to output and setup of an SDFH flop       -130       -130
+5% late derate on the data path                 -40        -33
+OCV on the clock path not shared                -25        -25
+logic and wire                                  718        617
+==============================================  =========  =========
+
+The worst stages of 1.0 use about 690 ps of logic and wire, the 718 ps less
+the +28.8 ps of slack at its placement. About 75 ps must therefore come from
+thresholds, sizing and placement. The trial on the 1.0 placement at 833 ps
+confirms the figure. The 1.0 placed netlist, timed at 833 ps with placement
+parasitics, misses setup by 77.0 ps at SS.
+
+Correction link
+~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the flops, not from the
+clk pin. A link output therefore has 833 - 417 - 28 = 388 ps for the
+register's clock to output, the port buffer and the wire to the east pins,
+and about 250 ps of that is spare (estimate). The link registers stay on
+ordinary leaves of the tree. Sign-off's clocks check holds every clk port
+register within 5% of the period of the mean arrival, 41.7 ps at 833 ps, at
+every corner, and 1.0 measured 13.9 ps. No early branch is built for the
+link. A register clocked 60 ps early would leave that window and take 60 ps
+from every path that starts at ``cor_ready``.
+
+``cor_ready`` arrives 417 ps after the mean and reaches three endpoints in
+the same cycle:
+
+- the result beats' load select, at the D multiplexers of the beat
+  registers, whose path has about 343 ps (estimate);
+- the clock gates of the fourth beat, which keep about 70 ps of slack on the
+  1.2 mapping (estimate);
+- through the drop event, the enable of the STATUS unit gate.
+
+The STATUS unit gate is the tightest, because it is clocked ahead of the
+mean and a clock gate has a long setup. In the 1.2 layout it was clocked
+81.6 ps ahead of the mean with 65.1 ps of setup (run record *Metal-only
+stage of release 1.2*). With the same figures the enable path has:
+
+==============================================  =====
+item                                            ps
+==============================================  =====
+period                                          833
+``cor_ready`` input budget                      -417
+setup uncertainty                               -28
+gate clocked ahead of the mean arrival          -82
+setup of the clock gate                         -65
+enable path from ``cor_ready``                  241
+==============================================  =====
+
+The 1.2 layout's path took 256 ps, so the same mapping would miss by about
+14 ps (estimate). Synthesis must bring ``cor_ready`` into the last gate of
+the enable. If that is not enough, the gate's enable may be widened to every
+cycle in which a set finishes while the buffer holds one, with the counter's
+exact enable kept on its data path. The widened enable does not read
+``cor_ready``, and the counter's D path has a flop's setup in place of the
+gate's. This changes nothing at the ports or registers. It is allowed only
+as a patch of the grade's copy that the equivalence checker proves equal to
+the 1.2 RTL at every port and register, with the locked bench passing at
+both 941 ps and 833 ps. At 833 ps hclk (2,500 ps = 3 x 833 + 1 ps) hardly
+moves in phase against clk, so the bench's reset and crossing cases would
+meet nearly one phase at that period alone.
+
+Thresholds and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage does not scale with the clock, so a low-threshold cell raises the
+idle figure far more, in proportion, than full load. In 1.0 the standard
+cells take 13.63 mW at full load and 1.62 mW idle at SS (11.9%), and cell
+leakage is about 0.6 mW of the idle figure. At 833 ps the dynamic power
+rises by 941 / 833 = 1.13, from about 13.0 to 14.7 mW at full load and
+from about 1.0 to 1.15 mW idle. Idle stays within 15% of full load while
+1.15 + L <= 0.15 x (14.7 + L), that is while cell leakage L stays under
+about 1.25 mW (estimate).
+
+At SS an LVT cell leaks about six times as much as its RVT twin and an SLVT
+cell about forty times. The grade therefore keeps to these rules:
+
+- Logic is synthesized in RVT. Flops and clock buffers are LVT and clock
+  gates SLVT, as in 1.0.
+- The flow's repairs may not choose LVT or SLVT logic, so they size,
+  buffer and swap pins only.
+- After each repair (placement, clock tree, global route)
+  ``flow/thresholds.tcl`` moves the logic cells on the worst path to each
+  failing endpoint from RVT to LVT, in repeated passes, and then those still
+  failing from LVT to SLVT. A swap keeps the footprint, so no cell moves.
+- The script logs the cell counts by threshold, the cell leakage at SS and
+  the WNS before and after each stage's swaps.
+
+The trial on the 1.0 placement at 833 ps ran the script on the 1.0 placed
+netlist. It moved 941 cells from RVT to LVT and 958 from LVT to SLVT.
+
+=======================================  ==============  ==============
+figure (logic cells, SS)                 before          after
+=======================================  ==============  ==============
+setup WNS                                -77.0 ps        -1.4 ps
+RVT                                      27,084          26,143
+LVT                                      9,614           9,597
+SLVT                                     2,238           3,196
+cell leakage, SRAMs excluded             0.545 mW        0.590 mW
+=======================================  ==============  ==============
+
+Moving only failing cones cost 0.045 mW, well within the budget. The
+grade's logic leaves synthesis in RVT, so it starts with less leakage than
+the 1.0 netlist of the trial. Its synthesis gave 55,386 cells and
+14,002.7 um2, with an estimated miss of 27 ps at 833 ps, against 47,585
+cells and 13,215.9 um2 for the 1.0 synthesis at 941 ps.
+
+The power ratios of the grade are taken at its period. The power-ratio
+script's ``--period-ps`` must agree with the constraints, and the power
+testbench (``tests/power/tse_power_top.sv``) takes the period as its
+``CLK_PS`` parameter.
+
+IR drop at the grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full-load power rises with the clock by about 13%. The SRAM figures that
+sign-off counts grow with it, from 3 and 5 mW to 3.4 and 5.7 mW. The VDD
+drop of 10.1 mV (1.60%) therefore moves to about 11.4 mV (1.82%) of the
+12.6 mV allowed at 0.63 V, and the VSS drop to about 6.3 mV (estimates).
+The grade starts from the 1.0 grid and strengthens it only where the drop
+map asks for it. Its feed points come from its own routed grid
+(``signoff/power_sources_1200.toml``, checked by ``make
+grade-power-sources``).
+
+Utilization
+~~~~~~~~~~~
+
+The 1.2 layout uses 62.7% of the 23,950 um2 core, about 15,020 um2 of cells
+and macros. The grade's synthesis is 787 um2 (6%) larger than that of 1.0.
+If placement, the tree and routing add what they added to 1.0, the grade
+comes to about 15,800 um2, or 66%, with its hold buffers, sizing and
+spares. Faster cells on short paths need more hold buffers, which can take
+it a little higher. The outline is fixed and is not grown.
+
+Floorplan, pins and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, pin order and ports are those of the 1.2 layout.
+Sign-off's frozen check starts from the 1.2 DEF and keeps exactly those
+(``ports``, ``pins``, ``pin_order``, ``outline``), and leaves cells, tree
+and routing free. The macros keep the 1.0 arrangement (Macro placement
+above), in R0 or MY along the data flow.
+
+The grade carries the ten spare groups of 1.1 with the same cells (Spare
+cells above). The flow places each group after global placement at the mean
+place of its unit's control registers, with every input tied to the group's
+tie-low cell, so that a later fix can still be made in metal.
+
+Results
+~~~~~~~
+
+The grade closed on its third layout (run records *Trial of the 1,200 MHz
+grade at placement* and *Closure and sign-off of the 1,200 MHz grade*).
+Sizing in RVT closed every path class at placement, and the threshold step
+found no failing cone at any stage, so no logic cell left RVT except 61
+buffers that repair took from the tree's LVT masters.
+
+=======================================  ==============  ==============
+figure                                   derivation      grade
+=======================================  ==============  ==============
+setup at SS (sign-off)                   0 or more       +28.6 ps
+hold at FF (sign-off)                    0 or more       +5.7 ps
+STATUS gate enable from ``cor_ready``    about 241 ps    259 ps, +41.9
+cell leakage at SS                       under 1.25 mW   0.473 mW
+idle and quarter load, of full load      15%, 40%        9.1%, 31.5%
+static drop, VDD and VSS                 about 1.82%     1.80%, 1.01%
+utilization                              about 66%       66.4%
+clk latest sink and skew                 as 1.0          250.5, 60.5 ps
+=======================================  ==============  ==============
+
+The drop, the power and the SRAM paths rest on the typical-only SRAM views
+and are estimates. The SLVT share is 0.3%, the clock gates alone.
 
 Open items
 ----------

@@ -1,6 +1,69 @@
 Releases
 ========
 
+The estimator has three releases, each a commit: 1.2 is 3286f98, 1.1 is
+a0c328f and 1.0 is 6f43401. The RTL in ``rtl/`` stays at 1.0, which the lock
+holds. Release 1.1 changes the 1.0 layout by a functional ECO, and 1.2
+changes the 1.1 layout in metal alone. The ID register reads 0x75E0_0102 in
+1.2, 0x75E0_0101 in 1.1 and zero in 1.0, which tells the releases apart.
+
+1,200 MHz grade of release 1.2 (tse_1200)
+-----------------------------------------
+
+The grade is a second hard macro of the 1.2 function, built again from
+synthesis with clk at 833 ps in the same outline and with the same pins
+and pin order, so that it takes the place of the 1.0625 GHz macro in a
+derivative's floorplan. Its RTL is the 1.2 copy, so ID reads 0x75E0_0102.
+``make grade`` builds it in ``build/grade`` with the shared constraints at
+``TSE_CLK_PS=833`` and ``flow/config_1200.mk``. The grade's sign-off
+configuration is ``signoff/tse_1200.toml``, which includes the locked grade
+limits. Its frozen table starts from the 1.2 DEF and keeps ports, pins,
+pin order and outline. The 1.0, 1.1 and 1.2 DEFs still rebuild to
+``runs/released_defs.sha256``.
+
+.. image:: tse_1200_layout.png
+   :width: 480
+   :alt: routed layout of the 1,200 MHz grade
+
+Routed layout of the grade (``make grade-layout-picture``, the signed-off
+layout of 305b8d3), drawn as the 1.0 picture. The macros stand as in 1.0.
+
+The recorded sign-off run gave ``SIGNOFF PASS tse_1200: 30 passed`` (run
+record *Closure and sign-off of the 1,200 MHz grade*). ``make release``
+releases the grade. Its run on a clean clone is recorded in the run record
+*Release of the 1,200 MHz grade*, and the hand-off folder is
+``build/handoff/tse_1200-1.2``, with LEF and Liberty views at 833 ps and a
+``func.sdc`` that sets ``TSE_CLK_PS`` to 833 ahead of the shared
+constraints.
+
+=====================================  =====================  =====================
+figure                                 release 1.2 (941 ps)   grade (833 ps)
+=====================================  =====================  =====================
+setup at SS, func                      +26.1 ps               +28.6 ps
+hold at FF, func and shift             +5.1 ps                +5.7 ps
+shift setup at SS                      +2,689 ps              +2,896 ps
+``cor_ready`` to load select, SS       +51.3 ps               +32.4 ps
+``cor_ready`` to fourth beat, SS       +124.9 ps              +34.8 ps
+``cor_ready`` to STATUS enable, SS     +40.7 ps               +41.9 ps
+static drop, VDD and VSS               1.60%, 0.90%           1.80%, 1.01%
+power at SS                            62.3 mW                70.6 mW
+idle and quarter load                  11.9%, 33.2%           9.1%, 31.5%
+clk latest sink and skew               245.4, 49.1 ps         250.5, 60.5 ps
+flops gated, SLVT share                99.3%, 4.4%            99.3%, 0.3%
+logic cells RVT, LVT, SLVT             from synthesis         50,387, 61, 0
+cell leakage at SS                     0.545 mW (placed)      0.473 mW
+placed cells, utilization              55,213, 62.7%          62,740, 66.4%
+=====================================  =====================  =====================
+
+The 1.2 endpoint figures are from ``make metal-timing`` and the grade's
+from ``make grade-timing``, each on the flow's extraction. The rest are
+sign-off's and the own scripts' figures of each level's recorded run.
+
+What the grade leaves open is that of 1.2. The SRAM figures rest on
+typical-only views, the bumps are assumed, there is no metal fill, scan
+capture is not simulated, and the MTBF is an estimate. No grade patch was
+made, so the bench did not need a run at 941 ps on the grade's copy.
+
 Release 1.2
 -----------
 
@@ -10,21 +73,26 @@ word to 0x75E0_0102 (``doc/spec.rst``, ``doc/interface.rst``). It is a
 metal-only change on the 1.1 layout: ten spares are rewired and 26 nets
 are routed anew on M2 to M5, and every cell keeps its name, master, place
 and orientation (``doc/physical.rst``, Release 1.2 metal-only change). The
-RTL in ``rtl/`` is that of 1.0. The change is the patches in ``metal/``,
-applied after those of 1.1 to a copy in ``build/metal/src``. The 1.2
-layout has its own sign-off configuration, ``signoff/tse_metal.toml``,
-whose frozen table starts from the 1.1 layout.
+change is the patches in ``metal/``, which ``make metal-source`` applies
+after those of 1.1 to a copy of the checkout in ``build/metal/src``.
+``make metal`` then rewires the spares of the 1.1 database by query from
+register and port names and routes only the changed nets, with every other
+wire held (run record *Metal-only stage of release 1.2*). The 1.2 layout has
+its own sign-off configuration, ``signoff/tse_metal.toml``, whose frozen
+table starts from the 1.1 layout.
 
 Release 1.2 is commit 3286f98. ``make release`` on a clean clone of it,
 with an empty build folder, rebuilt the 1.0 layout and the 1.1 ECO to their
 released DEFs, ran the metal-only stage, and signed off the 1.2 layout
-under the release bars: ``SIGNOFF PASS tse_metal: 31 passed``. The own
-scripts and long runs passed on the 1.2 copy, and the hand-off folder was
-written. The run took 33 minutes (run record *Release 1.2*). ``make
-signoff`` on the same clone then gave the three verdicts, ``SIGNOFF PASS
-tse: 30 passed``, ``SIGNOFF PASS tse_eco: 31 passed`` and ``SIGNOFF PASS
-tse_metal: 31 passed``, with the own scripts and long runs passing at each
-level (run record *Clean sign-off of 1.0, 1.1 and 1.2*).
+under the release bars: ``SIGNOFF PASS tse_metal: 31 passed``, with the
+frozen, goals, faults and record checks among them. The own scripts and long
+runs passed on the 1.2 copy, and the hand-off folder was written. The run
+took 33 minutes (run record *Release 1.2*). ``make signoff`` on the same
+clone then gave the three verdicts, ``SIGNOFF PASS tse: 30 passed``,
+``SIGNOFF PASS tse_eco: 31 passed`` and ``SIGNOFF PASS tse_metal: 31
+passed``, with the own scripts and long runs passing at each level on its
+own copy. It took 82 minutes (run record *Clean sign-off of 1.0, 1.1 and
+1.2*).
 
 Contents
 ~~~~~~~~
@@ -49,25 +117,59 @@ layers                 M1-M5,   M2 to M5 and V1 to V4; V5 to V8 and M6 to
                        V1-V4    M9 unchanged
 =====================  =======  =========================================
 
+The figures are from sign-off's frozen check, and the spares used from the
+stage log.
+
+.. image:: metal_change.png
+   :width: 600px
+   :alt: the spares used and the changed wires of release 1.2
+
+The change on the layout (``make metal-picture``): the ten spares used in
+solid blue, the unused ones as frames, the wiring of the 26 changed nets in
+red, and the changed DRC windows shaded, with the result and AHB groups
+enlarged on the right.
+
 Targets
 ~~~~~~~
 
-Every target of 1.0 holds on the 1.2 layout with the figures of 1.1
-(below), except these, from the release run:
+Every target of 1.0 holds on the 1.2 layout. The figures are from the
+release run.
 
 =====================================  =============================  ===========================
 target                                 specification                  release 1.2
 =====================================  =============================  ===========================
+throughput                             at most 512 cycles a block     384
+placed cells                           about 51,000                   55,213
+utilization                            54% at the start               62.7%
+outline                                die at most 24,638 um2         24,637.3 um2
 setup, func, SS                        941 ps, 5% OCV, 28 ps          +26.1 ps
 hold, func and shift, FF               8 ps uncertainty               +5.1 ps
 scan shift setup, SS                   200 MHz                        +2,689 ps
 the two endpoints that read            closed at SS                   load select +51.3 ps,
 ``cor_ready`` in the new cycle                                        STATUS gate enable +40.7 ps
+clk insertion, latest sink, SS         at most 350 ps                 245.4 ps
+clk skew, flops and SRAM clock pins    within 80 ps                   49.1 ps
+power                                  none (an estimate)             62.3 mW
+idle power                             at most 15% of full load       11.9%
+quarter-load power                     at most 40% of full load       33.2%
+flops behind clock gates               at least 90%                   99.3%
+SLVT share                             at most 28% of cells           4.4%
+static IR drop                         2% a rail                      1.60% VDD, 0.90% VSS
+routing, DRC, LVS, equivalence         clean                          pass
+crossings                              every crossing synchronized    pass
+scan                                   16 chains, 200 MHz shift       16 chains flushed
+four-state reset                       no control output unknown      pass
+coverage                               90% lines and branches         99.7% and 98.7%
+mutants                                26 of 30, 14 of 20 control     30 of 30, 19 of 20
 ID                                     0x75E0_0102                    bench, reset check
 =====================================  =============================  ===========================
 
-The named endpoints are from the stage's own timing (``make
-metal-timing``), which reads the 1.1 layout 6 ps worse than sign-off.
+Against 1.1 only the scan shift setup moved (from +2,814 ps), because bit 1
+of the read data now passes two spares from ``haddr``. The clock figures,
+gating, SLVT share, power ratios, scan flush and reset check are from the
+own scripts on the 1.2 layout and copy. The named endpoints are from the
+stage's own timing (``make metal-timing``), which reads the 1.1 layout 6 ps
+worse at SS than sign-off.
 
 What was not checked or rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,9 +181,10 @@ and the spares have been used. And:
 - The bench's coincidence cases assume that the solver takes the same
   number of cycles for every window, and the sets they drop are the
   bench's own reading of the rule (``doc/verification.rst``, Release 1.2).
-- The DRC draws that checked the 18 changed windows ran on the same DEF in
-  the working checkout, not in the release run (run record *DRC draws over
-  the metal-only change*).
+- The default DRC draw and seeds 4, 31 and 58 checked all 18 windows that
+  hold a changed wire, with no violation. They ran on the same DEF in the
+  working checkout, not in the release run (run record *DRC draws over the
+  metal-only change*).
 - The next base-layer release should put each ID release bit on its own
   tie cell (design review R-10), which is a plan only.
 
@@ -91,18 +194,21 @@ Release 1.1
 Release 1.1 adds the read-only identification register at 0x018
 (``doc/interface.rst``) by a functional ECO on the signed-off layout of
 release 1.0, and places 125 spare cells so that the next fix can be made in
-metal alone. The RTL in ``rtl/`` is that of 1.0. The change is the patches
-in ``eco/``, and ``make eco`` applies it to the routed 1.0 database
-(``doc/physical.rst``, Release 1.1 ECO). The ECO layout has its own sign-off
-configuration, ``signoff/tse_eco.toml``, which holds the same locked limits
-and modes as 1.0's and a frozen table whose start is the 1.0 layout.
+metal alone. The change is the patches in ``eco/``, which ``make
+eco-source`` applies to a copy of the whole checkout in ``build/eco/src``.
+``make eco`` then synthesizes the patched RTL and applies the change to the
+routed 1.0 database (``doc/physical.rst``, Release 1.1 ECO). The ECO layout
+has its own sign-off configuration, ``signoff/tse_eco.toml``, which holds
+the same locked limits and modes as 1.0's and a frozen table whose start is
+the 1.0 layout.
 
 Release 1.1 is commit a0c328f. ``make release`` on a clean clone of it, with
 an empty build folder, rebuilt the 1.0 layout and signed it off (``SIGNOFF
 PASS tse: 30 passed``), ran the ECO stage, and signed off the ECO layout
 under the release bars: ``SIGNOFF PASS tse_eco: 31 passed`` with the release
-flag set. The own scripts and long runs passed on the patched copy, and the
-hand-off folder was written. The run took 63 minutes (run record *Release
+flag set and the frozen, goals, faults and record checks among them. The
+own scripts and long runs passed on the patched copy, and the hand-off
+folder was written. The run took 63 minutes (run record *Release
 1.1*). ``make signoff`` on the same clone then gave both verdicts again,
 ``SIGNOFF PASS tse: 30 passed`` and ``SIGNOFF PASS tse_eco: 31 passed``, with
 the own scripts and long runs passing at both levels (run record *Clean
@@ -135,6 +241,14 @@ nets rerouted          300      83
 The bounds were set in ``doc/physical.rst`` before the recorded run, and
 sign-off's goals hold them. No repair buffer was needed.
 
+.. image:: eco_cells.png
+   :width: 480px
+   :alt: the ECO's new gates, spares and removed gates on the layout
+
+The ECO on the layout (``make eco-picture``): the new gates of the read mux in
+red, the ten spare groups in blue, the places of the ten removed gates in
+black, over the grid of sign-off's DRC windows.
+
 Targets
 ~~~~~~~
 
@@ -146,12 +260,14 @@ target                                 specification                  release 1.
 =====================================  =============================  ===========================
 throughput                             at most 512 cycles a block     384
 placed cells                           about 51,000                   55,213
+utilization                            54% at the start               62.7%
 outline                                die at most 24,638 um2         24,637.3 um2
 setup, func, SS                        941 ps, 5% OCV, 28 ps          +26.1 ps
 hold, func and shift, FF               8 ps uncertainty               +5.1 ps
 scan shift setup, SS                   200 MHz                        +2,814 ps
 clk insertion, latest sink, SS         at most 350 ps                 245.4 ps
 clk skew, flops and SRAM clock pins    within 80 ps                   49.1 ps
+power                                  none (an estimate)             62.3 mW
 idle power                             at most 15% of full load       11.9%
 quarter-load power                     at most 40% of full load       33.2%
 flops behind clock gates               at least 90%                   99.3%
@@ -177,10 +293,11 @@ Everything listed for 1.0 below still applies, and:
 - DRC draws on the ECO layout, the default, seeds 1 to 25 and five more,
   checked 34 of the 37 windows that hold an ECO change, with no marker
   beyond stock. Every window that holds a new gate, a spare, a removed gate
-  or changed fill was checked. The 3 left hold only changed wires of the
-  ``haddr`` nets and the new read mux, over the lower SRAMs or in the strip
-  along the south edge, where no draw falls (run record *DRC draws over the
-  ECO changes*).
+  or changed fill was checked. The 3 left (9,0, 16,0 and 10,1) hold only
+  changed wires of the ``haddr`` nets and the new read mux, over the lower
+  SRAMs or in the strip along the south edge, where no draw of 63 seeds on
+  1.0 fell either (run record *DRC draws over the ECO changes*, ``make
+  eco-drc-windows``).
 - ``hrdata`` during a write to ID is not checked, since AHB leaves it
   undefined, and ID is not read in the first hclk cycle after a fabric
   reset (``doc/verification.rst``, Release 1.1).
@@ -202,7 +319,12 @@ rebuilt the design to GDS and its views, ran the whole sign-off under the
 release bars, the own scripts, the long runs, and collected the hand-off
 folder (run record *Release 1.0*). Sign-off ended in ``SIGNOFF PASS tse:
 30 passed`` with the release flag set, the own scripts and the long runs
-passed, and the whole run took 28 minutes.
+passed, and the whole run took 28 minutes. The layout is the one first
+signed off at adfe717, and the rebuilt DEF is the same file. ``make
+signoff`` on a clean clone of 13c6aa9 gave the same figures. In the release
+run of 1.1 (a0c328f) the rebuilt 1.0 layout passed again (``SIGNOFF PASS
+tse: 30 passed``, same figures), with the SRAM models that now power up
+unknown and the bench at two SRAM fills.
 
 Contents
 ~~~~~~~~
@@ -229,7 +351,7 @@ file                   view
 
 The repository at the same commit holds the RTL, the reference model, the
 testbench and its vectors, the constraints, the flow scripts, the sign-off
-configuration and the run records.
+configuration (``signoff/tse.toml``) and the run records.
 
 Targets
 ~~~~~~~
@@ -242,14 +364,16 @@ the same DEF.
 =====================================  =============================  ===========================  ======================
 target                                 specification                  measured                     run
 =====================================  =============================  ===========================  ======================
-throughput                             at most 512 cycles a block     384                          release, bench
+throughput                             at most 512 cycles a block     384                          release, bench ``workload``
 placed cells                           about 51,000                   55,075                       release
+utilization                            54% at the start               62.6%                        release
 outline                                die at most 24,638 um2         24,637.3 um2                 release, goals
 setup, func, SS                        941 ps, 5% OCV, 28 ps          +26.1 ps                     release
 hold, func and shift, FF               8 ps uncertainty               +5.1 ps                      release
 scan shift setup, SS                   200 MHz                        +2,944 ps                    release
-clk insertion, latest sink, SS         at most 350 ps                 245.4 ps                     release, clock report
+clk insertion, latest sink, SS         at most 350 ps, derated        245.4 ps                     release, clock report
 clk skew, flops and SRAM clock pins    within 80 ps                   49.1 ps                      release, clock report
+power                                  none (an estimate)             62.3 mW                      release
 idle power                             at most 15% of full load       11.9%                        release, power ratios
 quarter-load power                     at most 40% of full load       33.2%                        release, power ratios
 flops behind clock gates               at least 90%                   99.3%                        release, clock report
@@ -261,14 +385,21 @@ scan                                   16 chains, 200 MHz shift       16 chains 
 four-state reset                       no control output unknown      pass                         release, reset check
 coverage                               90% lines and branches         99.7% and 98.7%              release
 mutants                                26 of 30, 14 of 20 control     30 of 30, 19 of 20           release
+own scripts seen to fail               one planted fault each         6 of 6 faults caught         release, faults
 =====================================  =============================  ===========================  ======================
 
-Two more mutant draws (seeds 11 and 12) killed 30 of 30 and 20 of 20, and
-30 of 30 and 19 of 20 (run record *Mutant draws with seeds 11 and 12*). The
-long runs close a window of 2^16 blocks of full-scale content and carry the
-sequence number and every status counter through its wrap, checked against
-the model (``doc/verification.rst``, Long runs). Each own script was seen to
-fail on a planted fault in sign-off's faults check.
+Full load is a captured block every block period (384 cycles at eight
+lanes). The sign-off level is flat, so sign-off's own timing is the flat
+timing. Two more mutant draws (seeds 11 and 12) killed 30 of 30 and 20 of
+20, and 30 of 30 and 19 of 20 (run record *Mutant draws with seeds 11 and
+12*). The long runs close a window of 2^16 blocks of full-scale content and
+carry the sequence number and every status counter through its wrap, checked
+against the model (``doc/verification.rst``, Long runs).
+
+The outline was fixed from the first eight-lane netlist. At 54% utilization,
+6,933 um2 of cells and 6,001 um2 of macros (8 x 361 and 2 x 1,556 um2) give
+a 3:2 core of 189.54 x 126.36 um (23,953 um2) inside a die of 191.70 x
+128.52 um (``doc/physical.rst``, Outline).
 
 What was not checked or rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,11 +410,15 @@ What was not checked or rests on estimates
   and the drop are estimates.
 - The static drop rests on an assumed bump array (``doc/physical.rst``, Grid
   and IR drop). The chip's own array needs a new run.
-- DRC runs on a draw of 52 of the die's 260 windows of 10 um. The release
-  run's draw and 63 further draws with other seeds checked 240 of the 260
-  windows together, with no marker beyond those of stock blocks (run record
-  *DRC draws over the die*). The 20 windows that no draw reached lie over
-  the SRAMs and at two east corners, where few signal wires run.
+- DRC runs on a draw of 52 of the die's 260 windows of 10 um, and its
+  report names none of them. The windows of each draw were read from the
+  window files that it writes (``make drc-draws``,
+  ``scripts/drc_windows.py``). The release run's draw and 63 further draws
+  with seeds 1 to 63 checked 240 of the 260 windows (92%) together, with no
+  marker beyond those of stock blocks (run record *DRC draws over the die*).
+  The 20 windows that no draw reached lie over the SRAMs and at two east
+  corners, where few signal wires run. At the rate of the last draws they
+  would take some 150 more.
 - The block carries no metal fill, and no density rule was run. Fill and an
   extraction after it are left to the chip.
 - Only scan shift is simulated. Capture, and test patterns, are not.
@@ -303,20 +438,28 @@ What was not checked or rests on estimates
 Departures from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The RTL was frozen at 44df42a, and a later RTL change needs a reason from a
+report, a review or a failing test. The last changes before the freeze are
+among the departures below. 1c0c34b gave CTRL writes a wait state, e7d7332
+and 422f8a6 split the square and the moment trees into two stages, and
+44df42a set ``LANES`` = 8.
+
 =============================================  =================================================================
 departure                                      reason
 =============================================  =================================================================
 ``LANES`` = 8, not 4                           trial synthesis: eight lanes come nearest 51,000 placed cells
                                                (run record *Trial synthesis at each lane count*)
-the moment trees and the 12x12 square take     placed timing missed by 37 ps on the tree and 3.7 ps on the
-two stages, not one                            square (run record *Pipelined moment trees and split squares*)
+the moment trees and the 12x12 square take     placed timing missed by 37.0 ps on the P_neg tree and 3.7 ps on
+two stages, not one                            the square (run record *Pipelined moment trees and split
+                                               squares*)
 SRAM clock pins stay on their own SLVT gates   hung on the register tree after it was built, the SRAMs were
 beside the macros                              clocked 100 ps after the flops and the latest sink reached
                                                368 ps (run record *SRAM clocks on the tree*)
 clock nets get double spacing, not double      the router cannot keep a double width on M6 and M7 of this kit
 width                                          (run record *First route to GDS*)
-CTRL writes take one wait state                ``hwdata`` to ``hreadyout`` missed hclk by 9 ps with the layout
-                                               derate
+CTRL writes take one wait state                in the synthesis path report ``hwdata`` to ``hreadyout`` missed
+                                               hclk by 9 ps with the layout derate, and the bench saw
+                                               ``hreadyout`` follow ``hwdata`` within a cycle
 gain and phase come from windows of            skew cannot be seen in the moments of independent content
 independent content, skew from windows of      (design review DR-15, ``doc/spec.rst``, Solver)
 diagonal training content
@@ -326,8 +469,13 @@ block every 512 cycles                         then comes only on a multiple of 
 =============================================  =================================================================
 
 Rebuilding
-~~~~~~~~~~
+----------
 
 ``make release`` on a clean clone rebuilds everything from committed files
 and needs the installed ``signoff`` command and the tools of
-``tools/README.rst``. ``RELEASE`` names the hand-off folder.
+``tools/README.rst``. ``RELEASE`` names the hand-off folder. For 1.2 it
+rebuilds the 1.0 layout and the 1.1 ECO and checks their DEFs
+against the released checksums (``runs/released_defs.sha256``), runs the
+metal-only stage, signs off the 1.2 layout under the release bars, runs the
+own scripts and long runs on the 1.2 copy, and writes
+``build/handoff/tse-1.2`` with its manifest.

@@ -240,8 +240,8 @@ the window's content bit tells the solver which content it was:
   phi. Skew leaves no trace in any moment of independent lanes, so the skew
   field is sent as zero.
 - Content 1, diagonal training (the Q lane carries the I lane's symbols). The
-  power of bin f is then 2 |I|^2 (1 + sin 2 pi f tau) and that of -f
-  2 |I|^2 (1 - sin 2 pi f tau) for a Q delay tau, so the mirrored power
+  power of bin f is then 2 \|I\|^2 (1 + sin 2 pi f tau) and that of -f
+  2 \|I\|^2 (1 - sin 2 pi f tau) for a Q delay tau, so the mirrored power
   imbalance gives the signed skew. Gain and phase errors both turn the diagonal
   by about epsilon + phi and cannot be told apart, so those fields are sent as
   zero.
@@ -380,3 +380,36 @@ Scan
 stitched after the first global placement, each within one clock domain, so no
 lockup latch is needed. No chain ends on the first stage of a synchronizer.
 In shift mode both clocks run at 200 MHz.
+
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade (level ``tse_1200``) is a second hard macro of release
+1.2 for a derivative that runs ``clk`` at 1.2 GHz. It has the ports,
+registers, behaviour and ID (0x75E0_0102) of 1.2. Only the clk period and
+the budgets that follow it change.
+
+===================================  ============  ============
+clock                                1.0 to 1.2    grade
+===================================  ============  ============
+``clk``, functional                  941 ps        833 ps
+``hclk``, functional                 2.5 ns        2.5 ns
+both clocks, scan shift              200 MHz       200 MHz
+===================================  ============  ============
+
+Each clk interface keeps its share of the period. The budgets count from
+the mean clock arrival at the flops, as at 941 ps.
+
+==================================================  ==========  ==========  ==========
+ports or paths                                      share of    1.0 to 1.2  grade
+                                                    clk period
+==================================================  ==========  ==========  ==========
+``tap_valid``, ``tap_sob``, ``tap_data``            40%         376 ps      333 ps
+``cor_ready``, ``cor_valid``, ``cor_data``          50%         470 ps      417 ps
+``rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``    40%         376.4 ps    333.2 ps
+AHB ports and ``hresetn``                                       1,100 ps    1,100 ps
+``scan_in[15]``, ``scan_out[15]``                               1,000 ps    1,000 ps
+held buses between the clocks                       100%        941 ps      833 ps
+==================================================  ==========  ==========  ==========
+
+A compute reset lasts at least four clk cycles, 3.3 ns in the grade.

@@ -214,3 +214,21 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 62.7% utilization
+   * - 29_grade_trial
+     - a7c5ae1
+     - 1.0 placement timed at 833 ps, threshold step; grade placement at 833 ps
+     - +24.6
+     - 0
+     - -
+     - -
+     - -
+     - 64% utilization
+   * - 30_grade_signoff
+     - 305b8d3
+     - grade at 833 ps, three runs to GDS, recorded sign-off of the third, PASS
+     - +28.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 66.4% utilization
