@@ -536,6 +536,39 @@ Not checked in release 1.2:
 - A copy's bench reads the vectors of the checkout's ``tests/cases``, not
   its own. No patch changes a vector file.
 
+1,200 MHz grade
+---------------
+
+The grade has the 1.2 RTL and bench, applied by ``make grade-source`` to a
+copy in ``build/grade/src``, whose design file gives clk 0.833 ns. Sign-off
+of ``tse_1200`` runs the twelve bench runs of 1.2 with the same plusargs,
+and adds ``+period_ns=0.833`` last, so every bench run, the coverage, the
+mutants and the gate-level runs on the grade's routed netlist are at
+833 ps. In the recorded run the bench passed 16 of 16 items, coverage was
+99.7% of lines and 98.7% of branches, mutants 30 of 30 and 19 of 20, and
+gate-level runs 24 of 24. At 833 ps hclk (2,500 ps) is three clk periods
+and 1 ps, so the bench's crossing and reset cases meet nearly one phase
+between the clocks. The 941 ps runs of ``tse_metal`` cover the other
+phases on the same RTL. No grade patch was made, so no bench run at both
+periods was needed on the grade's copy.
+
+``make grade-targets`` runs the own scripts on the grade's copy and
+layout at 833 ps: the scan flush, the reset check, the power ratios (the
+script takes ``--period-ps 833`` and fails unless the constraints give clk
+that period, and the power top runs the bench at it), the clock report and
+the floorplan check. Sign-off's six faults are planted on the grade's
+build and each fails its script there. The long runs stay at 941 ps,
+because they are zero-delay runs of the same RTL and the long bench sets
+its own clock (``make grade-long-runs``).
+
+The power-ratio script leaves out of its activity rule the outputs that
+connect to no net (the unused sum or carry of 58 FAx1 cells in the grade),
+as it leaves out spare outputs. A pin on a net without activity still
+fails it. The period check was seen to fail on the grade's power log read
+at 941 ps (``the constraints give clk a period of 833.000000 ps, not
+941``) and without the period line (``the power analysis gives no period
+for clk``).
+
 Long runs
 ---------
 

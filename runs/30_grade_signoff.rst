@@ -40,6 +40,11 @@ flow's reports). Sign-off failed three checks::
   cell's inputs.
 - The record had no row for the new level. The third run was recorded.
 
+The period check of the power-ratio script was seen to fail on the
+grade's power log read at 941 ps (``the constraints give clk a period of
+833.000000 ps, not 941``) and on a log without the period line (``the
+power analysis gives no period for clk``).
+
 Second run: bars set
 --------------------
 
