@@ -28,12 +28,17 @@ pin order and outline. The 1.0, 1.1 and 1.2 DEFs still rebuild to
 Routed layout of the grade (``make grade-layout-picture``, the signed-off
 layout of 305b8d3), drawn as the 1.0 picture. The macros stand as in 1.0.
 
-The recorded sign-off run gave ``SIGNOFF PASS tse_1200: 30 passed`` (run
-record *Closure and sign-off of the 1,200 MHz grade*). ``make release``
-releases the grade. Its run on a clean clone is recorded in the run record
-*Release of the 1,200 MHz grade*, and the hand-off folder is
-``build/handoff/tse_1200-1.2``, with LEF and Liberty views at 833 ps and a
-``func.sdc`` that sets ``TSE_CLK_PS`` to 833 ahead of the shared
+The grade is commit 3c6faf3. The recorded sign-off run gave ``SIGNOFF PASS
+tse_1200: 30 passed`` (run record *Closure and sign-off of the 1,200 MHz
+grade*). ``make release`` on a clean clone of 3c6faf3, with an empty build
+folder, found the 1.0, 1.1 and 1.2 DEFs equal to their released checksums,
+built the grade to the same DEF (sha256 efeb2c65...) and GDS (sha256
+983d0977...) as the recorded run, and gave ``SIGNOFF PASS tse_1200: 31
+passed`` under the release bars, with frozen, faults and record among them.
+The own scripts and long runs passed, and the hand-off folder
+``build/handoff/tse_1200-1.2`` was written in 48 minutes (run record
+*Release of the 1,200 MHz grade*). It holds LEF and Liberty views at 833 ps
+and a ``func.sdc`` that sets ``TSE_CLK_PS`` to 833 ahead of the shared
 constraints.
 
 =====================================  =====================  =====================

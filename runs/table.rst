@@ -232,3 +232,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 66.4% utilization
+   * - 31_release_grade
+     - 3c6faf3
+     - make release on a clean clone: 1.0, 1.1, 1.2 checksums, grade sign-off under the release bars, PASS
+     - +28.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 66.4% utilization

@@ -12,8 +12,10 @@ lanes per polarization (``LANES`` = 8). The die is 191.70 x 128.52 um (core
 189.54 x 126.36 um).
 
 The current release is 1.2 (commit 3286f98), a metal-only change on the 1.1
-layout. Every release, its figures and what it left unchecked are described
-in [doc/release.rst](doc/release.rst).
+layout. Its 1,200 MHz grade (level `tse_1200`, commit 3c6faf3) is the same
+function laid out again with clk at 833 ps in the same outline and with the
+same pins. Every release, its figures and what it left unchecked are
+described in [doc/release.rst](doc/release.rst).
 
 <img src="doc/tse_layout.png" alt="routed layout of the estimator with its ten SRAMs" width="360">
 
@@ -27,7 +29,7 @@ maps are in [doc/physical.rst](doc/physical.rst).
 
 | target | specification | release 1.2 at 941 ps | 1,200 MHz grade (tse_1200) at 833 ps |
 |---|---|---|---|
-| commit and run | | 3286f98, run records [Release 1.2](runs/27_release_1_2.rst) and [Clean sign-off of 1.0, 1.1 and 1.2](runs/28_clean_signoff_1_2.rst) | 305b8d3, run records [Trial of the grade at placement](runs/29_grade_trial.rst) and [Closure and sign-off of the grade](runs/30_grade_signoff.rst) |
+| commit and run | | 3286f98, run records [Release 1.2](runs/27_release_1_2.rst) and [Clean sign-off of 1.0, 1.1 and 1.2](runs/28_clean_signoff_1_2.rst) | 3c6faf3, run records [Closure and sign-off of the grade](runs/30_grade_signoff.rst) and [Release of the grade](runs/31_release_grade.rst) |
 | clk period | 941 ps, 833 ps for the grade | 941 ps | 833 ps |
 | setup slack at SS, func | 5% OCV, 28 ps uncertainty | +26.1 ps | +28.6 ps |
 | hold slack at FF, func and shift | 8 ps uncertainty | +5.1 ps | +5.7 ps |
@@ -46,21 +48,22 @@ maps are in [doc/physical.rst](doc/physical.rst).
 | throughput | at most 512 cycles a block | 384 cycles (bench `workload`) | 384 cycles (bench `workload`) |
 | coverage, lines and branches | 90% | 99.7%, 98.7% | 99.7%, 98.7% |
 | mutants killed, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_metal: 31 passed` | `SIGNOFF PASS tse_1200: 30 passed` (recorded run) |
+| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_metal: 31 passed` | `SIGNOFF PASS tse_1200: 31 passed` |
 
 The clock, gating, SLVT and power ratio figures come from the project's own
 scripts in the same run, and the rest from sign-off. Both 1.2 runs gave the
-same figures. The grade's figures come from its recorded sign-off run and
-`make grade-targets` on the same layout.
+same figures. The grade's figures come from its release run, which equal
+those of its recorded run, and from `make grade-targets` on the same layout.
 
 ## Open items
 
 The sign-off list of open items (`signoff/pending`) is empty. These
 weaknesses remain:
 
-- The 1,200 MHz grade (level tse_1200) is signed off in a recorded run
-  (305b8d3). Its release run on a clean clone is open until recorded in
-  [doc/release.rst](doc/release.rst). At 833 ps the two request
+- The 1,200 MHz grade (level tse_1200) is released from 3c6faf3 (`make
+  release` on a clean clone, `SIGNOFF PASS tse_1200: 31 passed` under the
+  release bars). `make signoff` of all four levels on that clone is
+  recorded in [doc/release.rst](doc/release.rst). At 833 ps the two request
   synchronizers into clk keep an estimated mean time between failures of
   about 200 years at the highest read rate (`doc/integration.rst`,
   1,200 MHz grade), against 1.2e5 years at 941 ps.
