@@ -1052,7 +1052,8 @@ sign-off counts grow with it, from 3 and 5 mW to 3.4 and 5.7 mW. The VDD
 drop of 10.1 mV (1.60%) therefore moves to about 11.4 mV (1.82%) of the
 12.6 mV allowed at 0.63 V, and the VSS drop to about 6.3 mV (estimates).
 The grade starts from the 1.0 grid and strengthens it only where the drop
-map asks for it. Its feed points come from its own routed grid
+map asks for it. It did not: the grade's drop is 1.80% on VDD and 1.01% on
+VSS with the 1.0 grid. Its feed points come from its own routed grid
 (``signoff/power_sources_1200.toml``, checked by ``make
 grade-power-sources``).
 
@@ -1086,7 +1087,7 @@ Results
 The grade closed on its third layout (run records *Trial of the 1,200 MHz
 grade at placement* and *Closure and sign-off of the 1,200 MHz grade*).
 Sizing in RVT closed every path class at placement, and the threshold step
-found no failing cone at any stage, so no logic cell left RVT except 61
+found no failing cone at any stage. The only LVT logic cells are 61
 buffers that repair took from the tree's LVT masters.
 
 =======================================  ==============  ==============
