@@ -795,7 +795,9 @@ and includes the clock port nets. The script passes when:
   and the idle window saw no block and no AHB transfer;
 - every pin of the layout has activity from the simulation.
 
-The target takes about 4.5 minutes, most of it in the power analysis.
+The target takes about 4.5 minutes, most of it in the power analysis
+(about 260 s on an idle machine). Each simulation and the analysis stop
+after 900 s, which fails the target.
 
 ========  ===========  ========  =============  ===============  ==============
 load      bench run    blocks    cells (mW)     SRAMs (mW)       share of full

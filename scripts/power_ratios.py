@@ -174,7 +174,9 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True)
-    parser.add_argument("--timeout", type=int, default=300)
+    # The power analysis alone takes about 260 s on an idle machine, so the
+    # watchdog leaves room for a loaded one.
+    parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--period-ps", type=int, default=CLK_PS, help="clk period of the build")
     options = parser.parse_args()
     CLK_PS = options.period_ps
