@@ -39,7 +39,12 @@ The own scripts and long runs passed, and the hand-off folder
 ``build/handoff/tse_1200-1.2`` was written in 48 minutes (run record
 *Release of the 1,200 MHz grade*). It holds LEF and Liberty views at 833 ps
 and a ``func.sdc`` that sets ``TSE_CLK_PS`` to 833 ahead of the shared
-constraints.
+constraints. ``make signoff`` on the same clone then gave the four
+verdicts, ``SIGNOFF PASS`` for ``tse`` (30 passed), ``tse_eco`` (31),
+``tse_metal`` (31) and ``tse_1200`` (31), with the own scripts and long runs
+passing at each level. It took two invocations, because the power-ratio
+script's 300 s watchdog tripped on 1.0 under load and was raised to 900 s
+(run record *Clean sign-off of 1.0, 1.1, 1.2 and the 1,200 MHz grade*).
 
 =====================================  =====================  =====================
 figure                                 release 1.2 (941 ps)   grade (833 ps)

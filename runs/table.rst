@@ -241,3 +241,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 66.4% utilization
+   * - 32_clean_signoff_grade
+     - 3c6faf3, aaec940
+     - make signoff on the release clone, 1.0, 1.1, 1.2 and grade sign-off, PASS
+     - +28.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 66.4% utilization

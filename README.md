@@ -62,8 +62,11 @@ weaknesses remain:
 
 - The 1,200 MHz grade (level tse_1200) is released from 3c6faf3 (`make
   release` on a clean clone, `SIGNOFF PASS tse_1200: 31 passed` under the
-  release bars). `make signoff` of all four levels on that clone is
-  recorded in [doc/release.rst](doc/release.rst). At 833 ps the two request
+  release bars). `make signoff` on that clone gave `SIGNOFF PASS` for
+  tse (30), tse_eco (31), tse_metal (31) and tse_1200 (31), in two
+  invocations after a power-ratio watchdog time-out
+  ([Clean sign-off of 1.0, 1.1, 1.2 and the grade](runs/32_clean_signoff_grade.rst)).
+  At 833 ps the two request
   synchronizers into clk keep an estimated mean time between failures of
   about 200 years at the highest read rate (`doc/integration.rst`,
   1,200 MHz grade), against 1.2e5 years at 941 ps.
