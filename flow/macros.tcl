@@ -38,8 +38,12 @@ set capture_width [expr {[[[dict get $macro x_pa] getMaster] getWidth] / double(
 # Positive capture macros, lane street, negative capture macros, merge and
 # crossing logic, tables, solver and link. The street holds the tap
 # register, pair reader, lanes, trees and accumulators.
+# A layout whose flow settings give the widths in um (TSE_STREET_WIDTH,
+# TSE_MERGE_WIDTH) uses them in place of these shares of the core.
 set street_width [expr {0.37 * $core_width}]
 set merge_width [expr {0.14 * $core_width}]
+if {[info exists ::env(TSE_STREET_WIDTH)]} { set street_width $::env(TSE_STREET_WIDTH) }
+if {[info exists ::env(TSE_MERGE_WIDTH)]} { set merge_width $::env(TSE_MERGE_WIDTH) }
 set positive_x $core_left
 set negative_x [expr {$positive_x + $capture_width + $street_width}]
 set table_x [expr {$negative_x + $capture_width + $merge_width}]
@@ -134,6 +138,18 @@ foreach inst [dict values $macro] {
     if {$above - $top > 1e-3 && $above - $top < $channel} {
         create_blockage -region [list $left $top $right $above] -soft
     }
+}
+
+# STREET DENSITY
+# A layout whose flow settings give TSE_STREET_MAX_DENSITY (in percent) holds
+# the lane street to it in global placement by a partial blockage between
+# the capture columns, while the placement density of the flow settings,
+# which the other columns reach, is higher.
+if {[info exists ::env(TSE_STREET_MAX_DENSITY)]} {
+    set street_left [[[dict get $macro x_pa] getBBox] xMax]
+    set street_right [[[dict get $macro x_na] getBBox] xMin]
+    create_blockage -region [list [expr {$street_left / double($dbu)}] $core_bottom [expr {$street_right / double($dbu)}] $core_top] \
+        -max_density $::env(TSE_STREET_MAX_DENSITY)
 }
 
 # LEGALITY
