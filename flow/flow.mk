@@ -193,7 +193,7 @@ clock-report-cts: $(RESULTS)/4_cts.odb
 
 # CHECKS
 floorplan-check: $(RESULTS)/3_place.odb
-	TSE_DEF=$(PLACED_DEF) TSE_CONFIG=$(TSE_ROOT)/flow/config.mk \
+	TSE_ROOT=$(TSE_ROOT) TSE_DEF=$(PLACED_DEF) TSE_CONFIG=$(FLOW_CONFIG) \
 	  openroad -exit -no_splash $(TSE_ROOT)/scripts/check_floorplan.tcl
 
 equivalence: $(FLOW_BUILD)/equivalence.pass

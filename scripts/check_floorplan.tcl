@@ -17,12 +17,22 @@ proc check {ok text} {
     }
 }
 
-set settings {}
-set config [open $::env(TSE_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} { dict set settings $name [string trim $value] }
+# Flow settings, with those of an included file read first so that the
+# including file overrides them.
+proc read_settings {path} {
+    set settings {}
+    set config [open $path]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^include\s+\$\(TSE_ROOT\)/(\S+)$} $line -> included]} {
+            set settings [dict merge $settings [read_settings [file join $::env(TSE_ROOT) $included]]]
+        } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
+    }
+    close $config
+    return $settings
 }
-close $config
+set settings [read_settings $::env(TSE_CONFIG)]
 
 # OUTLINE AND UTILIZATION
 set die [$block getDieArea]
@@ -50,7 +60,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-check [expr {$utilization >= 54.0 && $utilization <= 70.0}] [format "placed utilization %.1f%% lies between the starting 54%% and 70%%" $utilization]
+# The range runs from the starting utilization of the outline's derivation
+# to the highest placed utilization that the derivation allows.
+lassign [expr {[dict exists $settings TSE_UTILIZATION_RANGE] ? [dict get $settings TSE_UTILIZATION_RANGE] : {54 70}}] lowest highest
+check [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "placed utilization %.1f%% (cells and macros over the core) lies between the starting %g%% and %g%%" $utilization $lowest $highest]
 
 # MACROS
 set west {}
@@ -121,6 +135,54 @@ foreach inst [$block getInsts] {
 set street_area [expr {double($street_right - $street_left) * [$core dy]}]
 set street_density [expr {100 * $street_cells / $street_area}]
 check [expr {$street_density < 60.0}] [format "lane street density %.1f%% is under 60%%" $street_density]
+
+# COLUMN DENSITIES ON PLACEABLE ROWS
+# Columns run between the macro columns' edges, from west to east. A cell
+# counts in the column that holds its centre, and a column's placeable area
+# is that of the rows in it, which stop at every macro's halo. The capture
+# columns' rows are the gaps between their X and Y macros, and the tables'
+# column's rows are the gap between the tables.
+set edges [list [$core xMin] [$core xMax]]
+foreach inst $macros {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+set edges [lsort -integer -unique $edges]
+set column_names {"positive capture gap" "lane street" "negative capture gap" "merge and control" "between the tables" "east"}
+if {[llength $edges] != [llength $column_names] + 1} {
+    check 0 "the macros form [llength $column_names] columns (edges at [lmap edge $edges { format %.2f [expr {$edge / $dbu}] }])"
+} else {
+    set rows_area [lrepeat [llength $column_names] 0.0]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set i 0} {$i < [llength $column_names]} {incr i} {
+            set width [expr {min([$box xMax], [lindex $edges $i+1]) - max([$box xMin], [lindex $edges $i])}]
+            if {$width > 0} { lset rows_area $i [expr {[lindex $rows_area $i] + double($width) * [$box dy]}] }
+        }
+    }
+    set column_cells [lrepeat [llength $column_names] 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} continue
+        set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        for {set i 0} {$i < [llength $column_names]} {incr i} {
+            if {$centre >= [lindex $edges $i] && $centre < [lindex $edges $i+1]} {
+                lset column_cells $i [expr {[lindex $column_cells $i] + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+    }
+    puts "COLUMNS  column                 x from    to  cells um2  rows um2  density"
+    for {set i 0} {$i < [llength $column_names]} {incr i} {
+        set rows [expr {[lindex $rows_area $i] / $dbu / $dbu}]
+        set cells [expr {[lindex $column_cells $i] / $dbu / $dbu}]
+        set density [expr {$rows > 0 ? 100 * $cells / $rows : 0}]
+        dict set column_density [lindex $column_names $i] $density
+        puts [format "COLUMNS  %-21s %7.2f %7.2f %10.0f %9.0f %7.1f%%" [lindex $column_names $i] \
+            [expr {[lindex $edges $i] / $dbu}] [expr {[lindex $edges $i+1] / $dbu}] $cells $rows $density]
+    }
+    check [expr {[dict get $column_density "lane street"] < 60.0}] \
+        [format "lane street density on its placeable rows %.1f%% is under 60%%" [dict get $column_density "lane street"]]
+}
 
 # PIN SIDES
 proc side {term} {

@@ -8,6 +8,7 @@ TARGET_DEF     ?= $(RESULTS)/$(TARGET_STAGE).def
 TARGET_SPEF    ?=
 TARGET_SDC     ?= $(FUNC_SDC)
 TARGET_PLACED  ?= $(PLACED_DEF)
+TARGET_CONFIG  ?= $(TSE_ROOT)/flow/config.mk
 
 .PHONY: targets scan-flush reset-check power-ratios clock-check floorplan-check-placed
 
@@ -38,5 +39,5 @@ clock-check:
 
 # FLOORPLAN OF THE PLACED DESIGN
 floorplan-check-placed:
-	TSE_DEF=$(TARGET_PLACED) TSE_CONFIG=$(TSE_ROOT)/flow/config.mk \
+	TSE_ROOT=$(TSE_ROOT) TSE_DEF=$(TARGET_PLACED) TSE_CONFIG=$(TARGET_CONFIG) \
 	  openroad -exit -no_splash $(TSE_ROOT)/scripts/check_floorplan.tcl
