@@ -59,9 +59,37 @@ proc region_figures {file regions} {
 }
 
 set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
 set regions [list \
-    "lane street" [list [list $street_left 0 $street_right [expr {[$die yMax] / double($dbu)}]]] \
+    "lane street" [list [list $street_left 0 $street_right $die_top]] \
     "over the negative macros" $negative_boxes]
+
+# The gaps between the X and Y macros of each capture column and between
+# the tables, the merge and control column between the negative macros and
+# the tables, and the east column beyond the tables.
+proc column_gap {boxes} {
+    set middle [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] + [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]) / 2}]
+    set low [tcl::mathfunc::max {*}[lmap box $boxes { expr {[lindex $box 3] < $middle ? [lindex $box 3] : [continue]} }]]
+    set high [tcl::mathfunc::min {*}[lmap box $boxes { expr {[lindex $box 1] > $middle ? [lindex $box 1] : [continue]} }]]
+    return [list [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] $low [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] $high]]
+}
+set positive_boxes {}
+set table_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] { expr {$value / double($dbu)} }]
+    if {[$inst getOrient] eq "MY"} { lappend positive_boxes $box }
+    if {![string match *capture_sram* [$inst getName]]} { lappend table_boxes $box }
+}
+set negative_right [tcl::mathfunc::max {*}[lmap box $negative_boxes { lindex $box 2 }]]
+set table_left [tcl::mathfunc::min {*}[lmap box $table_boxes { lindex $box 0 }]]
+set table_right [tcl::mathfunc::max {*}[lmap box $table_boxes { lindex $box 2 }]]
+lappend regions \
+    "positive capture gap" [column_gap $positive_boxes] \
+    "negative capture gap" [column_gap $negative_boxes] \
+    "merge and control" [list [list $negative_right 0 $table_left $die_top]] \
+    "between the tables" [column_gap $table_boxes] \
+    "east" [list [list $table_right 0 [expr {[$die xMax] / double($dbu)}] $die_top]]
 
 # MAPS AND FIGURES
 # The viewer saves the pictures and the maps from inside its own event loop.
@@ -73,14 +101,16 @@ set view {
     gui::fit
     save_image -width 640 $::env(TSE_MAPS)_all.png
     gui::dump_heatmap Routing $::env(TSE_MAPS)_all.csv
-    gui::set_heatmap Routing Layer M6
-    gui::set_heatmap Routing rebuild
-    save_image -width 640 $::env(TSE_MAPS)_M6.png
-    gui::dump_heatmap Routing $::env(TSE_MAPS)_M6.csv
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        gui::set_heatmap Routing Layer $layer
+        gui::set_heatmap Routing rebuild
+        save_image -width 640 $::env(TSE_MAPS)_$layer.png
+        gui::dump_heatmap Routing $::env(TSE_MAPS)_$layer.csv
+    }
 }
 gui::show $view false
 
-foreach layers {all M6} {
+foreach layers {all M2 M3 M4 M5 M6 M7} {
     puts "Routing congestion on $layers:"
     region_figures $::env(TSE_MAPS)_$layers.csv $regions
 }

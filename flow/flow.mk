@@ -176,6 +176,7 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(TSE_ROOT)/scripts/layout_pictur
 congestion: $(RESULTS)/5_1_grt.odb
 	TSE_DEF=$(RESULTS)/5_1_grt.def TSE_MAPS=$(REPORTS)/5_1_grt_congestion QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(FLOW_THREADS) -exit -no_splash $(TSE_ROOT)/flow/congestion.tcl > $(LOGS)/congestion.log 2>&1
+	grep -A10 'Final congestion report' $(LOGS)/congestion.log | tail -n 10
 	sed -n '/^Routing congestion/,$$p' $(LOGS)/congestion.log
 
 # CLOCK FIGURES
@@ -207,4 +208,4 @@ $(FLOW_BUILD)/equivalence.pass: $(RESULTS)/3_place.odb $(NETLIST)
 integration-figures: $(RESULTS)/6_final.def
 	TSE_DEF=$< TSE_SPEF=$(RESULTS)/6_final.spef TSE_SDC=$(FUNC_SDC) \
 	  openroad -exit -no_splash $(TSE_ROOT)/scripts/integration_figures.tcl > $(REPORTS)/integration_figures.rpt 2>&1
-	grep -E '^(SYNC|SE pins)|slack' $(REPORTS)/integration_figures.rpt
+	grep -E '^(SYNC|SE pins|MTBF)|slack' $(REPORTS)/integration_figures.rpt

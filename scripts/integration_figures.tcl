@@ -20,11 +20,41 @@ read_spef $::env(TSE_SPEF)
 
 # SYNCHRONIZER RESOLUTION TIME
 # The setup slack from the first to the second stage of each synchronizer.
-foreach sync {u_hrst_sync u_crst_sync u_cfg_cdc.u_req_sync u_cfg_cdc.u_ack_sync u_read_cdc.u_req_sync u_read_cdc.u_ack_sync} {
+# The mean time between failures is the estimate of the integration notes,
+# MTBF = exp(t_r / tau) / (T0 x f_c x f_d), with tau = 17.5 ps and
+# T0 = 50 ps, f_c the receiving clock from the constraints, and f_d the
+# highest rate of data edges that the protocol allows: a handshake level
+# toggles twice a round trip of four hclk and four clk periods, and a reset
+# level twice a reset, at 1,000 resets a second.
+set tau 17.5
+set window 50.0
+set clk_ps [get_property [get_clocks clk] period]
+set hclk_ps [get_property [get_clocks hclk] period]
+set handshake_hz [expr {2 / ((4 * $hclk_ps + 4 * $clk_ps) * 1e-12)}]
+set reset_hz 2000.0
+puts [format "MTBF assumptions: tau %.1f ps, T0 %.1f ps, clk %.1f ps, hclk %.1f ps, handshake edges %.1f MHz, reset edges %.0f Hz" \
+    $tau $window $clk_ps $hclk_ps [expr {$handshake_hz / 1e6}] $reset_hz]
+set requests_rate 0.0
+foreach {sync into rate} [list u_hrst_sync clk $reset_hz u_crst_sync hclk $reset_hz \
+                              u_cfg_cdc.u_req_sync clk $handshake_hz u_cfg_cdc.u_ack_sync hclk $handshake_hz \
+                              u_read_cdc.u_req_sync clk $handshake_hz u_read_cdc.u_ack_sync hclk $handshake_hz] {
     puts "SYNC $sync"
-    report_checks -path_delay max -through [get_pins "$sync.stage1_q\$_DFF_P_/QN"] \
-        -to [get_pins "$sync.stage2_q\$_DFF_P_/D"] -format full_clock_expanded -digits 1
+    set from [get_pins "$sync.stage1_q\$_DFF_P_/QN"]
+    set to [get_pins "$sync.stage2_q\$_DFF_P_/D"]
+    report_checks -path_delay max -through $from -to $to -format full_clock_expanded -digits 1
+    set paths [find_timing_paths -path_delay max -through $from -to $to]
+    if {[llength $paths] != 1} {
+        puts "no path was timed through $sync"
+        exit 1
+    }
+    set resolution [get_property [lindex $paths 0] slack]
+    set period [expr {$into eq "clk" ? $clk_ps : $hclk_ps}]
+    set failures_per_s [expr {$window * 1e-12 * (1e12 / $period) * $rate / exp($resolution / $tau)}]
+    if {[string match *req_sync $sync]} { set requests_rate [expr {$requests_rate + $failures_per_s}] }
+    puts [format "MTBF %-22s into %-4s f_c %6.1f MHz f_d %9.3g Hz t_r %7.1f ps %9.2g years" \
+        $sync $into [expr {1e6 / $period}] $rate $resolution [expr {1 / $failures_per_s / 3.156e7}]]
 }
+puts [format "MTBF both requests into clk together %.2g years" [expr {1 / $requests_rate / 3.156e7}]]
 
 # SCAN ENABLE TREE
 # The func constraints hold scan_en by case analysis, which is lifted here
