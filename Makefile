@@ -4,16 +4,17 @@ include scripts/long.mk
 include scripts/eco.mk
 include scripts/metal.mk
 include scripts/grade.mk
+include scripts/compact.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
 LANES_BUILD  := $(TSE_ROOT)/build/lanes
 
-.PHONY: test model-test bench lanes-test early signoff handoff release release-1.2 grade-handoff drc-draws
+.PHONY: test model-test bench lanes-test early signoff handoff release release-grade release-1.2 grade-handoff drc-draws
 
 # CI: the model, the bench with its coverage and mutants in sign-off, the
 # other lane counts, and the flow through placement with its checks.
-test: model-test bench lanes-test place floorplan-check equivalence early grade-early
+test: model-test bench lanes-test place floorplan-check equivalence early grade-early compact-early
 
 model-test:
 	$(PYTHON) -m pytest tests/model -q
@@ -37,8 +38,9 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Sign-off of every level in turn: the released 1.0 layout, the 1.1 ECO on
-# it, the 1.2 metal-only change on that and the 1,200 MHz grade of 1.2,
-# each with its own scripts and long runs on its own copy.
+# it, the 1.2 metal-only change on that, the 1,200 MHz grade of 1.2 and the
+# compact derivative of 1.2, each with its own scripts and long runs on its
+# own copy.
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
@@ -57,6 +59,11 @@ signoff: final views
 	$(MAKE) grade-timing
 	$(MAKE) grade-targets
 	$(MAKE) grade-long-runs
+	$(MAKE) compact compact-source compact-power-sources
+	signoff run signoff/tse_compact.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_compact
+	$(MAKE) compact-timing
+	$(MAKE) compact-targets
+	$(MAKE) compact-long-runs
 
 # FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
 # one seed a run, and the windows that the draws checked together
@@ -87,17 +94,33 @@ handoff: final views
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
 	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_VIEWS)
 
-# RELEASE OF THE 1,200 MHz GRADE: the 1.0 layout, the 1.1 ECO and the 1.2
-# metal-only change rebuilt to their released DEFs, then the grade's layout,
-# its sign-off under the release bars, its own scripts and long runs, and
-# its hand-off folder with views at 833 ps
+# RELEASE OF THE COMPACT DERIVATIVE: the 1.0 layout, the 1.1 ECO, the 1.2
+# metal-only change and the 1,200 MHz grade rebuilt to their released DEFs,
+# then the derivative's layout, its sign-off under the release bars, its own
+# scripts and long runs, and its hand-off folder
 RELEASE ?= 1.2
 
 release: final
 	$(MAKE) eco
 	$(MAKE) metal
+	$(MAKE) grade
 	sha256sum -c runs/released_defs.sha256
+	$(MAKE) compact compact-source compact-power-sources
+	signoff run signoff/tse_compact.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_compact
+	$(MAKE) compact-timing
+	$(MAKE) compact-targets
+	$(MAKE) compact-long-runs
+	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release_compact/report.json HANDOFF_RESULTS=$(COMPACT_RESULTS) \
+	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse_compact-$(RELEASE)
+
+# RELEASE OF THE 1,200 MHz GRADE as it was made: the released DEFs of 1.0 to
+# 1.2, the grade's layout and sign-off under the release bars, and its
+# hand-off folder with views at 833 ps
+release-grade: final
+	$(MAKE) eco
+	$(MAKE) metal
 	$(MAKE) grade grade-source grade-power-sources
+	sha256sum -c runs/released_defs.sha256
 	signoff run signoff/tse_1200.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_1200
 	$(MAKE) grade-timing
 	$(MAKE) grade-targets

@@ -27,6 +27,20 @@ tse_1200,setup_slack_ns,0.028627
 tse_1200,synth_cells,55376
 tse_1200,timed_endpoints,49023
 tse_1200,wire_length_um,415454
+tse_compact,bench_block_cycles,384
+tse_compact,cell_area_um2,9469
+tse_compact,core_area_um2,21521.19
+tse_compact,die_area_um2,22172.86
+tse_compact,excepted_endpoints,112
+tse_compact,exceptions,7
+tse_compact,hold_slack_ns,0.003821
+tse_compact,max_delays_ns,0.941
+tse_compact,period_ns,0.941
+tse_compact,power_mw,62.42
+tse_compact,setup_slack_ns,0.023882
+tse_compact,synth_cells,52800
+tse_compact,timed_endpoints,49023
+tse_compact,wire_length_um,383196.9
 tse_eco,bench_block_cycles,384
 tse_eco,cell_area_um2,8920.54
 tse_eco,core_area_um2,23950.3

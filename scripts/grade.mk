@@ -63,20 +63,22 @@ grade-trial: $(RESULTS)/3_place.odb
 
 # TIMING OF THE GRADE
 # Both modes, each in a session of its own, with the three endpoints that
-# read cor_ready named
-define grade_timing
-	TSE_ROOT=$(TSE_ROOT) TSE_CLK_PS=$(GRADE_CLK_PS) $(PNR_FLOW_VARS) TSE_TIMING_ODB=$(GRADE_RESULTS)/6_final.odb \
-	  TSE_TIMING_SPEF=$(GRADE_RESULTS)/6_final.spef TSE_TIMING_SDC=$(2) TSE_TIMING_MODE=$(1) \
-	  TSE_TIMING_REPORT=$(GRADE_REPORTS)/timing_grade_$(1).rpt \
-	  $(PNR_RUN) $(TSE_ROOT)/flow/grade_timing.tcl > $(GRADE_LOGS)/timing_grade_$(1).log 2>&1 || \
-	  { tail -20 $(GRADE_LOGS)/timing_grade_$(1).log; false; }
-	head -4 $(GRADE_REPORTS)/timing_grade_$(1).rpt
-	grep -E '^(load select|fourth beat|status enable) ' $(GRADE_REPORTS)/timing_grade_$(1).rpt || [ $(1) = shift ]
+# read cor_ready named. The arguments are the mode, its constraints, the
+# build folder, the clk period in ps and the report's name.
+define layout_timing
+	@mkdir -p $(3)/logs
+	TSE_ROOT=$(TSE_ROOT) TSE_CLK_PS=$(4) $(PNR_FLOW_VARS) TSE_TIMING_ODB=$(3)/results/6_final.odb \
+	  TSE_TIMING_SPEF=$(3)/results/6_final.spef TSE_TIMING_SDC=$(2) TSE_TIMING_MODE=$(1) \
+	  TSE_TIMING_REPORT=$(3)/reports/timing_$(5)_$(1).rpt \
+	  $(PNR_RUN) $(TSE_ROOT)/flow/grade_timing.tcl > $(3)/logs/timing_$(5)_$(1).log 2>&1 || \
+	  { tail -20 $(3)/logs/timing_$(5)_$(1).log; false; }
+	head -4 $(3)/reports/timing_$(5)_$(1).rpt
+	grep -E '^(load select|fourth beat|status enable) ' $(3)/reports/timing_$(5)_$(1).rpt || [ $(1) = shift ]
 endef
 
 grade-timing:
-	$(call grade_timing,func,$(FUNC_SDC))
-	$(call grade_timing,shift,$(SHIFT_SDC))
+	$(call layout_timing,func,$(FUNC_SDC),$(GRADE_BUILD),$(GRADE_CLK_PS),grade)
+	$(call layout_timing,shift,$(SHIFT_SDC),$(GRADE_BUILD),$(GRADE_CLK_PS),grade)
 
 # POWER FEED POINTS OF THE GRADE
 # Generated from the grade's routed grid; release checks that the committed
