@@ -250,3 +250,21 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 66.4% utilization
+   * - 33_compact_trial
+     - 3d2698f
+     - derivative at 22,172.9 um2: three placements by column density, global route and congestion by layer
+     - +39.2
+     - 0
+     - +7.0 (global route)
+     - 77, all with free tracks
+     - -
+     - 69.7% (floorplan check)
+   * - 34_compact_signoff
+     - 3d2698f
+     - derivative to GDS on its first full layout, sign-off 30 of 31 (record), rows recorded
+     - +23.9
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 72.3% (sign-off)
