@@ -1106,6 +1106,264 @@ clk latest sink and skew                 as 1.0          250.5, 60.5 ps
 The drop, the power and the SRAM paths rest on the typical-only SRAM views
 and are estimates. The SLVT share is 0.3%, the clock gates alone.
 
+Compact derivative
+------------------
+
+The compact derivative is a third hard macro of the release 1.2 function,
+for a second DSP package whose slot for the estimator is smaller. It runs
+``clk`` at 941 ps like 1.2 and keeps every target of ``tse``, in an outline
+of at most 90% of the 1.0 die (22,173 um2), with the same ports on the same
+edges in the same order. Its RTL is the 1.2 copy (the 1.0 RTL with the 1.1
+and 1.2 patches), so ID reads 0x75E0_0102. The sign-off level is
+``tse_compact`` (``signoff/tse_compact.toml``), the build folder
+``build/compact`` and the hand-off folder ``build/handoff/tse_compact-1.2``.
+
+- ``flow/config_compact.mk`` includes ``flow/config.mk`` and overrides the
+  outline, the column widths, the placement density with the street's
+  bound, the grade's placement hooks and threshold step, and the floorplan
+  check's utilization range. The constraints are those of 1.0 at their
+  default period.
+- Synthesis maps logic in RVT, and the threshold step moves only failing
+  cones to LVT and then SLVT, as in the grade (Thresholds and idle power
+  above).
+- ``make compact`` runs the flow in ``build/compact`` on the 1.2 copy
+  (``scripts/compact.mk``). The 1.0, 1.1, 1.2 and grade DEFs stay equal to
+  ``runs/released_defs.sha256``, which ``make release`` checks.
+
+Outline
+~~~~~~~
+
+A site is 0.054 um wide and a row 0.27 um high, so a die of m sites by n
+rows is exactly 3:2 when m = 7.5 n, and it stays under the cap when
+0.01458 m n <= 22,173 um2.
+
+==========  ==========  ===================  ============  =======
+rows n      sites m     die (um)             area (um2)    ratio
+==========  ==========  ===================  ============  =======
+450         3,375       182.250 x 121.500    22,143.4      1.500
+451         3,372       182.088 x 121.770    22,172.9      1.495
+452         3,364       181.656 x 122.040    22,169.3      1.489
+==========  ==========  ===================  ============  =======
+
+451 rows is the most at which the largest whole number of sites under the
+cap stays within 0.5% of 3:2. It gives the core one row more than the
+exact 3:2 of 450 rows, for 0.3% off the ratio, and uses the cap to within
+0.2 um2. The die is therefore 182.088 x 121.770 um (22,172.9 um2, 90.0% of
+the 1.0 die). The core is the die less four rows (1.08 um) all round:
+179.928 x 119.610 um, 3,332 sites by 443 rows, 21,521.2 um2.
+
+The core is 9.612 um narrower and 6.75 um lower than that of 1.0. The
+height comes out of the gaps in the middle of the macro columns. A capture
+column holds four 21.6 um macros with a row between each stacked pair, so
+its gap is 119.61 - 86.4 - 0.54 = 32.67 um, against 39.42 um in 1.0. The
+two tables are 46.8 um high, so their gap is 119.61 - 93.6 = 26.01 um,
+against 32.76 um. On the layout, where the macro placer steps a macro by a
+row to put its pins on tracks, the gaps are 32.40 um (y = 44.592 to
+76.992 um) and 25.82 um (y = 47.904 to 73.728 um).
+
+Utilization
+~~~~~~~~~~~
+
+Two definitions are used, here and in the README:
+
+- *Netlist utilization* is the synthesized cell area plus the macro area
+  over the core, as ``flow/outline.tcl`` measures it.
+- *Placed utilization* is measured two ways. The floorplan check counts
+  standard cells without taps and end caps, plus the macros, over the core,
+  on the placed DEF, before the clock tree and hold repair. Sign-off's
+  ``utilisation_pct`` is the flow's final design area over the core: every
+  placed cell except fill, taps included, plus the macros, on the routed
+  layout.
+
+The first netlist of the derivative (the 1.2 copy in RVT at 941 ps) has
+52,800 cells of 7,934.6 um2. With 6,001.4 um2 of macros its netlist
+utilization is 13,936.0 / 21,521.2 = 64.8%. The plan took about 60% from
+the 1.0 netlist at RTL freeze (12,934 um2). The RVT netlist is 7% larger
+than today's 1.0 netlist (7,429.1 um2 of cells), because RVT cells must be
+sized up to reach 941 ps.
+
+In 1.0, scan flops, taps and repair grew the cell area by 14% from the
+netlist to placement (60.5% placed utilization by the floorplan check, on
+the 1.0 core). The same growth takes the derivative to about 7,935 x 1.14 +
+6,001 = 15,050 um2, or 69.9% by the floorplan check, and the tree and hold
+repair to about 72% by sign-off's figure. Both are estimates. The check's
+range is 64.8% to 75% (``TSE_UTILIZATION_RANGE``).
+
+Columns
+~~~~~~~
+
+The columns of 1.0 stay in the same order, from west to east: positive
+capture macros flush west (MY), the lane street, the negative capture
+macros (R0), the merge and control column, the tables (R0, X north, Y
+south), and the east column. The macros' widths (2 x 16.72 um of capture
+macros and 33.25 um of tables) leave the three cell columns 113.238 um,
+where they had 122.85 um in 1.0.
+
+The solver's placement is that of 1.0. The solver, the result buffer and
+the link sit in the east column beside the link pins, and the table reads
+and merge writes meet between the tables and along their pin edge. Each
+column is sized from the cells that it held at the first trial's global
+placement, with the street at the plan's 66.0 um and the merge column at
+23.6 um (run record *Trial of the compact derivative at placement*):
+
+=====================  ===========  ===========  ===========  ===========  ===========
+first trial            street       merge        east         tables' gap  capture gaps
+=====================  ===========  ===========  ===========  ===========  ===========
+width (um)             66.0         23.6         23.6         25.8 high    32.4 high
+rows (um2)             7,490        2,413        2,617        709          465 each
+cells (um2)            4,721        1,489        1,666        464          300, 303
+density on rows        63.0%        61.7%        63.7%        65.5%        64.4%, 65.3%
+=====================  ===========  ===========  ===========  ===========  ===========
+
+- **Lane street (CD-1).** The street keeps 1.0's rule of at most 60% on
+  its placeable rows, and we size it for 58% so that repair has room. Its
+  4,721 um2 need 4,721 / 0.58 = 8,140 um2 of rows. Each um of width adds
+  119.6 um2 of rows, so the street must grow by (8,140 - 7,490) / 119.6 =
+  5.4 um, to about 71.4 um. It is 71.0 um (8,091 um2 of rows).
+- **Merge and control, east (CD-3).** They share the other 113.238 - 71.0
+  = 42.238 um. The halos of the negative macros and the tables take
+  3.45 um of the merge column's rows, and those of the tables 1.79 um of
+  the east column's. Equal density for their 1,489 and 1,666 um2 is
+  3,155 / ((42.238 - 5.24) x 119.61) = 71.3%. The merge column is then
+  3.45 + 1,489 / (0.713 x 119.61) = 20.9 um wide (26.5 in 1.0), and the
+  east column 21.3 um (26.2 in 1.0).
+- **Capture gaps and the tables' gap.** Their width is the macros'. Their
+  rows (465 um2 in each capture column and 709 um2 between the tables)
+  take what the placer puts there, about 72% in the trial.
+
+The cells outside the street then use about 71% of their rows, as the plan
+foresaw (72%).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placer spreads cells to one target density. With the street
+widened and the target at 0.72, the street drew in more cells and reached
+64.8%, since every column then fills to about the same density. The
+derivative therefore holds the street with a partial blockage over it in
+global placement (``TSE_STREET_MAX_DENSITY``). The placer counts the
+blockage's blocked share against its target, so the street's bound is the
+blockage's share times the target: 80% of 0.73, or 58.4%, while the other
+columns may reach 73%. The detailed placer counts a partial blockage as a
+full one and stopped with DPL-0038 on the first try, so the placement hook
+(``flow/compact_global_place.tcl``) removes the blockage after global
+placement, before any cell is legalized.
+
+Halos (2.16 um), pin-edge strips (3 um, soft) and the soft blockage on
+gaps under 10 um keep the rules of 1.0. None was narrowed, because the
+trial gave no reason to.
+
+Pins
+~~~~
+
+The pins keep their edges, layers and order. Their positions follow from
+the new die by the same rules as in 1.0 (``flow/pins.tcl``):
+
+======  =====  =====  ======================  =========  ===========
+edge    pins   layer  span (um)               pitch      1.2 pitch
+======  =====  =====  ======================  =========  ===========
+west    258    M6     y = 2.000 to 119.760    0.458 um   0.485 um
+east    66     M6     y = 44.880 to 76.880    0.492 um   0.492 um
+south   124    M5     x = 61.788 to 112.236   0.384 um   0.384 um
+======  =====  =====  ======================  =========  ===========
+
+- West: ``tap_data[0]`` is northmost (y = 119.760). Bits 0 to 127 run down
+  to y = 61.584 um, beside the X macros (y = 76.992 to 120.432 um), then
+  ``tap_valid`` (61.136) and ``tap_sob`` (60.688), and bits 128 to 255 run
+  from 60.176 down to 2.000 um, beside the Y macros (y = 1.104 to
+  44.592 um).
+- East: the link is centred on mid-height (60.885 um), 32 um long, as in
+  1.0.
+- South: the AHB group with both clocks and resets is centred on the die's
+  middle (91.044 um), ``clk`` at x = 90.684 um and ``hclk`` at 91.068 um,
+  with the scan inputs west of it and the scan outputs east, 2 um apart.
+  The south span (the scan groups included) lies within 61.79 to 112.24 um,
+  inside the middle third (60.70 to 121.39 um).
+
+Power grid and drop (CD-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of 1.0 (Power grid above),
+with M8 and M9 over the new die. The assumed bump array keeps its rule:
+40 um pitch, 16 um pads, the VDD column 10 um west and the VSS column 10 um
+east of the die's centre, and only pads wholly on the die.
+
+======  ====================================  ==========================
+rail    bump column centres, x (um)           bump row centres, y (um)
+======  ====================================  ==========================
+VDD     41.04, 81.04, 121.04, 161.04          20.885, 60.885, 100.885
+VSS     21.04, 61.04, 101.04, 141.04          20.885, 60.885, 100.885
+======  ====================================  ==========================
+
+Each rail keeps twelve pads, as in 1.0. The same power in 90% of the area
+raises the current density by 11%, so 1.0's 1.60% on VDD becomes about
+1.78% before the nearer pads are counted (estimate). But the westmost VDD
+column stands 41.04 um from the west edge, 4.81 um nearer than in 1.0, and
+both rails have their worst point at the west capture macros. The M8 and
+M9 straps were to be strengthened only where the drop map shows need. It
+showed none: the derivative's drop is 1.45% on VDD (9.11 mV, at X pa) and
+0.74% on VSS (4.67 mV, at Y pa), with the 1.0 grid. Its feed points come
+from its own routed grid (``signoff/power_sources_compact.toml``, 744 VDD
+and 732 VSS points, checked by ``make compact-power-sources``).
+
+Clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the structure of 1.0, with the SRAM clock gates beside
+their macros. The die is 9.6 um narrower and 6.75 um lower, so the trunk
+is shorter and we expected insertion under 1.0's 245.4 ps (latest sink at
+SS with the late derate). It came out at 255.2 ps, 9.8 ps later, with the
+mean sink at 240.9 ps (229.6 in 1.0). It stays 94.8 ps under the 350 ps cap,
+and the skew at the registers in sign-off is 28.8 ps.
+
+The trunk is not what grew. Traced at SS with the extracted parasitics,
+the latest sink (``g_pol[0].u_merge.p_pos_q[10]``) sits behind the same
+root buffer, branch buffer, merge unit gate, two branch buffers and group
+gate (``clockgate$_113``) in both layouts, and reaches that group gate at
+190.2 ps, 6.9 ps earlier than in 1.0. In 1.0 the group gate drives its 31
+flops directly and the flop's clock arrives 28 ps later. In the
+derivative the placement spread those 31 flops over 54 x 22 um, from the
+merge column across the tables' gap (24 x 10 um in 1.0), and the tree
+builder split them among three leaf buffers. The BUFx4 that drives 13 of
+them adds 42 ps after the gate's 23 ps. Over the whole tree,
+49 of the 169 clock gates drive leaf buffers (125 buffers), against 44
+gates and 115 buffers in 1.0.
+
+The ten spare groups of 1.1 are placed after global placement at the mean
+place of their units' control registers, with their inputs tied: 125
+cells, 5 of them flops, as in the grade.
+
+Results
+~~~~~~~
+
+The derivative signed off on its first full layout, with no fix after the
+trial (run records *Trial of the compact derivative at placement* and
+*Sign-off of the compact derivative*). Figures are from the recorded run.
+
+=======================================  ==================  ==================
+figure                                   derivation          derivative
+=======================================  ==================  ==================
+die and core (um2)                       at most 22,173      22,172.9, 21,521.2
+netlist utilization                      about 60% (plan)    64.8%
+placed utilization, floorplan check      about 69.9%         69.7%
+placed utilization, sign-off             about 72%           72.3%
+lane street on its rows (global place)   at most 60%         57.2%
+other columns on their rows              about 72%           69.5 to 74.4%
+setup at SS, func and shift              0 or more           +23.9, +2,886.8 ps
+hold at FF, func and shift               0 or more           +3.8, +3.8 ps
+clk latest sink, skew with SRAMs         under 245.4 ps      255.2, 55.4 ps
+static drop, VDD and VSS                 about 1.78%         1.45%, 0.74%
+cell leakage at SS (thresholds step)     under 1.0's 0.545   0.460 mW
+idle and quarter load, of full load      15%, 40%            9.7%, 31.9%
+=======================================  ==================  ==================
+
+The threshold step found no failing cone after placement, the tree or
+global routing, and moved no cell. At global route the logic is 47,996 RVT
+cells, 1 LVT and no SLVT, and the SLVT share is the 169 clock gates alone
+(0.3%). Sign-off's leakage, which counts every cell and the SRAM views, is
+1.761 mW against 1.884 mW for 1.2. The drop, the power and the SRAM paths
+rest on the typical-only SRAM views and are estimates.
+
 Open items
 ----------
 
