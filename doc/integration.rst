@@ -194,7 +194,9 @@ hold near zero. From these we assume:
   bounds the window in which a data edge can leave the stage undecided.
 - t_r is the setup slack from the first to the second stage, which includes
   the 28 ps uncertainty and the 5% derate. ``make integration-figures``
-  reads it at SS on the routed layout with its extracted parasitics.
+  reads it at SS on the routed layout with its extracted parasitics, and
+  prints each synchronizer's MTBF with these assumptions and the rates
+  below, taking f_c from the constraints.
 - A handshake level toggles twice per round trip. Each of a round trip's four
   edges must pass two flops of its receiving clock, so a round trip takes at
   least 4 x 2.5 + 4 x 0.941 = 13.8 ns, and back-to-back reads toggle a level
@@ -371,9 +373,81 @@ Two figures change enough to matter to the chip:
   drop is 11.3 mV (1.80%, sign-off of the grade), leaving the chip about
   1.3 mV (0.20%) where it had 2.5 mV. The grade has its own feed points on
   the same assumed bump array.
-- The t_r of the two request synchronizers into clk shrinks by the 108 ps
-  of period, which divides their mean time between failures by about
-  exp(108 / 17.5) x 1.13, roughly 540. Together they come to about 200
-  years at the highest rate that the protocol allows and about 2e7 years
-  at 1,000 reads a second, with tau = 17.5 ps as above. This is an
-  estimate from the 1.0 figures, not from the grade's own t_r.
+- The t_r of the two request synchronizers into clk shrinks from 795 and
+  798 ps to 698.7 and 698.4 ps on the grade's own layout (``make
+  grade-integration-figures``, SS, extracted parasitics). With tau = 17.5
+  ps, T0 = 50 ps, f_c = 1,200.5 MHz and the highest rate that the protocol
+  allows at 833 ps (a round trip of 4 x 2.5 + 4 x 0.833 = 13.33 ns, so
+  150 MHz of level edges), each comes to about 770 years, and both
+  together to 380 years. At 1,000 reads a second (2,000 level edges, 75,000
+  times fewer) that is about 3e7 years. These remain estimates, for the tau and T0
+  assumed above; the resets' figures are 5.6e7 years (``u_hrst_sync``) and
+  more.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.2 laid out again at 941 ps in a
+smaller outline, for a package whose slot is smaller. It is not
+pin-compatible with the 1.2 macro: the ports, their edges, layers and
+order are the same, but the outline and the pin positions are new, so the
+chip's floorplan takes a new abstract. Its clocks, modes, budgets and
+constraints are those of 1.2, and software sees the 1.2 ID. The hand-off
+folder is ``build/handoff/tse_compact-1.2``, with the same files as that of
+1.2 and a LEF of the new size.
+
+- **Die.** 182.088 x 121.770 um (22,172.9 um2, 3,372 sites by 451 rows),
+  the core 1.08 um in from every edge (179.928 x 119.610 um).
+- **Pins.** The same edges, layers and order as 1.2, spread by the same
+  rules over the new edges:
+
+  ======  =====  =====  =========================  =========  ======================================
+  edge    pins   layer  span (um)                  pitch      order
+  ======  =====  =====  =========================  =========  ======================================
+  west    258    M6     y = 2.000 to 119.760       0.458 um   ``tap_data[0]`` north to 127,
+                                                              ``tap_valid``, ``tap_sob``, 128 to 255
+  east    66     M6     y = 44.880 to 76.880       0.492 um   ``cor_valid``, ``cor_ready``,
+                                                              ``cor_data[*]``
+  south   124    M5     x = 61.788 to 112.236      0.384 um   scan inputs, AHB inputs, ``rst_n``,
+                                                              ``clk`` (90.684), ``hclk`` (91.068),
+                                                              ``hresetn``, AHB outputs, scan outputs
+  ======  =====  =====  =========================  =========  ======================================
+
+  The scan groups stand 2 um from the AHB group on either side. The tap X
+  bits face the X capture macros (y = 76.99 to 120.43 um) and the Y bits
+  the Y macros (y = 1.10 to 44.59 um).
+- **Reference arrival.** The port budgets count from the mean arrival of
+  each clock at its flops (Clocks above). The chip's tree must bring its
+  clock to the equalizer's and predistorter's flops at the derivative's
+  reference, which sign-off's clocks check measured on its layout:
+
+  ======  ==========  ==========  ==========
+  clock   SS          TT          FF
+  ======  ==========  ==========  ==========
+  clk     222.5 ps    162.9 ps    130.4 ps
+  hclk    145.9 ps    110.2 ps    90.5 ps
+  ======  ==========  ==========  ==========
+
+  The clk port registers lie within 13.4 ps of the reference at SS (port
+  skew, window 47.1 ps).
+- **Bumps and drop.** The assumed bump array keeps its rule (40 um pitch,
+  16 um pads wholly on the die, VDD 10 um west and VSS 10 um east of the
+  centre), with twelve pads a rail:
+
+  ======  ====================================  ==========================
+  rail    bump column centres, x (um)           bump row centres, y (um)
+  ======  ====================================  ==========================
+  VDD     41.04, 81.04, 121.04, 161.04          20.885, 60.885, 100.885
+  VSS     21.04, 61.04, 101.04, 141.04          20.885, 60.885, 100.885
+  ======  ====================================  ==========================
+
+  Sign-off puts the derivative at 62.4 mW at SS. Its drop is 9.11 mV
+  (1.45%) on VDD, leaving the chip 3.5 mV (0.55%), and 4.67 mV (0.74%) on
+  VSS, leaving 7.9 mV (1.26%), with 744 VDD and 732 VSS feed points
+  (``signoff/power_sources_compact.toml``). Both worst points lie at the
+  west capture macros (X pa for VDD, Y pa for VSS). Another array needs new
+  feed points and a new drop run.
+- **Synchronizers.** On the derivative's own layout (``make
+  compact-integration-figures``) the requests into clk have t_r of 795.8
+  and 801.5 ps at SS, 2.3e5 and 3.2e5 years at the highest rate (145 MHz of
+  edges), 1.3e5 years together, with the assumptions above.
