@@ -446,3 +446,109 @@ marked open has not been made yet.
      - A short README with one picture and one table of targets for 1.2 and
        the grade. The history of the releases moved to the release notes.
      - the README itself
+
+Compact derivative plan
+-----------------------
+
+The plan of the compact derivative (release 1.2 at 941 ps in at most 90% of
+the 1.0 die) was read against the released floorplan, grid, clock and
+budgets, which found CD-1 to CD-4. The plan then under review asked for 85%
+of the 1.0 die. Figures marked as estimates come from the plan's 1.0
+figures, not from a run. R-14 to R-16 come from the review of the grade's
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CD-1
+     - serious
+     - At 85% the street narrowed to about 61 um holds 4,300 um2 at 65%
+       of its placeable rows, against 1.0's rule of at most 60%, and the
+       other cells go to about 80% of their rows (estimate).
+     - The goal is 90% of the 1.0 die (22,173 um2). The street keeps at
+       most 60% on its placeable rows, the other columns take the rest,
+       each column's density on rows is reported at global placement, and
+       halos and strips narrow only where pin access and DRC are seen to
+       hold.
+     - the floorplan check's column densities at the trial's global
+       placement: 63.0% at the plan's 66 um, 57.2% at 71.0 um with the
+       street's partial blockage, the other columns 69.5 to 74.4%; the
+       congestion by layer and region at global route (run record *Trial
+       of the compact derivative at placement*); the floorplan check on the
+       signed-off layout, street 57.4% (run record *Sign-off of the compact
+       derivative*). Halos and strips were not narrowed.
+   * - CD-2
+     - serious
+     - The same power in less area raises the current density: 1.0's
+       1.60% on VDD becomes about 1.88% at 85% (estimate).
+     - The pad columns on the new die are listed (VDD 41 to 161 um, VSS
+       21 to 141 um, pads wholly on the die), about 1.78% is expected at
+       90% before the nearer pads count, and M8 and M9 are strengthened
+       where the drop map shows need. The integration notes give the bump
+       positions.
+     - sign-off's ir check on ``tse_compact`` with the derivative's own
+       feed points from its routed grid: 1.45% on VDD, 0.74% on VSS, with
+       the 1.0 grid, which needed no strengthening (run record *Sign-off of
+       the compact derivative*)
+   * - CD-3
+     - minor
+     - The width cut followed the 1.0 cell areas before the solver moved
+       east, so the east column would lose about 20% of its rows while
+       taking the solver's table-read logic.
+     - Each column is sized from the cells that it holds after the
+       solver's placement is decided, and checked at global placement.
+     - the physical notes (Compact derivative, Columns): the solver stays
+       in the east column as in 1.0, the merge and east columns are sized
+       from the first trial's 1,489 and 1,666 um2 to 20.9 and 21.3 um, and
+       held 69.5% and 71.9% of their rows at the sized trial's global
+       placement
+   * - CD-4
+     - minor
+     - 176.7 x 118.5 um is not a whole number of sites and rows; rounded
+       up it exceeds the cap, and at 430 core rows the stacks with their
+       gaps do not fit.
+     - The outline is given in whole sites and rows under the cap, and
+       the gaps are derived from that core.
+     - the physical notes (Compact derivative, Outline): 3,372 sites by
+       451 rows, 22,172.9 um2, core 179.928 x 119.610 um, gaps 32.67 and
+       26.01 um (32.40 and 25.82 um on the layout); sign-off's die area goal
+       (22173, at most 22173)
+   * - R-14
+     - minor
+     - The grade's synchronizer figures were scaled from 1.0 (about 200
+       years at the highest read rate), not computed from its own layout.
+     - ``make integration-figures`` prints each synchronizer's MTBF from
+       the layout's own resolution time, with the receiving clock from the
+       constraints and the rate assumed.
+     - the grade's own layout: 698.7 and 698.4 ps, 380 years for both
+       requests at 150 MHz of level edges; the derivative's: 795.8 and
+       801.5 ps, 1.3e5 years at 145 MHz; 1.0's figures reproduce the
+       integration notes' 1.2e5 years (integration notes, Crossings, 1,200
+       MHz grade and Compact derivative). The figures stay estimates for
+       the assumed tau and T0.
+   * - R-15
+     - minor
+     - The grade's utilization read 66.4% in the README and 63.8% in the
+       floorplan check, without saying what each counts.
+     - The physical notes and the README name both: sign-off's figure is
+       the flow's final design area (every placed cell but fill, taps
+       included, with the macros) over the core on the routed layout; the
+       floorplan check counts standard cells without taps and end caps,
+       with the macros, on the placed DEF.
+     - the physical notes (Compact derivative, Utilization) and the
+       README's table: the derivative at 69.7% and 72.3%, the grade at
+       63.8% and 66.4%
+   * - R-16
+     - minor
+     - The four verdicts of the grade's run came from two invocations of
+       ``make signoff`` after a watchdog time-out.
+     - ``make signoff`` gives all five verdicts in one invocation on a
+       clean clone, and the power-ratio watchdog is 900 s.
+     - the clean clone's ``make signoff`` (run record *Clean make signoff
+       with five verdicts*)
