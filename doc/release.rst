@@ -2,10 +2,83 @@ Releases
 ========
 
 The estimator has three releases, each a commit: 1.2 is 3286f98, 1.1 is
-a0c328f and 1.0 is 6f43401. The RTL in ``rtl/`` stays at 1.0, which the lock
+a0c328f and 1.0 is 6f43401. Release 1.2 has two further hard macros, the
+1,200 MHz grade and the compact derivative, each laid out again from
+synthesis. The RTL in ``rtl/`` stays at 1.0, which the lock
 holds. Release 1.1 changes the 1.0 layout by a functional ECO, and 1.2
 changes the 1.1 layout in metal alone. The ID register reads 0x75E0_0102 in
 1.2, 0x75E0_0101 in 1.1 and zero in 1.0, which tells the releases apart.
+
+Compact derivative of release 1.2 (tse_compact)
+-----------------------------------------------
+
+The compact derivative is a third hard macro of the 1.2 function, built
+again from synthesis at 941 ps in an outline of 182.088 x 121.770 um
+(22,172.9 um2, 90.0% of the 1.0 die), with the same ports on the same edges
+in the same order, for a package with a smaller slot. Its RTL is the 1.2
+copy, so ID reads 0x75E0_0102. ``make compact`` builds it in
+``build/compact`` with the 1.0 constraints and ``flow/config_compact.mk``.
+Its sign-off configuration is ``signoff/tse_compact.toml``, which includes
+the locked limits of the derivative (those of ``tse`` with the die area
+goal of 22,173 um2). Its frozen table starts from the 1.2 DEF and keeps
+ports and pin order. The 1.0, 1.1, 1.2 and grade DEFs still rebuild to
+``runs/released_defs.sha256``, which now holds the grade's DEF as well.
+
+.. image:: tse_compact_layout.png
+   :width: 456
+   :alt: routed layout of the compact derivative
+
+Routed layout of the derivative (``make compact-layout-picture``, the
+layout of 3d2698f), drawn as the 1.0 picture below and at the same scale
+of width to die. The columns keep the 1.0 order; the street is 71.0 um, the
+merge and east columns 20.9 and 21.3 um.
+
+.. image:: tse_layout.png
+   :width: 480
+   :alt: routed layout of release 1.0
+
+Routed layout of 1.0 (adfe717, ``make layout-picture``) for comparison.
+
+The derivative is commit 3d2698f. Its recorded sign-off run passed 30 of
+31 checks on the first full layout, with only ``record`` open because the
+level had no rows yet; the rows went in with 3d2698f (run records *Trial of
+the compact derivative at placement* and *Sign-off of the compact
+derivative*). ``make release`` and ``make signoff`` on a clean clone of
+3d2698f are the release and the five verdicts; until their run records
+are here, the derivative is not released.
+
+=====================================  =====================  =====================
+figure                                 release 1.2            derivative
+=====================================  =====================  =====================
+die, core (um)                         191.70 x 128.52,       182.088 x 121.770,
+                                       189.54 x 126.36        179.928 x 119.610
+setup at SS, func                      +26.1 ps               +23.9 ps
+hold at FF, func and shift             +5.1 ps                +3.8 ps
+shift setup at SS                      +2,689 ps              +2,887 ps
+static drop, VDD and VSS               1.60%, 0.90%           1.45%, 0.74%
+power at SS                            62.3 mW                62.4 mW
+idle and quarter load                  11.9%, 33.2%           9.7%, 31.9%
+clk latest sink and skew               245.4, 49.1 ps         255.2, 55.4 ps
+clk reference arrival, SS              210.8 ps               222.5 ps
+flops gated, SLVT share                99.3%, 4.4%            99.3%, 0.3%
+logic cells RVT, LVT, SLVT             from synthesis         47,996, 1, 0 (global route)
+leakage at SS, sign-off                1.884 mW               1.761 mW
+placed cells                           55,213                 60,339
+utilization, sign-off and check        62.7%, 62.3%           72.3%, 69.7%
+=====================================  =====================  =====================
+
+The utilization figures are sign-off's (the flow's final design area,
+every cell but fill with the taps, and the macros, over the core) and the
+floorplan check's (cells without taps and end caps, and the macros, over
+the core; on 1.2 the check reads the routed layout without fill, on the
+derivative the placed DEF). The clock, gating, SLVT and ratio figures are
+the own scripts'.
+
+What the derivative leaves open is that of 1.2. The SRAM figures rest on
+typical-only views, the bumps are assumed, there is no metal fill, scan
+capture is not simulated, and the MTBF is an estimate for an assumed tau
+and T0. Its latest clk sink is 9.8 ps later than 1.0's (physical notes,
+Compact derivative), and its hold margin at FF is 3.8 ps.
 
 1,200 MHz grade of release 1.2 (tse_1200)
 -----------------------------------------
