@@ -258,6 +258,14 @@ AHB ports, hresetn                      hclk    1,100 ps     1,100 ps
 
 Both clocks still run at 200 MHz in scan shift.
 
+Compact derivative
+------------------
+
+The compact derivative is release 1.2 laid out again at 941 ps in a
+smaller outline. Its ports, registers, ID, behaviour, clocks and budgets
+are those of 1.2 in every section above. Only the pin positions and the
+outline differ (integration notes, Compact derivative).
+
 Integration rules
 -----------------
 

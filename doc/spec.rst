@@ -413,3 +413,14 @@ held buses between the clocks                       100%        941 ps      833 
 ==================================================  ==========  ==========  ==========
 
 A compute reset lasts at least four clk cycles, 3.3 ns in the grade.
+
+Compact derivative
+------------------
+
+The compact derivative (level ``tse_compact``) is a third hard macro of
+release 1.2, for a package whose slot for the estimator is smaller. It has
+the ports, registers, behaviour, clocks, budgets and ID (0x75E0_0102) of
+1.2, and every target of ``tse``, in an outline of at most 22,173 um2
+(90% of the 1.0 die) of about 3:2. Its ports keep their edges, layers and
+order; their positions and the outline are new (integration notes,
+Compact derivative).

@@ -569,6 +569,34 @@ at 941 ps (``the constraints give clk a period of 833.000000 ps, not
 941``) and without the period line (``the power analysis gives no period
 for clk``).
 
+Compact derivative
+------------------
+
+The derivative has the 1.2 RTL and bench, applied by ``make
+compact-source`` to a copy in ``build/compact/src``, whose design file
+keeps clk at 0.941 ns. Sign-off of ``tse_compact`` runs exactly the bench
+runs of 1.2 from that copy. In the recorded run the bench passed 16 of 16
+items, coverage was 99.7% of lines and 98.7% of branches, mutants 30 of 30
+and 19 of 20, and gate-level runs 24 of 24 on the derivative's routed
+netlist (run record *Sign-off of the compact derivative*).
+
+``make compact-targets`` runs the own scripts on the derivative's copy and
+layout at 941 ps: the scan flush, the reset check, the power ratios, the
+clock report and the floorplan check, which reads the derivative's own
+flow settings for its core and its utilization range (64.8% to 75%).
+Sign-off's six faults are planted on the derivative's build and each fails
+its script there. ``make compact-long-runs`` runs the long runs on its
+copy.
+
+The floorplan check reports each column's density on its placeable rows
+and fails when the street's is 60% or more. That item was seen to fail on
+the derivative's first trial placement (``FAIL lane street density on its
+placeable rows 63.0% is under 60%``), and the check, given the 1.0
+placement with the derivative's settings, failed on the core (``FAIL core
+{1.080 1.080 190.620 127.440} is CORE_AREA of the flow settings``) and on
+the utilization range (``FAIL placed utilization 60.5% ... lies between the
+starting 64.8% and 75%``).
+
 Long runs
 ---------
 
