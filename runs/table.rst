@@ -268,3 +268,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 72.3% (sign-off)
+   * - 35_release_compact
+     - 3d2698f
+     - make release on a clean clone: 1.0, 1.1, 1.2 and grade checksums, derivative under the release bars, PASS, hand-off folder
+     - +23.9
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 72.3% (sign-off)
