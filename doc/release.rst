@@ -43,9 +43,18 @@ The derivative is commit 3d2698f. Its recorded sign-off run passed 30 of
 31 checks on the first full layout, with only ``record`` open because the
 level had no rows yet; the rows went in with 3d2698f (run records *Trial of
 the compact derivative at placement* and *Sign-off of the compact
-derivative*). ``make release`` and ``make signoff`` on a clean clone of
-3d2698f are the release and the five verdicts; until their run records
-are here, the derivative is not released.
+derivative*). ``make release`` on a clean clone of 3d2698f, with an empty
+build folder, found the 1.0, 1.1, 1.2 and grade DEFs equal to their
+released checksums, built the derivative to the recorded run's DEF (sha256
+f87d2141...), and gave ``SIGNOFF PASS tse_compact: 31 passed`` under the
+release bars, with frozen, goals, faults 6 of 6 and record 16 of 16. The
+own scripts and long runs passed, and the hand-off folder
+``build/handoff/tse_compact-1.2`` (11 files, GDS sha256 6da9f044...) was
+written in 57 minutes (run record *Release of the compact derivative*).
+Its integration notes are those of 3d2698f, before the derivative's
+section was added to them. ``make signoff`` on the same clone is to give
+the five verdicts in one invocation; until its run record is here, that
+is not shown.
 
 =====================================  =====================  =====================
 figure                                 release 1.2            derivative

@@ -34,7 +34,7 @@ maps, are in [doc/release.rst](doc/release.rst) and
 
 | target | specification | release 1.2 at 941 ps | 1,200 MHz grade (tse_1200) at 833 ps | compact derivative (tse_compact) at 941 ps |
 |---|---|---|---|---|
-| commit and run | | 3286f98, run records [Release 1.2](runs/27_release_1_2.rst) and [Clean sign-off of 1.0, 1.1 and 1.2](runs/28_clean_signoff_1_2.rst) | 3c6faf3, run records [Closure and sign-off of the grade](runs/30_grade_signoff.rst) and [Release of the grade](runs/31_release_grade.rst) | 3d2698f, run records [Trial](runs/33_compact_trial.rst) and [Sign-off of the derivative](runs/34_compact_signoff.rst) |
+| commit and run | | 3286f98, run records [Release 1.2](runs/27_release_1_2.rst) and [Clean sign-off of 1.0, 1.1 and 1.2](runs/28_clean_signoff_1_2.rst) | 3c6faf3, run records [Closure and sign-off of the grade](runs/30_grade_signoff.rst) and [Release of the grade](runs/31_release_grade.rst) | 3d2698f, run records [Sign-off of the derivative](runs/34_compact_signoff.rst) and [Release of the derivative](runs/35_release_compact.rst) |
 | clk period | 941 ps, 833 ps for the grade | 941 ps | 833 ps | 941 ps |
 | setup slack at SS, func | 5% OCV, 28 ps uncertainty | +26.1 ps | +28.6 ps | +23.9 ps |
 | hold slack at FF, func and shift | 8 ps uncertainty | +5.1 ps | +5.7 ps | +3.8 ps |
@@ -55,26 +55,29 @@ maps, are in [doc/release.rst](doc/release.rst) and
 | throughput | at most 512 cycles a block | 384 cycles (bench `workload`) | 384 cycles (bench `workload`) | 384 cycles (bench `workload`) |
 | coverage, lines and branches | 90% | 99.7%, 98.7% | 99.7%, 98.7% | 99.7%, 98.7% |
 | mutants killed, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_metal: 31 passed` | `SIGNOFF PASS tse_1200: 31 passed` | 30 of 31 in the recorded run, `record` open until its rows landed (3d2698f) |
+| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_metal: 31 passed` | `SIGNOFF PASS tse_1200: 31 passed` | `SIGNOFF PASS tse_compact: 31 passed` |
 
 The clock, gating, SLVT and power ratio figures come from the project's own
 scripts in the same run, and the rest from sign-off. Both 1.2 runs gave the
 same figures. The grade's figures come from its release run, which equal
 those of its recorded run, and from `make grade-targets` on the same layout.
-The derivative's figures come from its recorded sign-off run and from `make
-compact-targets` on the same layout.
+The derivative's figures come from its release run, which equal those of
+its recorded run, and from `make compact-targets` on the same layout.
 
 ## Open items
 
 The sign-off list of open items (`signoff/pending`) is empty. These
 weaknesses remain:
 
-- The compact derivative (level tse_compact) is at 3d2698f. Its recorded
-  sign-off run passed 30 of 31 checks, with only `record` open until its
-  rows landed in that commit. `make release` and `make signoff` on a clean
-  clone of 3d2698f are running; until their run records land, the
-  derivative is not released and the five verdicts in one invocation
-  (review finding R-16) are not shown.
+- The compact derivative (level tse_compact) is released from 3d2698f
+  (`make release` on a clean clone, `SIGNOFF PASS tse_compact: 31 passed`
+  under the release bars, [Release of the derivative](runs/35_release_compact.rst)).
+  `make signoff` on that clone, which is to give the five verdicts in one
+  invocation (review finding R-16), is running; until its run record
+  lands, that is not shown. The hand-off folder holds the integration notes
+  of 3d2698f, written before the derivative's section in them.
+  Sign-off's DRC ran on 50 of the derivative's 247 windows, and no further
+  draws were made.
 - The derivative's latest clk sink is 255.2 ps, 9.8 ps later than 1.0's,
   where the plan expected less: the tree builder split group gates whose
   flops the denser placement spread wider (`doc/physical.rst`, Compact
