@@ -1243,9 +1243,9 @@ widened and the target at 0.72, the street drew in more cells and reached
 derivative therefore holds the street with a partial blockage over it in
 global placement (``TSE_STREET_MAX_DENSITY``). The placer counts the
 blockage's blocked share against its target, so the street's bound is the
-blockage's share times the target: 80% of 0.73, or 58.4%, while the other
+blockage's open share times the target: 80% of 0.73, or 58.4%, while the other
 columns may reach 73%. The detailed placer counts a partial blockage as a
-full one and stopped with DPL-0038 on the first try, so the placement hook
+full one and stopped on the first try (utilization over 100%), so the hook
 (``flow/compact_global_place.tcl``) removes the blockage after global
 placement, before any cell is legalized.
 

@@ -49,9 +49,9 @@ Third trial: a partial blockage over the street
 A partial blockage over the street (``create_blockage -max_density``) at
 58% with a density of 0.72 left too little free area: the placer raised
 its target to 0.84, put the street at 48% and the other columns at 81 to
-86%, and the detailed placer stopped with DPL-0038 (utilization over 100%),
+86%, and the detailed placer stopped, finding utilization over 100%,
 because it counts a partial blockage as a full one. The placer caps the
-street at the blockage's share times its target, so the blockage must be
+street at the blockage's open share times its target, so the blockage must be
 80% at a target of 0.73 for a 58% street, and it must go before
 legalization. ``flow/compact_global_place.tcl`` now removes it after global
 placement. With 80% at 0.73::
