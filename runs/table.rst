@@ -277,3 +277,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 72.3% (sign-off)
+   * - 36_clean_signoff_compact
+     - 3d2698f
+     - make signoff on the release clone: tse, tse_eco and tse_metal PASS, grade and derivative not reached before landing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
