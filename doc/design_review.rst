@@ -550,5 +550,7 @@ results.
        ``make signoff`` after a watchdog time-out.
      - ``make signoff`` gives all five verdicts in one invocation on a
        clean clone, and the power-ratio watchdog is 900 s.
-     - the clean clone's ``make signoff`` (run record *Clean make signoff
-       with five verdicts*)
+     - open: the clean clone's ``make signoff`` gave ``tse``, ``tse_eco``
+       and ``tse_metal`` PASS and was ended in the grade's faults when this
+       work landed, since the five levels take about four and a half hours
+       (run record *Clean make signoff with five verdicts*)

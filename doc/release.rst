@@ -52,9 +52,12 @@ own scripts and long runs passed, and the hand-off folder
 ``build/handoff/tse_compact-1.2`` (11 files, GDS sha256 6da9f044...) was
 written in 57 minutes (run record *Release of the compact derivative*).
 Its integration notes are those of 3d2698f, before the derivative's
-section was added to them. ``make signoff`` on the same clone is to give
-the five verdicts in one invocation; until its run record is here, that
-is not shown.
+section was added to them. ``make signoff`` on the same clone gave
+``SIGNOFF PASS`` for ``tse`` (30), ``tse_eco`` (31) and ``tse_metal``
+(31), with their own scripts and long runs, before this work had to land;
+the stop ended it in the grade's faults, so the five verdicts in one
+invocation are not shown (run record *Clean make signoff with five
+verdicts*).
 
 =====================================  =====================  =====================
 figure                                 release 1.2            derivative

@@ -73,8 +73,12 @@ weaknesses remain:
   (`make release` on a clean clone, `SIGNOFF PASS tse_compact: 31 passed`
   under the release bars, [Release of the derivative](runs/35_release_compact.rst)).
   `make signoff` on that clone, which is to give the five verdicts in one
-  invocation (review finding R-16), is running; until its run record
-  lands, that is not shown. The hand-off folder holds the integration notes
+  invocation (review finding R-16), gave `SIGNOFF PASS` for tse (30),
+  tse_eco (31) and tse_metal (31) before this work had to land, and was
+  ended with the grade's run in its faults and the derivative's not
+  started ([Clean make signoff with five verdicts](runs/36_clean_signoff_compact.rst)).
+  The five levels take about four and a half hours in one invocation, so
+  R-16 stays open. The hand-off folder holds the integration notes
   of 3d2698f, written before the derivative's section in them.
   Sign-off's DRC ran on 50 of the derivative's 247 windows, and no further
   draws were made.
