@@ -86,3 +86,31 @@ $(addprefix compact-,$(ECO_OWN_TARGETS)): compact-source
 
 compact-long-runs: compact-source
 	$(MAKE) -C $(COMPACT_SOURCE) long-runs LONG_BUILD=$(COMPACT_BUILD)/long
+
+# FURTHER DRC DRAWS ON THE DERIVATIVE
+# Sign-off's drc on the default windows and on other draws, one seed a run,
+# then the map of the die's windows that the draws checked together.
+# DRC_CORES bounds each run's cores, so that draws can run beside other work;
+# COMPACT_DRC_RUN names the draws to run now, where earlier ones are kept.
+COMPACT_DRC_SEEDS ?= $(shell seq 1 8)
+COMPACT_DRC_RUN   ?= default $(COMPACT_DRC_SEEDS)
+COMPACT_DRC_DRAWS  = $(SIGNOFF_OUT)/compact_drc
+DRC_CORES         ?= 15
+
+.PHONY: compact-drc-draws compact-drc-windows
+
+compact-drc-draws: compact metal compact-source
+	mkdir -p $(COMPACT_DRC_DRAWS)
+	for draw in $(COMPACT_DRC_RUN); do \
+	  seed=$$( [ $$draw = default ] || echo "--seed $$draw" ); \
+	  folder=$(COMPACT_DRC_DRAWS)/$$( [ $$draw = default ] && echo default || echo seed$$draw ); \
+	  signoff run signoff/tse_compact.toml --only drc $$seed -j $(DRC_CORES) \
+	    -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $$folder > $$folder.log 2>&1 || \
+	    { tail -5 $$folder.log; exit 1; }; \
+	done
+	$(MAKE) compact-drc-windows
+
+compact-drc-windows:
+	$(KLAYOUT_PYTHON) $(TSE_ROOT)/scripts/drc_windows.py --def $(COMPACT_DEF) --json $(COMPACT_DRC_DRAWS)/windows.json \
+	  $(addprefix --macro-lef $(PLATFORM_LEF)/,fakeram7_128x64.lef fakeram7_64x256.lef) \
+	  $(COMPACT_DRC_DRAWS)/default $(addprefix $(COMPACT_DRC_DRAWS)/seed,$(COMPACT_DRC_SEEDS))

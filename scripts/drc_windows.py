@@ -42,6 +42,59 @@ def die_size(def_file):
     raise SystemExit(f"drc_windows: {def_file} gives no die area")
 
 
+def lef_sizes(lef_files, block_only=False):
+    """Sizes (width, height in um) of the LEF macros, or of the blocks (CLASS BLOCK) alone.
+    A SIZE counts only between a MACRO line and its END, so that of a SITE is never a cell's."""
+    sizes, blocks = {}, set()
+    for lef in lef_files:
+        name = None
+        with open(lef) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["END"] and words[1:2] == [name]:
+                    name = None
+                elif words[:2] == ["CLASS", "BLOCK"] and name:
+                    blocks.add(name)
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    if block_only:
+        sizes = {name: size for name, size in sizes.items() if name in blocks}
+    return sizes
+
+
+def macro_boxes(def_file, lefs):
+    """Placed boxes of the blocks (LEF CLASS BLOCK) whose LEF is given, in um."""
+    sizes = lef_sizes(lefs, block_only=True)
+    if not sizes:
+        raise SystemExit("drc_windows: the macro LEFs give no block with a SIZE")
+    boxes, units = [], None
+    with open(def_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif len(words) > 2 and words[0] == "-" and words[2] in sizes:
+                at = words.index("(")
+                x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
+                width, height = sizes[words[2]]
+                if words[at + 4] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit(f"drc_windows: {def_file} places none of the macros {sorted(sizes)}")
+    return boxes
+
+
+def macro_share(boxes, xs, ys, column, row):
+    """Share of a window's area that the macros cover (they do not overlap)."""
+    left, right, bottom, top = xs[column], xs[column + 1], ys[row], ys[row + 1]
+    covered = sum(max(0.0, min(right, box[2]) - max(left, box[0])) * max(0.0, min(top, box[3]) - max(bottom, box[1]))
+                  for box in boxes)
+    return covered / ((right - left) * (top - bottom))
+
+
 def shape_boxes(path):
     layout = db.Layout()
     layout.read(path)
@@ -104,6 +157,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die")
     parser.add_argument("--json", help="write the windows of every draw here")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF of a macro; the unchecked windows are then sorted by the share that macros cover")
     parser.add_argument("draw", nargs="+", help="output folder of a draw (--only drc --seed N)")
     args = parser.parse_args()
 
@@ -123,6 +178,16 @@ def main():
         print("".join("#" if (column, row) in seen else "." for column in range(columns)))
     if missing:
         print("unchecked:", " ".join(f"({xs[c]:.1f},{ys[r]:.1f})" for c, r in missing))
+    if missing and args.macro_lef:
+        boxes = macro_boxes(args.def_file, args.macro_lef)
+        shares = [macro_share(boxes, xs, ys, column, row) for column, row in missing]
+        checked = [macro_share(boxes, xs, ys, column, row) for column, row in seen]
+        for low, high in ((0.5, 1.01), (0.0, 0.5)):
+            count = sum(low <= share < high for share in shares)
+            print(f"unchecked windows with {100 * low:.0f}% to {min(100, 100 * high):.0f}% under macros: {count}")
+        print(f"checked windows with half or more under macros: {sum(share >= 0.5 for share in checked)}")
+        print("unchecked with less than half under macros:",
+              " ".join(f"({xs[c]:.1f},{ys[r]:.1f})" for (c, r), share in zip(missing, shares) if share < 0.5))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"columns": columns, "rows": rows, "window_um": [xs[1], ys[1]], "draws": draws,

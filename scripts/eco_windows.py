@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from drc_windows import die_size, draw_windows, tiles
+from drc_windows import die_size, draw_windows, lef_sizes, tiles
 
 FILL_CELL = re.compile(r"FILLER|DECAP")
 ROTATED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
@@ -122,19 +122,6 @@ def element_box(element, margin):
     return min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin
 
 
-def cell_sizes(lef_files):
-    sizes, name = {}, None
-    for lef in lef_files:
-        with open(lef) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
 def cell_report(path):
     listed, stated, section_name = {"added": [], "removed": []}, {}, None
     with open(path) as handle:
@@ -168,7 +155,7 @@ def find_changes(args):
     units = def_units(args.eco)
     if def_units(args.release) != units:
         raise SystemExit("eco_windows: the two DEFs have different units")
-    sizes = cell_sizes(args.lef)
+    sizes = lef_sizes(args.lef)
 
     # The ECO may change cells and signal routing only, so any other
     # difference would be a change that no window below accounts for.

@@ -6,6 +6,8 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
+from drc_windows import lef_sizes
+
 SIGNAL_COLORS = {
     "M2": 0xc6d4e6, "M3": 0xb9dcc4, "M4": 0xf0c8a8,
     "M5": 0xc04ac0, "M6": 0xe8c36a, "M7": 0x1f9fbf,
@@ -35,20 +37,6 @@ def read_layout(def_file, lef_files):
     return layout
 
 
-def macro_sizes(lef_files):
-    sizes = {}
-    for lef in lef_files:
-        name = None
-        with open(lef) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name and name.startswith("fakeram"):
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
 def add_layer(view, layout, name, color, pattern, frame_width=0):
     index = layout.find_layer(db.LayerInfo(name))
     if index is None:
@@ -76,7 +64,7 @@ def main():
 
     # MACROS
     # The SRAMs' LEF gives only their size, so each is drawn as a block.
-    sizes = macro_sizes(args.lef)
+    sizes = lef_sizes(args.lef, block_only=True)
     macros = layout.layer(db.LayerInfo(235, 9, "MACROS"))
     count = 0
     for inst in top.each_inst():
