@@ -286,3 +286,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - -
      - -
      - -
+   * - 38_compact_drc_draws
+     - 26e97e8
+     - sign-off's drc on the derivative, default draw and seeds 1 to 8, all PASS: 175 of 247 windows checked, 61 of the 72 left half or more under SRAMs
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
