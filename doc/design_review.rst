@@ -550,7 +550,10 @@ results.
        ``make signoff`` after a watchdog time-out.
      - ``make signoff`` gives all five verdicts in one invocation on a
        clean clone, and the power-ratio watchdog is 900 s.
-     - open: the clean clone's ``make signoff`` gave ``tse``, ``tse_eco``
-       and ``tse_metal`` PASS and was ended in the grade's faults when this
-       work landed, since the five levels take about four and a half hours
-       (run record *Clean make signoff with five verdicts*)
+     - ``make signoff`` on a clean clone of c7c3dad with an empty build
+       folder gave ``SIGNOFF PASS`` for ``tse``, ``tse_eco``,
+       ``tse_metal``, ``tse_1200`` and ``tse_compact`` in one invocation,
+       exit status 0 (run record *Clean make signoff with five verdicts in
+       one invocation*); an earlier run on the release clone was ended
+       after three verdicts (run record *Clean make signoff with five
+       verdicts*)

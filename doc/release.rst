@@ -54,10 +54,22 @@ written in 57 minutes (run record *Release of the compact derivative*).
 Its integration notes are those of 3d2698f, before the derivative's
 section was added to them. ``make signoff`` on the same clone gave
 ``SIGNOFF PASS`` for ``tse`` (30), ``tse_eco`` (31) and ``tse_metal``
-(31), with their own scripts and long runs, before this work had to land;
-the stop ended it in the grade's faults, so the five verdicts in one
-invocation are not shown (run record *Clean make signoff with five
-verdicts*).
+(31), with their own scripts and long runs, and was ended in the grade's
+faults (run record *Clean make signoff with five verdicts*). On a clean
+clone of c7c3dad, whose design and flow files are those of 3d2698f, with
+an empty build folder, ``make signoff`` then gave all five verdicts in one
+invocation in 2 hours 48 minutes: ``SIGNOFF PASS`` for ``tse`` (30) and
+for ``tse_eco``, ``tse_metal``, ``tse_1200`` and ``tse_compact`` (31
+each), with the own scripts and long runs passing at every level and the
+released DEFs unchanged (run record *Clean make signoff with five verdicts
+in one invocation*).
+
+Sign-off's DRC checks 50 of the derivative's 247 windows a draw. The
+default draw and seeds 1 to 8 passed with no violation and checked 175
+windows together (70.9%). Of the 72 windows that no draw reached, 61 lie
+half or more under the SRAMs, whose layout the deck does not hold, and 11
+less than half (run record *DRC draws over the derivative*,
+``make compact-drc-draws``).
 
 =====================================  =====================  =====================
 figure                                 release 1.2            derivative

@@ -286,6 +286,15 @@ Each row is one run of the flow that decided something. Timing is at SS
      - -
      - -
      - -
+   * - 37_clean_signoff_five
+     - c7c3dad
+     - make signoff on a clean clone, empty build, one invocation: tse (30), tse_eco, tse_metal, tse_1200 and tse_compact (31 each) PASS, own scripts and long runs pass at each level
+     - +23.9 (derivative)
+     - 0
+     - +3.8 (derivative)
+     - 0
+     - 0
+     - 72.3% (sign-off)
    * - 38_compact_drc_draws
      - 26e97e8
      - sign-off's drc on the derivative, default draw and seeds 1 to 8, all PASS: 175 of 247 windows checked, 61 of the 72 left half or more under SRAMs

@@ -34,7 +34,7 @@ maps, are in [doc/release.rst](doc/release.rst) and
 
 | target | specification | release 1.2 at 941 ps | 1,200 MHz grade (tse_1200) at 833 ps | compact derivative (tse_compact) at 941 ps |
 |---|---|---|---|---|
-| commit and run | | 3286f98, run records [Release 1.2](runs/27_release_1_2.rst) and [Clean sign-off of 1.0, 1.1 and 1.2](runs/28_clean_signoff_1_2.rst) | 3c6faf3, run records [Closure and sign-off of the grade](runs/30_grade_signoff.rst) and [Release of the grade](runs/31_release_grade.rst) | 3d2698f, run records [Sign-off of the derivative](runs/34_compact_signoff.rst) and [Release of the derivative](runs/35_release_compact.rst) |
+| commit and run | | 3286f98, run records [Release 1.2](runs/27_release_1_2.rst) and [Clean sign-off of 1.0, 1.1 and 1.2](runs/28_clean_signoff_1_2.rst) | 3c6faf3, run records [Closure and sign-off of the grade](runs/30_grade_signoff.rst) and [Release of the grade](runs/31_release_grade.rst) | 3d2698f, run records [Sign-off of the derivative](runs/34_compact_signoff.rst), [Release of the derivative](runs/35_release_compact.rst) and [Clean make signoff with five verdicts in one invocation](runs/37_clean_signoff_five.rst) |
 | clk period | 941 ps, 833 ps for the grade | 941 ps | 833 ps | 941 ps |
 | setup slack at SS, func | 5% OCV, 28 ps uncertainty | +26.1 ps | +28.6 ps | +23.9 ps |
 | hold slack at FF, func and shift | 8 ps uncertainty | +5.1 ps | +5.7 ps | +3.8 ps |
@@ -72,16 +72,17 @@ weaknesses remain:
 - The compact derivative (level tse_compact) is released from 3d2698f
   (`make release` on a clean clone, `SIGNOFF PASS tse_compact: 31 passed`
   under the release bars, [Release of the derivative](runs/35_release_compact.rst)).
-  `make signoff` on that clone, which is to give the five verdicts in one
-  invocation (review finding R-16), gave `SIGNOFF PASS` for tse (30),
-  tse_eco (31) and tse_metal (31) before this work had to land, and was
-  ended with the grade's run in its faults and the derivative's not
-  started ([Clean make signoff with five verdicts](runs/36_clean_signoff_compact.rst)).
-  The five levels take about four and a half hours in one invocation, so
-  R-16 stays open. The hand-off folder holds the integration notes
-  of 3d2698f, written before the derivative's section in them.
-  Sign-off's DRC ran on 50 of the derivative's 247 windows, and no further
-  draws were made.
+  `make signoff` on a clean clone of c7c3dad (the same design and flow
+  files) gave all five verdicts in one invocation in 2 h 48 min: `SIGNOFF
+  PASS` for tse (30), tse_eco, tse_metal, tse_1200 and tse_compact (31
+  each), with the own scripts and long runs passing at each level
+  ([Clean make signoff with five verdicts in one invocation](runs/37_clean_signoff_five.rst)).
+  The hand-off folder of that release holds the integration notes of
+  3d2698f, written before the derivative's section in them.
+- DRC on the derivative: sign-off checks 50 of its 247 windows a draw. The
+  default draw and seeds 1 to 8 passed and checked 175 windows together;
+  of the 72 left, 61 lie half or more under the SRAMs and 11 less than
+  half ([DRC draws over the derivative](runs/38_compact_drc_draws.rst)).
 - The derivative's latest clk sink is 255.2 ps, 9.8 ps later than 1.0's,
   where the plan expected less: the tree builder split group gates whose
   flops the denser placement spread wider (`doc/physical.rst`, Compact
@@ -174,7 +175,9 @@ with its early run.
   densities at global and detailed placement, path classes, timing on
   global routes, with `compact-congestion`), `compact-signoff`,
   `compact-targets`, `compact-timing`, `compact-long-runs`,
-  `compact-power-sources` and `compact-integration-figures`.
+  `compact-power-sources`, `compact-integration-figures`, and
+  `compact-drc-draws` with `compact-drc-windows` (further DRC draws, niced
+  with `DRC_CORES`, and the share of each unchecked window under the SRAMs).
 
 ## Tools
 
