@@ -92,7 +92,7 @@ compact-long-runs: compact-source
 # then the map of the die's windows that the draws checked together.
 # DRC_CORES bounds each run's cores, so that draws can run beside other work;
 # COMPACT_DRC_RUN names the draws to run now, where earlier ones are kept.
-COMPACT_DRC_SEEDS ?= $(shell seq 1 8)
+COMPACT_DRC_SEEDS ?= $(shell seq 1 24)
 COMPACT_DRC_RUN   ?= default $(COMPACT_DRC_SEEDS)
 COMPACT_DRC_DRAWS  = $(SIGNOFF_OUT)/compact_drc
 DRC_CORES         ?= 15
