@@ -65,11 +65,11 @@ released DEFs unchanged (run record *Clean make signoff with five verdicts
 in one invocation*).
 
 Sign-off's DRC checks 50 of the derivative's 247 windows a draw. The
-default draw and seeds 1 to 8 passed with no violation and checked 175
-windows together (70.9%). Of the 72 windows that no draw reached, 61 lie
-half or more under the SRAMs, whose layout the deck does not hold, and 11
-less than half (run record *DRC draws over the derivative*,
-``make compact-drc-draws``).
+default draw and seeds 1 to 24 passed with no violation and checked 205
+windows together (83.0%), every window that lies less than half under
+the SRAMs among them. The 42 windows that no draw reached all lie half or
+more under the SRAMs, whose layout the deck does not hold (run record *DRC
+draws over the derivative*, ``make compact-drc-draws``).
 
 =====================================  =====================  =====================
 figure                                 release 1.2            derivative

@@ -5,13 +5,16 @@ Sign-off's ``drc`` check runs the deck on a draw of 50 of the
 derivative's 247 windows (19 columns of 9.584 um and 13 rows of 9.367 um
 over the 182.088 x 121.770 um die); ``--seed N`` draws others. The release
 run checked only the default draw. ``make compact-drc-draws`` runs the
-default draw and seeds 1 to 8 on the derivative's layout, one ``--only drc``
-run each with its own output folder, and ``make compact-drc-windows`` maps
-the windows that the draws checked together (``scripts/drc_windows.py``).
+default draw and seeds 1 to 24 on the derivative's layout, one ``--only
+drc`` run each with its own output folder, and ``make compact-drc-windows``
+maps the windows that the draws checked together
+(``scripts/drc_windows.py``). The draws ran in two rounds: the default
+draw and seeds 1 to 8 (02:05 to 03:14), then seeds 9 to 24 (03:24 to
+05:16, with ``COMPACT_DRC_RUN`` naming the new seeds).
 
 The layout was the derivative built from c7c3dad in an emptied build
 folder, with the DEF of the recorded run (sha256
-f87d2141...). The nine runs were niced and limited to 8 cores, since the
+f87d2141...). The 25 runs were niced and limited to 8 cores, since the
 clean clone's ``make signoff`` ran beside them (run record *Clean make
 signoff with five verdicts in one invocation*).
 
@@ -38,43 +41,64 @@ seed 5   396       156
 seed 6   334       168
 seed 7   357       174
 seed 8   634       175
+seed 9   404       179
+seed 10  407       183
+seed 11  403       187
+seed 12  689       190
+seed 13  326       193
+seed 14  350       195
+seed 15  327       197
+seed 16  390       197
+seed 17  645       199
+seed 18  328       201
+seed 19  319       202
+seed 20  313       202
+seed 21  339       202
+seed 22  383       203
+seed 23  309       205
+seed 24  284       205
 =======  ========  ================================
 
-The two long runs (seeds 4 and 8) shared the cores with the sign-off runs
-of the clean clone. The map of the windows checked (``#``) and not
-(``.``), north row first, from ``make compact-drc-windows``::
+The run times vary with the load of the clean clone's sign-off, which ran
+until 04:42. After the first nine draws the map was::
 
   9 draws checked 175 of 247 windows (70.9%)
-  ..##.###....#....##
-  #.##.#####..#....##
-  #.########.##....##
-  ..#######..###...##
-  ..#######..###..###
-  ###################
-  ###################
-  #####.#.#####..####
-  #.#######..###.####
-  ..#######..##..####
-  #########..##...###
-  ..#######...##...##
-  .########..#....###
-
-The draws do not fall evenly: seed 8 added one window, and the unchecked
-windows gather in the columns of the SRAMs. With the SRAM LEFs the script
-gives the share of each unchecked window that the macros cover::
-
   unchecked windows with 50% to 100% under macros: 61
   unchecked windows with 0% to 50% under macros: 11
   checked windows with half or more under macros: 19
   unchecked with less than half under macros: (115.0,0.0) (105.4,9.4) (47.9,46.8) (67.1,46.8) (124.6,46.8) (134.2,46.8) (38.3,103.0) (105.4,103.0) (38.3,112.4) (76.7,112.4) (105.4,112.4)
 
-Windows are named by their south-west corner in um. Of the 72 windows no
-draw reached, 61 lie half or more under SRAMs, whose layout the deck does
-not hold (it checks their LEF pins and the routing over them). Eleven lie
-less than half under SRAMs and hold standard cells and routing that no
-draw has checked. The draws reach the macro columns as well (19 checked
-windows are half or more under macros), so nothing in the draw excludes
-them; more seeds would reach more windows, at about six minutes each.
+The second round reached all eleven windows that lie less than half under
+the SRAMs. The map after all 25 draws, of the windows checked (``#``) and
+not (``.``), north row first, from ``make compact-drc-windows``, with the
+share of each unchecked window that the SRAM LEFs cover::
+
+  25 draws checked 205 of 247 windows (83.0%)
+  ..########.##....##
+  #.########.##...###
+  #.########.###..###
+  ##########.###.#.##
+  .#########.###..###
+  ###################
+  ###################
+  ###################
+  #########..########
+  ..#######..##.#####
+  #########..########
+  ..#######..###..###
+  #########..###..###
+  unchecked windows with 50% to 100% under macros: 42
+  unchecked windows with 0% to 50% under macros: 0
+  checked windows with half or more under macros: 38
+
+Windows are named by their south-west corner in um. Every window that
+lies less than half under the SRAMs has been checked by at least one draw,
+with no violation. The 42 windows that no draw reached all lie half or
+more under SRAMs, whose layout the deck does not hold (it checks their
+LEF pins and the routing over them). The draws reach such windows as
+well (38 checked windows are half or more under macros), so nothing in
+the draw excludes them, but the last seeds added few: seeds 19 to 24
+added three windows together.
 
 Checks of the script
 --------------------

@@ -296,8 +296,8 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 72.3% (sign-off)
    * - 38_compact_drc_draws
-     - 26e97e8
-     - sign-off's drc on the derivative, default draw and seeds 1 to 8, all PASS: 175 of 247 windows checked, 61 of the 72 left half or more under SRAMs
+     - 36aa6a2
+     - sign-off's drc on the derivative, default draw and seeds 1 to 24, all PASS: 205 of 247 windows checked, the 42 left all half or more under SRAMs
      - -
      - -
      - -

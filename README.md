@@ -80,9 +80,10 @@ weaknesses remain:
   The hand-off folder of that release holds the integration notes of
   3d2698f, written before the derivative's section in them.
 - DRC on the derivative: sign-off checks 50 of its 247 windows a draw. The
-  default draw and seeds 1 to 8 passed and checked 175 windows together;
-  of the 72 left, 61 lie half or more under the SRAMs and 11 less than
-  half ([DRC draws over the derivative](runs/38_compact_drc_draws.rst)).
+  default draw and seeds 1 to 24 passed and checked 205 windows together,
+  every window less than half under the SRAMs among them; the 42 left all
+  lie half or more under the SRAMs, which have no layout in the GDS
+  ([DRC draws over the derivative](runs/38_compact_drc_draws.rst)).
 - The derivative's latest clk sink is 255.2 ps, 9.8 ps later than 1.0's,
   where the plan expected less: the tree builder split group gates whose
   flops the denser placement spread wider (`doc/physical.rst`, Compact
