@@ -19,7 +19,7 @@ LANES = ("XI", "XQ", "YI", "YQ")
 LEGAL_LANES = (2, 4, 8)
 W_MIN = 4
 W_MAX = 16
-RELEASES = ("1.0", "1.1", "1.2")
+RELEASES = ("1.0", "1.1", "1.2", "1.3")
 
 # TABLE WORD LAYOUT
 FIELDS = ("c_re", "c_im", "p_pos", "p_neg", "m_pos", "m_neg")
@@ -498,14 +498,15 @@ def run_estimator(blocks, w=4, content=0, changes=None):
 
 # RESULT BUFFER AND CORRECTION LINK
 
-TAKE_ON_LAST = ("1.2",)         # releases that take a set as the last beat leaves
+TAKE_ON_LAST = ("1.2", "1.3")   # releases that take a set as the last beat leaves
 
 
 class ResultBuffer:
     """Cycle model of the four-beat result buffer of a release.
 
-    Releases 1.0 and 1.1 take a set only into an empty buffer. Release 1.2 also
-    takes it in the cycle in which the last beat of the held set is transferred.
+    Releases 1.0 and 1.1 take a set only into an empty buffer. Releases 1.2 and
+    1.3 also take it in the cycle in which the last beat of the held set is
+    transferred.
     """
 
     def __init__(self, release="1.1"):
@@ -617,7 +618,7 @@ CTRL_MASK = 0x0000_1F03         # enable, content, W
 COUNTER_MASK = 0xFFFF
 ID_ADDRESS = 0x018
 BLOCK_CODE = 0x75E0
-ID_RELEASES = ("1.1", "1.2")    # releases that have the ID register
+ID_RELEASES = ("1.1", "1.2", "1.3")  # releases that have the ID register
 
 
 def id_word(release="1.1"):

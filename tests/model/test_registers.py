@@ -26,7 +26,7 @@ def test_id_fields():
 
 
 def test_unknown_release_is_refused():
-    for release in ("1.3", "2.0", "1", ""):
+    for release in ("1.4", "2.0", "1", ""):
         with pytest.raises(ValueError):
             tm.id_word(release)
         with pytest.raises(ValueError):

@@ -86,7 +86,7 @@ def test_buffer_outputs_in_last_transfer_cycle(release):
 
     transferred, loaded, dropped = buffer.cycle(second, cor_ready=True)
     assert transferred == first[3]
-    if release == "1.2":
+    if release in tm.TAKE_ON_LAST:
         assert (loaded, dropped) == (True, False)
         assert buffer.cor_valid and buffer.cor_data == second[0]
         assert buffer.dropped == 0
@@ -133,7 +133,7 @@ def test_coincidence_after_stall(release, offset):
     sets = [(FIRST_FINISH, make_set(0)), (last + offset, make_set(1))]
     result = tm.run_link(sets, ready, release=release)
     sent = [(11, 0, 0), (15, 1, 0), (16, 2, 0), (17, 3, 0)]
-    if offset == 1 or (offset == 0 and release == "1.2"):
+    if offset == 1 or (offset == 0 and release in tm.TAKE_ON_LAST):
         assert result.loaded == [0, 1] and result.dropped_count == 0
         assert beats_sent(result.transfers) == sent + sent_from(last + offset + 1, 1)
     else:
@@ -149,7 +149,7 @@ def test_sequence_numbers_count_dropped_sets(release):
     finish = [10, 12, 14, 18]
     sets = [(cycle, make_set(seq)) for seq, cycle in enumerate(finish)]
     result = tm.run_link(sets, always_ready, release=release)
-    if release == "1.2":
+    if release in tm.TAKE_ON_LAST:
         assert result.loaded == [0, 2, 3] and result.dropped == [1]
         assert beats_sent(result.transfers) == sent_from(11, 0) + sent_from(15, 2) + sent_from(19, 3)
     else:
@@ -177,7 +177,7 @@ def test_default_rule_is_1_1():
 
 def test_unknown_release_is_refused():
     with pytest.raises(ValueError):
-        tm.ResultBuffer("1.3")
+        tm.ResultBuffer("1.4")
     with pytest.raises(ValueError):
         tm.run_link([(0, make_set(0))], always_ready, release="2.0")
 
