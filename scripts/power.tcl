@@ -46,4 +46,9 @@ foreach {load saif} $::env(TSE_ACTIVITY) {
     puts "LOAD $load"
     report_activity_annotation -report_unannotated
     report_power -digits 5
+    # Each instance's power, for the breakdown by unit
+    if {[info exists ::env(TSE_BREAKDOWN)] && $::env(TSE_BREAKDOWN) ne ""} {
+        report_power -instances [get_cells *] -digits 8 > $::env(TSE_BREAKDOWN)/instances_$load.rpt
+        puts "INSTANCES $load [llength [get_cells *]]"
+    }
 }

@@ -10,6 +10,7 @@ import time
 from gate_level import ROOT, Netlist, NetlistError, design_files, kit_models, output_pins, simulator, sram_models, \
     write_list
 from saif_pins import read_nets, write_pins
+import power_breakdown
 
 PROBE = os.path.join(ROOT, "tests/power/tse_power_top.sv")
 SCOPE = ["tse_power_top", "bench", "dut"]
@@ -178,6 +179,10 @@ def main():
     # watchdog leaves room for a loaded one.
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--period-ps", type=int, default=CLK_PS, help="clk period of the build")
+    parser.add_argument("--breakdown", action="store_true",
+                        help="also give the power by group and by unit and the flops clocked a cycle")
+    parser.add_argument("--bound", action="append", default=[], metavar="LOAD=MW",
+                        help="highest standard-cell power at a load, for a release with a power target")
     options = parser.parse_args()
     CLK_PS = options.period_ps
     print(f"clk period {CLK_PS} ps")
@@ -185,6 +190,12 @@ def main():
     options.out = os.path.abspath(options.out)
     os.makedirs(options.out, exist_ok=True)
     block_period = 256 + 1024 // options.lanes
+    bounds = {}
+    for bound in options.bound:
+        load, _, value = bound.partition("=")
+        if load not in [name for name, _, _ in LOADS]:
+            raise NetlistError(f"--bound names no load: {bound}")
+        bounds[load] = float(value)
 
     # SNAPSHOT
     # The flow may rewrite its results while this runs, so the netlist and
@@ -224,7 +235,7 @@ def main():
     # POWER AT SS
     environment = dict(os.environ, TSE_DEF=layout_path, TSE_SDC=os.path.abspath(options.sdc),
                        TSE_SPEF=os.path.abspath(options.spef) if options.spef else "",
-                       TSE_ACTIVITY=" ".join(activity))
+                       TSE_ACTIVITY=" ".join(activity), TSE_BREAKDOWN=options.out if options.breakdown else "")
     log = os.path.join(options.out, "power.log")
     with open(log, "w") as handle:
         try:
@@ -279,6 +290,20 @@ def main():
           f"out at idle power.")
     print(f"Cell power includes {root * 1e6:.1f} uW on the clock port nets, which no cell of the block drives.")
 
+    if options.breakdown:
+        loads = [(load, os.path.join(options.out, f"instances_{load}.rpt"), read_nets(runs[load]["saif"], SCOPE)[1],
+                  runs[load]["cycles"]) for load, _, _ in LOADS]
+        by_group, by_unit, clocked, flops = power_breakdown.breakdown(netlist, loads, nominal, root)
+        for load, _, _ in LOADS:
+            total = sum(by_group[name][load] for name in power_breakdown.GROUPS)
+            if abs(total - power[load]["cells"]) > 0.002 * power[load]["cells"]:
+                raise NetlistError(f"{load}: the instances add up to {total * 1e3:.3f} mW, not the "
+                                   f"{power[load]['cells'] * 1e3:.3f} mW of the report")
+        lines = power_breakdown.report(by_group, by_unit, clocked, flops, [load for load, _, _ in LOADS])
+        with open(os.path.join(options.out, "breakdown.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+
     full = power["full"]["cells"]
     idle_ratio = power["idle"]["cells"] / full
     quarter_ratio = power["quarter"]["cells"] / full
@@ -286,6 +311,11 @@ def main():
         problems.append(f"idle is {idle_ratio:.1%} of full load, over {IDLE_LIMIT:.0%}")
     if quarter_ratio > QUARTER_LIMIT:
         problems.append(f"quarter load is {quarter_ratio:.1%} of full load, over {QUARTER_LIMIT:.0%}")
+    for load, limit in bounds.items():
+        measured = power[load]["cells"] * 1e3
+        print(f"{load}: {measured:.3f} mW of standard-cell power, bound {limit:.3f} mW")
+        if measured > limit:
+            problems.append(f"{load}: standard-cell power {measured:.3f} mW is over the bound of {limit:.3f} mW")
     for problem in problems:
         print(problem)
     verdict = "FAIL" if problems else "PASS"

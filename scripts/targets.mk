@@ -9,6 +9,10 @@ TARGET_SPEF    ?=
 TARGET_SDC     ?= $(FUNC_SDC)
 TARGET_PLACED  ?= $(PLACED_DEF)
 TARGET_CONFIG  ?= $(TSE_ROOT)/flow/config.mk
+# Further options of the power-ratio script: a release with a power target
+# passes its bounds (--bound LOAD=MW), and --breakdown gives the power by
+# group and unit.
+POWER_OPTIONS  ?=
 
 .PHONY: targets scan-flush reset-check power-ratios clock-check floorplan-check-placed
 
@@ -30,7 +34,7 @@ reset-check:
 power-ratios:
 	$(PYTHON) $(TSE_ROOT)/scripts/power_ratios.py --netlist $(TARGET_NETLIST) --def $(TARGET_DEF) \
 	  --sdc $(TARGET_SDC) $(if $(TARGET_SPEF),--spef $(TARGET_SPEF)) --lanes $(LANES) $(if $(TSE_CLK_PS),--period-ps $(TSE_CLK_PS)) \
-	  --out $(TARGETS_BUILD)/power_ratios --simulator '$(SIM_RUN)'
+	  $(POWER_OPTIONS) --out $(TARGETS_BUILD)/power_ratios --simulator '$(SIM_RUN)'
 
 # INSERTION, SKEW, GATED FLOPS AND SLVT
 clock-check:
