@@ -5,6 +5,7 @@ include scripts/eco.mk
 include scripts/metal.mk
 include scripts/grade.mk
 include scripts/compact.mk
+include scripts/power.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff

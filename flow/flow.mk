@@ -65,7 +65,7 @@ outline: $(NETLIST)
 	TSE_NETLIST=$(NETLIST) openroad -exit -no_splash $(TSE_ROOT)/flow/outline.tcl | tail -4
 
 # FLOORPLAN: outline, pins, scan flops, macros, taps and grid
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(sort $(TSE_ROOT)/flow/config.mk $(FLOW_CONFIG)) \
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(sort $(TSE_ROOT)/flow/config.mk $(FLOW_CONFIG)) $(FLOW_FLOORPLAN_HOOKS) \
                     $(addprefix $(TSE_ROOT)/flow/,dont_use.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb

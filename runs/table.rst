@@ -304,3 +304,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - -
      - 0
      - -
+   * - 39_power_breakdown
+     - ffe1c4c
+     - power by group and unit on the routed 1.2 layout, candidates priced by swaps and tree builds: about 0.42 of the 0.45 mW needed at quarter load
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
