@@ -16,8 +16,13 @@ export POST_DETAIL_PLACE_TCL = $(TSE_ROOT)/flow/grade_place.tcl
 export TSE_THRESHOLDS_TCL = $(TSE_ROOT)/flow/thresholds.tcl
 
 # CLOCK TREE
-# The tree's own buffers are BUFx4, and only the cells that drive register
-# clusters may be larger. On the 1.0 placement this cut the part of the clk
-# tree that no gate stops from 563 to 428 uW, for 66 ps more insertion.
+# The synchronizer flops are held against repair but not against the tree
+# builder.
+export PRE_CTS_TCL  = $(TSE_ROOT)/flow/power_cts_prepare.tcl
+export POST_CTS_TCL = $(TSE_ROOT)/flow/power_cts_finish.tcl
+# The builder aims at 50 ps of slew at the register clock pins, where 1.0
+# took the libraries' 37.5 ps. With the new unit gates this cut the clock
+# network from 2.31 to 2.20 mW at full load and from 0.45 to 0.36 mW at idle,
+# with 48 ps of skew after the tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -tree_buf BUFx4_ASAP7_75t_L
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew 50

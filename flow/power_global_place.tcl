@@ -23,3 +23,8 @@ dict for {bit tie} $ties {
     $tie setPlacementStatus PLACED
 }
 utl::info FLW 974 "Placed the 16 ID tie cells on the read-data flops of their bits."
+
+
+# SYNCHRONIZER FLOPS
+source $::env(TSE_ROOT)/flow/synchronizers.tcl
+hold_synchronizers 1

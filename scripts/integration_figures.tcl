@@ -39,6 +39,18 @@ foreach {sync into rate} [list u_hrst_sync clk $reset_hz u_crst_sync hclk $reset
                               u_cfg_cdc.u_req_sync clk $handshake_hz u_cfg_cdc.u_ack_sync hclk $handshake_hz \
                               u_read_cdc.u_req_sync clk $handshake_hz u_read_cdc.u_ack_sync hclk $handshake_hz] {
     puts "SYNC $sync"
+    # The resolution time constant holds for the LVT flop alone, so a build
+    # that names the master fails on a stage with another.
+    if {[info exists ::env(TSE_SYNC_MASTER)] && $::env(TSE_SYNC_MASTER) ne ""} {
+        foreach stage {stage1_q stage2_q} {
+            set master [get_property [get_cells "$sync.$stage\$_DFF_P_"] ref_name]
+            if {$master ne $::env(TSE_SYNC_MASTER)} {
+                puts "$sync.$stage has master $master, not $::env(TSE_SYNC_MASTER)"
+                exit 1
+            }
+        }
+        puts "$sync stages are $::env(TSE_SYNC_MASTER)"
+    }
     set from [get_pins "$sync.stage1_q\$_DFF_P_/QN"]
     set to [get_pins "$sync.stage2_q\$_DFF_P_/D"]
     report_checks -path_delay max -through $from -to $to -format full_clock_expanded -digits 1

@@ -9,7 +9,7 @@ POWER_RTL      = $(sort $(wildcard $(POWER_SOURCE)/rtl/*.sv))
 
 # The 1.1 and 1.2 patches, then those of release 1.3 in the order they apply
 POWER_PATCHES := $(METAL_PATCHES) $(addprefix $(TSE_ROOT)/power/,id_release_1_3.patch tb_id_release_1_3.patch \
-                   reset_check_id.patch)
+                   reset_check_id.patch unit_gates.patch capture_sram_gate.patch)
 
 # Standard-cell power of release 1.2 from the power-ratio script: the
 # quarter-load target is 90% of its 4.52 mW, and full load and idle may not
@@ -22,8 +22,9 @@ POWER_BOUNDS := --bound quarter=4.07 --bound full=13.63 --bound idle=1.62
 POWER_MAKE = TSE_LOGIC_VT=RVT $(MAKE) --no-print-directory -C $(TSE_ROOT) \
              FLOW_BUILD=$(POWER_BUILD) FLOW_CONFIG=$(POWER_CONFIG) RTL='$(POWER_RTL)' \
              FLOW_DONT_USE='$(GRADE_DONT_USE)' FLOW_FLOORPLAN_HOOKS='$(TSE_ROOT)/flow/power_floorplan.tcl' \
-             FLOW_PLACE_HOOKS='$(GRADE_PLACE_HOOKS) $(TSE_ROOT)/flow/power_global_place.tcl' \
-             FLOW_CTS_HOOKS='$(TSE_ROOT)/flow/thresholds.tcl'
+             FLOW_PLACE_HOOKS='$(GRADE_PLACE_HOOKS) $(addprefix $(TSE_ROOT)/flow/,power_global_place.tcl synchronizers.tcl)' \
+             FLOW_CTS_HOOKS='$(addprefix $(TSE_ROOT)/flow/,thresholds.tcl synchronizers.tcl power_cts_prepare.tcl \
+                             power_cts_finish.tcl)' TSE_SYNC_MASTER=SDFHx1_ASAP7_75t_L
 
 POWER_FLOW_TARGETS := synth floorplan place cts grt route final views equivalence picture \
                       layout-picture congestion clock-report clock-report-cts integration-figures
@@ -99,3 +100,19 @@ power-bound-on-1.2: metal-source
 	  POWER_OPTIONS='$(POWER_BOUNDS)' > $(METAL_BUILD)/bound.log 2>&1
 	grep -E '^(quarter|POWER RATIOS)' $(METAL_BUILD)/bound.log
 	grep -q 'quarter: standard-cell power .* is over the bound of 4.070 mW' $(METAL_BUILD)/bound.log
+
+# POWER AT AN EARLIER STAGE
+# The power-ratio script with its breakdown on a stage's database, with
+# placement parasitics, to judge a change before routing
+POWER_STAGE ?= 4_cts
+POWER_STAGE_OUT = $(POWER_BUILD)/stage/$(POWER_STAGE)
+
+.PHONY: power-stage-power
+
+power-stage-power: power-source
+	TSE_ODB=$(POWER_RESULTS)/$(POWER_STAGE).odb TSE_OUT=$(POWER_STAGE_OUT)/$(POWER_STAGE) \
+	  $(PNR_RUN) $(TSE_ROOT)/scripts/write_stage.tcl > $(POWER_BUILD)/stage_$(POWER_STAGE).log 2>&1 || \
+	  { tail -20 $(POWER_BUILD)/stage_$(POWER_STAGE).log; false; }
+	$(MAKE) -C $(POWER_SOURCE) power-ratios $(POWER_TARGET_VARS) TARGET_NETLIST=$(POWER_STAGE_OUT)/$(POWER_STAGE).v \
+	  TARGET_DEF=$(POWER_STAGE_OUT)/$(POWER_STAGE).def TARGET_SPEF= TARGETS_BUILD=$(POWER_STAGE_OUT) \
+	  POWER_OPTIONS='--breakdown --timeout 2400'
