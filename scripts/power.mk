@@ -116,3 +116,13 @@ power-stage-power: power-source
 	$(MAKE) -C $(POWER_SOURCE) power-ratios $(POWER_TARGET_VARS) TARGET_NETLIST=$(POWER_STAGE_OUT)/$(POWER_STAGE).v \
 	  TARGET_DEF=$(POWER_STAGE_OUT)/$(POWER_STAGE).def TARGET_SPEF= TARGETS_BUILD=$(POWER_STAGE_OUT) \
 	  POWER_OPTIONS='--breakdown --timeout 2400'
+
+# ID ON THE GATE-LEVEL NETLIST
+# A read of ID after a reset of both domains, on the routed 1.3 netlist
+POWER_ID ?= 0x75E00103
+
+.PHONY: power-id-read
+
+power-id-read:
+	$(PYTHON) $(TSE_ROOT)/scripts/id_read.py --netlist $(POWER_RESULTS)/6_final.v --expect $(POWER_ID) \
+	  --out $(POWER_BUILD)/id_read --simulator '$(SIM_RUN)'
