@@ -29,8 +29,8 @@ tse_1200,timed_endpoints,49023
 tse_1200,wire_length_um,415454
 tse_compact,bench_block_cycles,384
 tse_compact,cell_area_um2,9469
-tse_compact,core_area_um2,21521.19
-tse_compact,die_area_um2,22172.86
+tse_compact,core_area_um2,21521.2
+tse_compact,die_area_um2,22172.9
 tse_compact,excepted_endpoints,112
 tse_compact,exceptions,7
 tse_compact,hold_slack_ns,0.003821
@@ -40,7 +40,7 @@ tse_compact,power_mw,62.42
 tse_compact,setup_slack_ns,0.023882
 tse_compact,synth_cells,52800
 tse_compact,timed_endpoints,49023
-tse_compact,wire_length_um,383196.9
+tse_compact,wire_length_um,383197
 tse_eco,bench_block_cycles,384
 tse_eco,cell_area_um2,8920.54
 tse_eco,core_area_um2,23950.3
@@ -69,3 +69,17 @@ tse_metal,setup_slack_ns,0.026143
 tse_metal,synth_cells,47790
 tse_metal,timed_endpoints,49023
 tse_metal,wire_length_um,373911
+tse_power,bench_block_cycles,384
+tse_power,cell_area_um2,9464.59
+tse_power,core_area_um2,23950.3
+tse_power,die_area_um2,24637.3
+tse_power,excepted_endpoints,112
+tse_power,exceptions,7
+tse_power,hold_slack_ns,0.004904
+tse_power,max_delays_ns,0.941
+tse_power,period_ns,0.941
+tse_power,power_mw,62.0979
+tse_power,setup_slack_ns,0.024869
+tse_power,synth_cells,53253
+tse_power,timed_endpoints,49029
+tse_power,wire_length_um,398573
