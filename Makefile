@@ -11,11 +11,12 @@ PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff
 LANES_BUILD  := $(TSE_ROOT)/build/lanes
 
-.PHONY: test model-test bench lanes-test early signoff handoff release release-grade release-1.2 grade-handoff drc-draws
+.PHONY: test model-test bench lanes-test early signoff handoff release release-compact release-grade release-1.2 grade-handoff \
+        drc-draws
 
 # CI: the model, the bench with its coverage and mutants in sign-off, the
 # other lane counts, and the flow through placement with its checks.
-test: model-test bench lanes-test place floorplan-check equivalence early grade-early compact-early
+test: model-test bench lanes-test place floorplan-check equivalence early grade-early compact-early power-early
 
 model-test:
 	$(PYTHON) -m pytest tests/model -q
@@ -39,9 +40,9 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/tse.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Sign-off of every level in turn: the released 1.0 layout, the 1.1 ECO on
-# it, the 1.2 metal-only change on that, the 1,200 MHz grade of 1.2 and the
-# compact derivative of 1.2, each with its own scripts and long runs on its
-# own copy.
+# it, the 1.2 metal-only change on that, the 1,200 MHz grade and the compact
+# derivative of 1.2, and release 1.3, each with its own scripts and long
+# runs on its own copy.
 signoff: final views
 	signoff run signoff/tse.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse
 	$(MAKE) targets TARGET_STAGE=6_final TARGET_SPEF=$(RESULTS)/6_final.spef
@@ -65,6 +66,12 @@ signoff: final views
 	$(MAKE) compact-timing
 	$(MAKE) compact-targets
 	$(MAKE) compact-long-runs
+	$(MAKE) power power-source power-power-sources
+	signoff run signoff/tse_power.toml -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/tse_power
+	$(MAKE) power-timing
+	$(MAKE) power-targets
+	$(MAKE) power-long-runs
+	$(MAKE) power-id-read
 
 # FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
 # one seed a run, and the windows that the draws checked together
@@ -95,18 +102,36 @@ handoff: final views
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
 	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_VIEWS)
 
-# RELEASE OF THE COMPACT DERIVATIVE: the 1.0 layout, the 1.1 ECO, the 1.2
-# metal-only change and the 1,200 MHz grade rebuilt to their released DEFs,
-# then the derivative's layout, its sign-off under the release bars, its own
-# scripts and long runs, and its hand-off folder
-RELEASE ?= 1.2
-
+# RELEASE 1.3: the 1.0 layout, the 1.1 ECO, the 1.2 metal-only change, the
+# 1,200 MHz grade and the compact derivative rebuilt to their released DEFs,
+# then the 1.3 layout, its sign-off under the release bars, its own scripts
+# and long runs, and its hand-off folder
 release: final
 	$(MAKE) eco
 	$(MAKE) metal
 	$(MAKE) grade
+	$(MAKE) compact
 	sha256sum -c runs/released_defs.sha256
+	$(MAKE) power power-source power-power-sources
+	signoff run signoff/tse_power.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_power
+	$(MAKE) power-timing
+	$(MAKE) power-targets
+	$(MAKE) power-long-runs
+	$(MAKE) power-id-read
+	$(MAKE) handoff HANDOFF_REPORT=$(SIGNOFF_OUT)/release_power/report.json HANDOFF_RESULTS=$(POWER_RESULTS) \
+	  HANDOFF_DIR=$(TSE_ROOT)/build/handoff/tse-1.3
+
+# RELEASE OF THE COMPACT DERIVATIVE as it was made: the released DEFs, the
+# derivative's layout and sign-off under the release bars, its own scripts
+# and long runs, and its hand-off folder
+RELEASE ?= 1.2
+
+release-compact: final
+	$(MAKE) eco
+	$(MAKE) metal
+	$(MAKE) grade
 	$(MAKE) compact compact-source compact-power-sources
+	grep -v -e build/power/ runs/released_defs.sha256 | sha256sum -c
 	signoff run signoff/tse_compact.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_compact
 	$(MAKE) compact-timing
 	$(MAKE) compact-targets
@@ -121,7 +146,7 @@ release-grade: final
 	$(MAKE) eco
 	$(MAKE) metal
 	$(MAKE) grade grade-source grade-power-sources
-	sha256sum -c runs/released_defs.sha256
+	grep -v -e build/compact/ -e build/power/ runs/released_defs.sha256 | sha256sum -c
 	signoff run signoff/tse_1200.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_1200
 	$(MAKE) grade-timing
 	$(MAKE) grade-targets
@@ -140,7 +165,7 @@ grade-handoff:
 release-1.2: final
 	$(MAKE) eco
 	$(MAKE) metal metal-views metal-source metal-synth metal-unfilled
-	sha256sum -c runs/released_defs.sha256
+	grep -v -e build/grade/ -e build/compact/ -e build/power/ runs/released_defs.sha256 | sha256sum -c
 	signoff run signoff/tse_metal.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release
 	$(MAKE) metal-timing
 	$(MAKE) metal-targets
