@@ -557,3 +557,116 @@ results.
        one invocation*); an earlier run on the release clone was ended
        after three verdicts (run record *Clean make signoff with five
        verdicts*)
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3 (the 1.2 function laid out again for less power,
+with the ID bits on tie cells) was read against the released design's
+documents, scripts and sign-off configurations, which found P-1 to P-8. The
+plan then under review asked for 10% less power at full load. R-17 to R-19
+come from a reading of the released compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P-1
+     - serious
+     - A 10% cut at full load (1.36 mW) was out of reach: two RVT layouts
+       of the 1.2 function gave none, and the listed means about 0.2 to
+       0.3 mW.
+     - The target moves to quarter load (at most 4.07 mW, full load and
+       idle no higher than 1.2's). A measured breakdown by group and unit
+       and a savings table come before any layout, with the three-attempt
+       rule for a miss.
+     - ``make power-baseline`` on the 1.2 layout and the savings table (run
+       record *Power breakdown of release 1.2 and the savings table of
+       release 1.3*); three attempts to GDS, each measured by the
+       power-ratio script (run record *Attempts at the quarter-load target
+       of release 1.3*): 4.03 mW at quarter load, 13.42 mW full, 0.95 mW
+       idle
+   * - P-2
+     - serious
+     - Flops moved to RVT by slack pick the synchronizers first, and their
+       mean time between failures falls to about a year while the script
+       still prints 1e5 years.
+     - Flops stay LVT. The 1.3 flow holds the synchronizer flops against
+       repair, and the integration-figures script fails when a stage has
+       another master than the LVT SDFHx1.
+     - the script on 1.3 (every stage SDFHx1, 1.1e5 years for both
+       requests), on a planted swap of ``u_read_cdc.u_req_sync.stage1_q``
+       to RVT (fails), and on the first attempt's layout, where repair had
+       sized ``u_crst_sync`` to SDFHx2 (fails)
+   * - P-3
+     - serious
+     - One power-ratio script with a 1.3 bound fails the five released
+       levels and their ``lane_gate_open`` faults.
+     - The bound is an option (``--bound LOAD=MW``) that only the 1.3
+       targets pass.
+     - ``make power-bound-on-1.2``: the 1.2 layout fails the 1.3 bound at
+       4.521 mW against 4.070; the released levels' runs pass no bound
+   * - P-4
+     - serious
+     - With group gates under the lane gate, bypassing that gate leaves the
+       gated share high and the faults no longer fail.
+     - Every fault of ``signoff/tse_power.toml`` is aimed at the 1.3
+       netlist and layout. The lanes keep their unit gates with no gates
+       added below them.
+     - sign-off's faults check on ``tse_power``
+   * - P-5
+     - minor
+     - The reset check and the model know only 0x75E0_0102.
+     - The 1.3 ID patches cover the RTL, the bench and the reset check, and
+       the model's release tables gain 1.3.
+     - each patch seen to fail on the 1.2 RTL (bench: ID reads 75e00102,
+       expected 75e00103; reset check likewise; 37 of 38 new model tests);
+       bench, reset check and model tests pass on 1.3
+   * - P-6
+     - minor
+     - A power patch proven against the 1.2 RTL differs at ``hrdata_q`` on
+       an ID read.
+     - The equivalence reference is the 1.2 RTL with the 1.3 ID patch.
+     - the unit-gate patch proved against that reference, and failing on
+       two planted enable faults; the capture SRAM gate patch was not
+       decided by the checker and stands on the bench, mutants and long
+       runs
+   * - P-7
+     - minor
+     - A goal below 62.33 mW says nothing about the target.
+     - Sign-off's ``power_mw`` is at most 62.33 mW, a bound against a
+       full-load rise only; the target is the power-ratio script's bound.
+     - sign-off's goals check on ``tse_power`` (it failed on the first
+       attempt at 62.54 mW)
+   * - P-8
+     - minor
+     - A fourth placement lengthens CI, and the 0x0104 edit was checked
+       only by a gate-level read.
+     - CI places 1.3 and runs its early check. The edited copy must also
+       pass sign-off's frozen, routing, DRC and LVS checks.
+     - open: CI time with four placements and the metal-only ID edit are
+       not yet recorded
+   * - R-17
+     - minor
+     - The derivative's hand-off folder holds integration notes written
+       before its section.
+     - Write the derivative's hand-off folder again from a commit whose
+       notes describe it, with its DEF unchanged.
+     - open
+   * - R-18
+     - minor
+     - ``runs/released_defs.sha256`` lacks the derivative's DEF.
+     - Add the derivative's DEF now and 1.3's at its release.
+     - the derivative's DEF is listed (sha256 f87d2141...); 1.3's is open
+       until its release
+   * - R-19
+     - minor
+     - The README had grown to 188 lines, mostly history.
+     - One picture and one table for the current release and the two
+       derivatives; open items only for what is open now.
+     - the README at this commit

@@ -451,3 +451,40 @@ folder is ``build/handoff/tse_compact-1.2``, with the same files as that of
   compact-integration-figures``) the requests into clk have t_r of 795.8
   and 801.5 ps at SS, 2.3e5 and 3.2e5 years at the highest rate (145 MHz of
   edges), 1.3e5 years together, with the assumptions above.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 function laid out again in the 1.0 outline for less
+power at quarter load. It drops into the place of 1.2: the outline, ports,
+pins, pin order, bump plan and grid are those of 1.0 and 1.2, and sign-off's
+frozen check holds them against the 1.2 DEF. Its clocks, modes, budgets and
+constraints are those of 1.2. Software sees ID 0x75E0_0103. The hand-off
+folder is ``build/handoff/tse-1.3``, with the files of the 1.2 folder.
+
+- **Power.** The standard-cell power at SS from the power-ratio script is
+  13.42 mW at full load, 4.03 mW at quarter load and 0.95 mW at idle,
+  against 13.63, 4.52 and 1.62 mW for 1.2. Sign-off's figure for the
+  full-load workload, SRAMs included, is 62.1 mW (62.3 mW for 1.2), of
+  which the SRAMs' typical-only views give 50.0 mW.
+- **Reference arrival.** The chip's tree must bring each clock to the
+  neighbouring blocks' flops at the mean arrival that sign-off's clocks
+  check measured on the 1.3 layout. The clk arrival is 12.6 ps later than
+  in 1.2, so a chip that balanced its tree to 1.2 must move its reference:
+
+  ======  ==========  ==========  ==========
+  clock   SS          TT          FF
+  ======  ==========  ==========  ==========
+  clk     223.4 ps    162.6 ps    129.5 ps
+  hclk    139.9 ps    100.8 ps    80.1 ps
+  ======  ==========  ==========  ==========
+
+  The clk port registers lie within 12.0 ps of the reference at SS (port
+  skew, window 47.1 ps).
+- **Drop.** With the 1.0 bumps and feed points
+  (``signoff/power_sources.toml``), the drop is 10.1 mV (1.60%) on VDD and
+  5.66 mV (0.90%) on VSS, both at the Y pb capture macro, as in 1.2.
+- **Synchronizers.** Every synchronizer stage is the LVT SDFHx1 of the
+  estimate above. On the 1.3 layout the requests into clk have resolution
+  times of 799.1 and 791.3 ps at SS, 1.1e5 years together at the highest
+  rate, with the assumed tau and T0.

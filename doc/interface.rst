@@ -127,9 +127,12 @@ release  ID read
 1.0      0x0000_0000
 1.1      0x75E0_0101
 1.2      0x75E0_0102
+1.3      0x75E0_0103
 =======  ============
 
-The 1,200 MHz grade of 1.2 reads 0x75E0_0102 as well.
+The 1,200 MHz grade and the compact derivative of 1.2 read 0x75E0_0102 as
+well. From 1.3 on, each bit of the release number comes from a tie cell of
+its own, so that a later release can change it in metal alone.
 
 Release 1.0 had no ID register and reads 0 at 0x018, like every unmapped
 register address. Software can therefore tell 1.0 from a later release by a

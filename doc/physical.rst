@@ -1372,3 +1372,81 @@ Open items
 - The SRAMs are empty in the GDS.
 - The static drop rests on the assumed bump array. Another array needs new
   feed points and a new measurement.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 function laid out again from synthesis at 941 ps in
+the 1.0 outline, with the 1.0 floorplan, grid, bump plan, pins and pin order,
+for less standard-cell power at quarter load: at most 4.07 mW against 1.2's
+4.52 mW, with full load and idle no higher than 1.2's 13.63 and 1.62 mW, all
+measured by the power-ratio script. ID reads 0x75E0_0103. The sign-off level
+is ``tse_power`` (``signoff/tse_power.toml``), the build folder
+``build/power`` and the hand-off folder ``build/handoff/tse-1.3``.
+
+- ``make power`` runs the flow in ``build/power`` on a copy of the checkout
+  with the 1.1, 1.2 and 1.3 patches applied (``scripts/power.mk``). The 1.3
+  patches are the ID (``power/id_release_1_3.patch`` with its bench and
+  reset-check patches) and the power changes (``power/unit_gates.patch``,
+  ``power/capture_sram_gate.patch``).
+- ``flow/config_power.mk`` includes ``flow/config.mk``. It adds the hooks
+  that hold and place the ID tie cells and hold the synchronizer flops, the
+  grade's placement hooks and threshold step, and the tree builder's slew
+  aim. Logic is mapped in RVT and only failing cones move to LVT and SLVT.
+  Flops and tree buffers stay LVT and clock gates SLVT.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Quarter load is close to a quarter of full load plus three quarters of
+idle, so the idle floor weighs three times as much as the work. On the 1.2
+layout the floor of 1.62 mW was 0.69 mW in the clk buffers that no gate
+stops, 0.72 mW of leakage and the clock pins of the 85 group and SRAM gates
+that hang on that trunk. The tap register was already behind eight group
+gates that ``tap_valid`` enables in the same cycle (run record *Power
+breakdown of release 1.2 and the savings table of release 1.3*). Three
+means were kept, in the order of the attempts (run record *Attempts at the
+quarter-load target of release 1.3*):
+
+- Logic in RVT with thresholds by slack. Leakage at idle fell from 0.72 to
+  0.51 mW. Slower edges cost about 0.1 mW of switching at full load.
+- Four new unit gates, over the pair reader's data, the table ports' read
+  data, the window controller's data and the eight capture SRAM gates
+  (``doc/spec.rst``, Clock gating). The sinks on the clk port net fell from
+  143 to 90, with 11 group and SRAM gates among them (the tap register's
+  eight, ``beat_q``'s and the two tables').
+- The tree aimed at 50 ps of slew at the register clock pins
+  (``CTS_ARGS``), where 1.0 took the libraries' 37.5 ps. The builder then
+  chose fewer large buffers: the trunk costs 0.18 mW, against 0.48 mW in
+  1.2, and hold repair put in 2,896 buffers, against 4,258 in 1.2. The
+  largest slew at a register clock pin after the tree is 49.8 ps at SS.
+
+Smaller tree buffers alone (BUFx4 as the tree's own cells) saved more at
+idle but deepened the branches, so hold repair grew and full load rose; an
+aim of 60 ps did the same. Both were dropped.
+
+ID on tie cells
+~~~~~~~~~~~~~~~
+
+Each of the 16 release bits is driven by a TIEHI or TIELO of its own
+(RVT), instantiated in ``tse_id_release`` with keep attributes, so that
+synthesis keeps every cell. The floorplan hook marks the cells and their
+nets dont_touch, and the global placement hook puts each cell on the
+read-data flop of its bit, beside which detailed placement leaves it.
+
+A later release number is set in metal by connecting each changed bit to a
+tie cell of the new value. On this layout the cell rails lie on M1, so a
+connection made in M1, M2 and V1 alone cannot leave its row; a tie net that
+already climbs to M3 cannot be rewired there without touching M3. The
+scripted edit to 0x0104 with M1, M2 and V1 alone has not yet been made to
+route clean, and is listed as open.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The placement repair of the first attempt sized both stages of
+``u_crst_sync`` to SDFHx2. The flow now holds the twelve synchronizer flops
+against repair from global placement on, and lifts the hold only while the
+tree builder connects their clock pins (``flow/synchronizers.tcl``). The
+integration-figures script checks the stages' master when the build names
+it (``TSE_SYNC_MASTER``), as the 1.3 build does.

@@ -8,6 +8,72 @@ synthesis. The RTL in ``rtl/`` stays at 1.0, which the lock
 holds. Release 1.1 changes the 1.0 layout by a functional ECO, and 1.2
 changes the 1.1 layout in metal alone. The ID register reads 0x75E0_0102 in
 1.2, 0x75E0_0101 in 1.1 and zero in 1.0, which tells the releases apart.
+Release 1.3, laid out again for less power at quarter load, is signed off
+and not yet released.
+
+Release 1.3 (tse_power), signed off, not yet released
+-----------------------------------------------------
+
+Release 1.3 is the 1.2 function laid out again from synthesis at 941 ps in
+the 1.0 outline, with the pins, pin order, grid and bump plan of 1.2, so
+that it drops into the place of 1.2 with a lower standard-cell power at
+quarter load. ID reads 0x75E0_0103, and each bit of the release number
+stands on a tie cell of its own. ``make power`` builds it in
+``build/power`` from the 1.0 RTL with the 1.1, 1.2 and 1.3 patches
+(``power/``). Its sign-off configuration is ``signoff/tse_power.toml``,
+whose frozen table starts from the 1.2 DEF and keeps ports, pins, pin
+order and outline, and whose goals bound sign-off's full-load power at
+62.33 mW. The 1.3 targets alone pass the power-ratio script its bounds of
+4.07 mW at quarter load, 13.63 mW at full load and 1.62 mW at idle.
+
+.. image:: tse_power_layout.png
+   :width: 480
+   :alt: routed layout of release 1.3
+
+Routed layout of 1.3 (``make power-layout-picture``, the layout of
+1f5cedd), drawn as the 1.0 picture below.
+
+A breakdown of 1.2's power by group and unit put most of the idle floor in
+the clk buffers that no gate stops and in leakage, and found the tap
+register already gated in the cycle of each beat (run record *Power
+breakdown of release 1.2 and the savings table of release 1.3*). Three
+attempts followed, each laid out to GDS (run record *Attempts at the
+quarter-load target of release 1.3*). The third meets every target: logic
+in RVT with thresholds by slack, four new unit gates (pair reader data,
+table port read data, window data, capture SRAM gates) and a tree aimed at
+50 ps of slew at the register clock pins. ``signoff run
+signoff/tse_power.toml --record`` on the layout of 1f5cedd gave ``SIGNOFF
+PASS tse_power: 30 passed`` and wrote the level's rows (run record
+*Sign-off of release 1.3*).
+
+=====================================  =====================  =====================
+figure                                 release 1.2            release 1.3
+=====================================  =====================  =====================
+cell power at SS, full load            13.63 mW               13.42 mW
+cell power at SS, quarter load         4.52 mW                4.03 mW (at most 4.07)
+cell power at SS, idle                 1.62 mW                0.95 mW
+sign-off power at SS                   62.3 mW                62.1 mW
+setup at SS, func                      +26.1 ps               +24.9 ps
+hold at FF                             +5.1 ps                +4.9 ps
+shift setup at SS                      +2,689 ps              +2,841 ps
+clk latest sink and skew               245.4, 49.1 ps         257.0, 53.2 ps
+clk reference arrival, SS              210.8 ps               223.4 ps
+static drop, VDD and VSS               1.60%, 0.90%           1.60%, 0.90%
+flops gated, SLVT share                99.3%, 4.4%            99.3%, 0.3%
+placed cells                           55,213                 60,578
+=====================================  =====================  =====================
+
+What is open for 1.3:
+
+- The scripted metal-only edit of the release number to 0x0104 in M1, M2
+  and V1 alone does not yet route clean (physical notes, Release 1.3).
+- The equivalence checker gave no answer on the capture SRAM gate patch,
+  which rests on the bench, gate simulation, mutants and long runs.
+- ``make signoff`` with the six levels and ``make release`` have not run
+  on a clean clone. 1.3's DEF goes into ``runs/released_defs.sha256`` at
+  its release.
+- The compact derivative's hand-off folder has not yet been written again
+  from a commit whose integration notes describe it.
 
 Compact derivative of release 1.2 (tse_compact)
 -----------------------------------------------

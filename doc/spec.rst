@@ -372,6 +372,15 @@ clocked in the cycle a start-of-block arrives after any idle time.
 
 Unit gates of the lanes, trees and merge stay open until the pipeline is empty.
 
+From release 1.3 four more unit gates stand between the clock and group
+gates that synthesis infers. They serve the pair reader's data registers, the
+read data of both table ports, the window controller's data registers and
+the eight capture SRAM gates. Each is enabled by the OR of the enables of
+what it serves and the registered compute reset, so every register behind
+it takes the same value in every cycle as in 1.2. The control flops of
+these units stay on the ungated clock. The tap register stays behind its
+eight group gates, which ``tap_load`` enables in the cycle of each beat.
+
 Scan
 ----
 
@@ -424,3 +433,16 @@ the ports, registers, behaviour, clocks, budgets and ID (0x75E0_0102) of
 (90% of the 1.0 die) of about 3:2. Its ports keep their edges, layers and
 order; their positions and the outline are new (integration notes,
 Compact derivative).
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 function laid out again from synthesis at 941 ps in
+the 1.0 outline, with the ports, pins, pin order, registers, behaviour,
+clocks and budgets of 1.2, for a lower standard-cell power at quarter load.
+Its ID reads 0x75E0_0103. Each of the 16 bits of the release number is
+driven by a tie cell of its own (high or low by its value), which synthesis
+and layout keep, so a later release number can be set by connecting bits to
+tie cells of the other value in metal alone (physical notes, Release 1.3).
+The new unit gates (Clock gating) change no register value, so 1.3 leaves
+no internal register unspecified that 1.2 specified.
