@@ -44,6 +44,26 @@ slew, synchronizers held
 The 1.2 slacks are sign-off's. Hold buffers for 1.2 are the cells named
 ``hold`` in its netlist.
 
+Quarter-load power by unit, in mW, for each build (1.2 and the variants
+above, same script and breakdown):
+
+======================== ====== ====== ====== ====== ====== ====== ====== ======
+unit                        1.2      1     2a     2b     3c     3d     3e     3f
+======================== ====== ====== ====== ====== ====== ====== ====== ======
+tap register and capture  0.469  0.510  0.571  0.500  0.517  0.534  0.480  0.558
+pair reader               0.223  0.292  0.214  0.223  0.196  0.213  0.213  0.218
+X lanes                   1.147  1.136  1.112  1.133  1.117  1.131  1.114  1.123
+Y lanes                   1.144  1.143  1.116  1.134  1.105  1.131  1.102  1.112
+trees and accumulators    0.383  0.405  0.396  0.411  0.404  0.397  0.400  0.387
+merge and table ports     0.362  0.343  0.264  0.246  0.252  0.257  0.263  0.273
+window and status         0.077  0.119  0.064  0.066  0.070  0.068  0.061  0.073
+solver                    0.101  0.095  0.087  0.091  0.091  0.096  0.097  0.091
+result buffer and link    0.019  0.026  0.026  0.024  0.026  0.023  0.018  0.025
+AHB and crossings         0.113  0.093  0.102  0.092  0.104  0.087  0.101  0.085
+clock trunk               0.482  0.213  0.214  0.182  0.238  0.166  0.178  0.205
+total                     4.521  4.375  4.166  4.102  4.120  4.105  4.028  4.151
+======================== ====== ====== ====== ====== ====== ====== ====== ======
+
 Attempt 1: RVT logic and BUFx4 tree cells
 -----------------------------------------
 
