@@ -43,7 +43,7 @@ in RVT with thresholds by slack, four new unit gates (pair reader data,
 table port read data, window data, capture SRAM gates) and a tree aimed at
 50 ps of slew at the register clock pins. ``signoff run
 signoff/tse_power.toml --record`` on the layout of 1f5cedd gave ``SIGNOFF
-PASS tse_power: 30 passed`` and wrote the level's rows (run record
+PASS tse_power: 30 passed`` and wrote the level's rows, and a second run gave ``SIGNOFF PASS tse_power: 31 passed`` (run record
 *Sign-off of release 1.3*).
 
 =====================================  =====================  =====================

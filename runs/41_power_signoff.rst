@@ -23,6 +23,12 @@ flow figure came out the same. The run wrote the level's rows into
   figures: ... power_mw=62.098 period_ns=0.941 setup_slack_ns=0.024869 hold_slack_ns=0.004904 ...
   SIGNOFF PASS tse_power: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+A second run without ``--record`` on the same layout compared the figures
+with those rows and passed every check::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS tse_power: 31 passed; not applicable: antenna, rebuilt, levels
+
 The frozen check keeps the ports, pins, pin order and outline of the 1.2
 DEF. The same level's first run, on the first attempt's layout, had failed
 goals (``power_mw`` 62.54 against at most 62.33), faults (the clean run of
