@@ -55,10 +55,13 @@ own period is not comparable and is left out.
 
 ## Open items
 
-- Release 1.3: the scripted metal-only edit of the release number to 0x0104
-  in M1, M2 and V1 alone does not yet route clean, because a connection in
-  those layers cannot leave its row past the M1 rails (`doc/physical.rst`,
-  Release 1.3).
+- Release 1.3: the metal-only edit of the release number to 0x0104 is not
+  landed. On the committed layout a connection in M1, V1 and M2 cannot leave
+  its row past the M1 rails (`doc/physical.rst`, Release 1.3). A trial that
+  fixes each bit's load gate in one row beside its tie cell and a spare tie
+  of the other value made the edit with M1, V1 and M2 alone (3 nets), and
+  the edited netlist read 0x75E00104, but that layout failed the scan
+  flush, so it is neither committed nor signed off.
 - Release 1.3: `make signoff` with all six levels and `make release` have
   not run on a clean clone, so 1.3 is not released and its DEF is not in
   `runs/released_defs.sha256`. CI with four placements has not been timed.
