@@ -756,7 +756,8 @@ Scan flush
 
 ``make scan-flush`` runs ``scripts/scan_flush.py`` on ``TARGET_NETLIST``
 (``6_final.v`` at sign-off). The script first traces each of the 16 chains
-from its ``scan_in`` to its ``scan_out`` through buffers and inverters, and
+from its ``scan_in`` to its ``scan_out`` through buffers and inverters (the
+kit's clock inverters too, which repair also puts on data nets), and
 finds the clock port of every flop on the way. It then simulates the netlist
 in four states with ``scan_en`` high and both clocks at 200 MHz. Each chain
 is fed its own pseudo-random pattern, and its length and inversion are taken

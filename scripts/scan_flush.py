@@ -17,8 +17,9 @@ def is_buffer(cell):
     return re.match(r"(BUF|HB\d)", cell) is not None
 
 
+# Repair also uses the kit's clock inverters (CKINVDC) on data nets.
 def is_inverter(cell):
-    return cell.startswith("INV")
+    return cell.startswith(("INV", "CKINV"))
 
 
 # CLOCK DOMAIN
