@@ -6,6 +6,7 @@ include scripts/metal.mk
 include scripts/grade.mk
 include scripts/compact.mk
 include scripts/power.mk
+include scripts/id_edit.mk
 
 PYTHON       ?= python3
 SIGNOFF_OUT  := $(TSE_ROOT)/build/signoff

@@ -1431,15 +1431,23 @@ ID on tie cells
 Each of the 16 release bits is driven by a TIEHI or TIELO of its own
 (RVT), instantiated in ``tse_id_release`` with keep attributes, so that
 synthesis keeps every cell. The floorplan hook marks the cells and their
-nets dont_touch, and the global placement hook puts each cell on the
-read-data flop of its bit, beside which detailed placement leaves it.
+nets dont_touch.
 
-A later release number is set in metal by connecting each changed bit to a
-tie cell of the new value. On this layout the cell rails lie on M1, so a
-connection made in M1, M2 and V1 alone cannot leave its row; a tie net that
-already climbs to M3 cannot be rewired there without touching M3. The
-scripted edit to 0x0104 with M1, M2 and V1 alone has not yet been made to
-route clean, and is listed as open.
+The cell rails lie on M1 and M2 runs along the rows, so a connection made
+in M1, V1 and M2 alone cannot leave its row, and a tie net that climbs to
+M3 could not be rewired without touching M3. After global placement the
+hook therefore fixes each bit's single load gate in one row with the bit's
+tie cell and a spare tie of the other value (``spare_id_<bit>_high`` or
+``_low``), the spare between the tie and the gate. Each group goes to the
+nearest free span of 2 tie widths and a gate width to the gate's global
+place, and the three cells are held against repair. The bit's net then
+lies in that row on M1, V1 and M2.
+
+A later release number is set in metal by handing each changed bit's net
+from its tie cell to the spare beside it (``make id-edit``,
+``scripts/id_edit.mk``): the edit rewires the two outputs on a copy of the
+database, routes the changed nets on M1 and M2 in a scratch session that
+holds every other wire, and splices them back, as the 1.2 change did.
 
 Synchronizers
 ~~~~~~~~~~~~~
