@@ -5,41 +5,10 @@ source $::env(TSE_ROOT)/flow/metal_setup.tcl
 
 # SCRATCH DESIGN
 # As in the metal-only change of release 1.2, every net that the edit
-# leaves alone becomes special with its wiring, so that the router can only
-# route around it, and the routed nets are spliced into the edited DEF.
-read_kit_lefs
-read_def $results/metal_edited.def
+# leaves alone is held as special wiring, and the routed nets are spliced
+# into the edited DEF.
+lassign [read_scratch_design $results] changed held shapes
 set block [ord::get_db_block]
-
-set changed {}
-set file [open $results/metal_nets.txt]
-while {[gets $file name] >= 0} { dict set changed $name 1 }
-close $file
-
-# HELD NETS
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set held 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set box [$via getBBox]
-            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-}
 puts "ID EDIT: $held nets held"
 
 # ROUTING ON M1 AND M2
@@ -53,6 +22,8 @@ puts "ID EDIT: $violations router violations"
 if {$violations > 0} { error "ID EDIT: the changed nets do not route clean" }
 
 # Only M1, V1 and M2 may carry the new wiring.
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach name [dict keys $changed] {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} { error "ID EDIT: $name is not routed" }

@@ -4,48 +4,9 @@ set reports $::env(TSE_METAL_REPORTS)
 source $::env(TSE_ROOT)/flow/metal_setup.tcl
 
 # SCRATCH DESIGN
-# The router moves neighbouring wires and clock trunks on a routed design,
-# whatever their marks. In this session every net that the change leaves
-# alone becomes special, with its wiring as special shapes, so that the
-# router can only route around it. The routed nets are then spliced into
-# the edited DEF, so no other wire of the release can change.
-read_kit_lefs
-read_def $results/metal_edited.def
+# Every net that the change leaves alone is held as special wiring.
+lassign [read_scratch_design $results] changed held shapes
 set block [ord::get_db_block]
-
-set changed {}
-set file [open $results/metal_nets.txt]
-while {[gets $file name] >= 0} { dict set changed $name 1 }
-close $file
-
-# HELD NETS
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set held 0
-set shapes 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set box [$via getBBox]
-            set x [expr {[$shape xMin] - [$box xMin]}]
-            set y [expr {[$shape yMin] - [$box yMin]}]
-            odb::dbSBox_create $special $via $x $y NONE
-        } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-}
 puts "METAL: $held nets held, with $shapes shapes"
 
 # ROUTING OF THE CHANGED NETS
