@@ -73,6 +73,7 @@ signoff: final views
 	$(MAKE) power-targets
 	$(MAKE) power-long-runs
 	$(MAKE) power-id-read
+	$(MAKE) id-edit id-compare id-compare-fault id-read id-read-base id-signoff id-drc-draws
 
 # FURTHER DRC DRAWS: sign-off's drc on other windows of the routed layout,
 # one seed a run, and the windows that the draws checked together
@@ -106,14 +107,16 @@ handoff: final views
 # RELEASE 1.3: the 1.0 layout, the 1.1 ECO, the 1.2 metal-only change, the
 # 1,200 MHz grade and the compact derivative rebuilt to their released DEFs,
 # then the 1.3 layout, its sign-off under the release bars, its own scripts
-# and long runs, and its hand-off folder
+# and long runs, and its hand-off folder. Once 1.3 is released, its DEF is
+# listed too and checked after its layout is built.
 release: final
 	$(MAKE) eco
 	$(MAKE) metal
 	$(MAKE) grade
 	$(MAKE) compact
-	sha256sum -c runs/released_defs.sha256
+	grep -v -e build/power/ runs/released_defs.sha256 | sha256sum -c
 	$(MAKE) power power-source power-power-sources
+	! grep -q build/power/ runs/released_defs.sha256 || sha256sum -c runs/released_defs.sha256
 	signoff run signoff/tse_power.toml --release -D flow=$(patsubst $(TSE_ROOT)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)/release_power
 	$(MAKE) power-timing
 	$(MAKE) power-targets
