@@ -590,7 +590,10 @@ come from a reading of the released compact derivative.
        release 1.3*); three attempts to GDS, each measured by the
        power-ratio script (run record *Attempts at the quarter-load target
        of release 1.3*): 4.03 mW at quarter load, 13.42 mW full, 0.95 mW
-       idle
+       idle; a fourth attempt on the layout with the ID rows, delay cells
+       for hold (run record *Release 1.3 with the ID rows: delay cells for
+       hold, sign-off and the metal-only ID edit*): 3.97, 13.17 and
+       0.93 mW
    * - P-2
      - serious
      - Flops moved to RVT by slack pick the synchronizers first, and their
@@ -599,7 +602,7 @@ come from a reading of the released compact derivative.
      - Flops stay LVT. The 1.3 flow holds the synchronizer flops against
        repair, and the integration-figures script fails when a stage has
        another master than the LVT SDFHx1.
-     - the script on 1.3 (every stage SDFHx1, 1.1e5 years for both
+     - the script on 1.3 (every stage SDFHx1, 1.2e5 years for both
        requests), on a planted swap of ``u_read_cdc.u_req_sync.stage1_q``
        to RVT (fails), and on the first attempt's layout, where repair had
        sized ``u_crst_sync`` to SDFHx2 (fails)
@@ -649,8 +652,12 @@ come from a reading of the released compact derivative.
        only by a gate-level read.
      - CI places 1.3 and runs its early check. The edited copy must also
        pass sign-off's frozen, routing, DRC and LVS checks.
-     - open: CI time with four placements and the metal-only ID edit are
-       not yet recorded
+     - CI with four placements: 638 s on a clean clone of d8644fa; the
+       edit to 0x0104 on a copy of the 1.3 layout changed three nets on
+       M2 and V1 only, reads 0x75E0_0104 at gate level, and passed
+       sign-off's frozen, routing, drc and lvs checks (run record
+       *Release 1.3 with the ID rows: delay cells for hold, sign-off and
+       the metal-only ID edit*)
    * - R-17
      - minor
      - The derivative's hand-off folder holds integration notes written

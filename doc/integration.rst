@@ -463,28 +463,30 @@ constraints are those of 1.2. Software sees ID 0x75E0_0103. The hand-off
 folder is ``build/handoff/tse-1.3``, with the files of the 1.2 folder.
 
 - **Power.** The standard-cell power at SS from the power-ratio script is
-  13.42 mW at full load, 4.03 mW at quarter load and 0.95 mW at idle,
+  13.17 mW at full load, 3.97 mW at quarter load and 0.93 mW at idle,
   against 13.63, 4.52 and 1.62 mW for 1.2. Sign-off's figure for the
-  full-load workload, SRAMs included, is 62.1 mW (62.3 mW for 1.2), of
-  which the SRAMs' typical-only views give 50.0 mW.
+  full-load workload, SRAMs included, is 61.9 mW (62.3 mW for 1.2), of
+  which the SRAMs' typical-only views give 50.0 mW. These are the figures
+  of the layout of d4c22a1.
 - **Reference arrival.** The chip's tree must bring each clock to the
   neighbouring blocks' flops at the mean arrival that sign-off's clocks
-  check measured on the 1.3 layout. The clk arrival is 12.6 ps later than
-  in 1.2, so a chip that balanced its tree to 1.2 must move its reference:
+  check measured on the 1.3 layout. The clk arrival at SS is 0.2 ps later
+  than in 1.2 and hclk's is earlier, so a chip that balanced its tree to
+  1.2 should move its reference to these:
 
   ======  ==========  ==========  ==========
   clock   SS          TT          FF
   ======  ==========  ==========  ==========
-  clk     223.4 ps    162.6 ps    129.5 ps
-  hclk    139.9 ps    100.8 ps    80.1 ps
+  clk     211.0 ps    154.3 ps    123.6 ps
+  hclk    130.6 ps    93.5 ps     73.8 ps
   ======  ==========  ==========  ==========
 
-  The clk port registers lie within 12.0 ps of the reference at SS (port
+  The clk port registers lie within 12.9 ps of the reference at SS (port
   skew, window 47.1 ps).
 - **Drop.** With the 1.0 bumps and feed points
-  (``signoff/power_sources.toml``), the drop is 10.1 mV (1.60%) on VDD and
-  5.66 mV (0.90%) on VSS, both at the Y pb capture macro, as in 1.2.
+  (``signoff/power_sources.toml``), the drop is 10.0 mV (1.59%) on VDD and
+  5.65 mV (0.90%) on VSS, both at the Y pb capture macro, as in 1.2.
 - **Synchronizers.** Every synchronizer stage is the LVT SDFHx1 of the
   estimate above. On the 1.3 layout the requests into clk have resolution
-  times of 799.1 and 791.3 ps at SS, 1.1e5 years together at the highest
+  times of 798.8 and 794.7 ps at SS, 1.2e5 years together at the highest
   rate, with the assumed tau and T0.

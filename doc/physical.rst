@@ -1418,8 +1418,21 @@ quarter-load target of release 1.3*):
 - The tree aimed at 50 ps of slew at the register clock pins
   (``CTS_ARGS``), where 1.0 took the libraries' 37.5 ps. The builder then
   chose fewer large buffers: the trunk costs 0.18 mW, against 0.48 mW in
-  1.2, and hold repair put in 2,896 buffers, against 4,258 in 1.2. The
+  1.2, and hold repair put in 2,896 buffers in 3e, against 4,258 in 1.2. The
   largest slew at a register clock pin after the tree is 49.8 ps at SS.
+
+- Delay cells for hold repair after the tree. The layout with the ID rows
+  (below) came out at 4.072 mW at quarter load with the three means
+  above: its tree needed 3,365 hold buffers where 3e's needed 2,896, and
+  hold buffers switch with the data they delay, above all on the capture
+  SRAMs' write data and addresses. The flow's bar on ``*xp*`` cells also
+  takes the kit's delay cells, so the 1.3 flow frees HB1xp67 to HB4xp67 in
+  RVT for the repair after the tree and bars them again afterwards
+  (``flow/power_cts_finish.tcl``). That repair then put in 2,823 delay
+  cells and no buffers, and quarter-load power fell to 3.969 mW (run
+  record *Release 1.3 with the ID rows: delay cells for hold, sign-off and
+  the metal-only ID edit*). The repairs in placement (69) and on global
+  routes (1,687) still use BUFx2 and BUFx4.
 
 Smaller tree buffers alone (BUFx4 as the tree's own cells) saved more at
 idle but deepened the branches, so hold repair grew and full load rose; an
@@ -1448,6 +1461,16 @@ from its tie cell to the spare beside it (``make id-edit``,
 ``scripts/id_edit.mk``): the edit rewires the two outputs on a copy of the
 database, routes the changed nets on M1 and M2 in a scratch session that
 holds every other wire, and splices them back, as the 1.2 change did.
+``make id-compare`` then fails on any change outside those nets or above
+M2, and ``make id-signoff`` runs sign-off's frozen, routing, drc and lvs
+checks on the edited copy (``signoff/tse_power_id.toml``).
+
+The edit to 0x0104 changed three nets (bits 0 and 1 to TIELO spares, bit 2
+to a TIEHI spare), three M2 wires and three V1 vias, routed with no router
+violation while 67,365 nets were held. The edited netlist reads
+0x75E0_0104 at gate level and the 1.3 netlist does not; the four sign-off
+checks passed, and a further drc draw covered the one changed window. The
+edited copy is not released.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -1458,3 +1481,26 @@ against repair from global placement on, and lifts the hold only while the
 tree builder connects their clock pins (``flow/synchronizers.tcl``). The
 integration-figures script checks the stages' master when the build names
 it (``TSE_SYNC_MASTER``), as the 1.3 build does.
+
+Results
+~~~~~~~
+
+The layout of d4c22a1, signed off with ``SIGNOFF PASS tse_power: 30
+passed`` in a recorded run (run record *Release 1.3 with the ID rows:
+delay cells for hold, sign-off and the metal-only ID edit*):
+
+=====================================  ==================  ==================
+figure                                 release 1.2         release 1.3
+=====================================  ==================  ==================
+cell power, full (power-ratio script)  13.632 mW           13.166 mW
+cell power, quarter load               4.521 mW            3.969 mW
+cell power, idle                       1.621 mW            0.933 mW
+sign-off power at SS (workload)        62.33 mW            61.88 mW
+setup at SS, func (sign-off)           +26.1 ps            +25.0 ps
+hold at FF (sign-off)                  +5.1 ps             +4.1 ps
+shift setup at SS (own timing)         +2,689 ps           +2,935.7 ps
+clk latest sink, skew (own script)     245.4, 49.1 ps      246.9, 60.0 ps
+static drop, VDD and VSS               1.60%, 0.90%        1.59%, 0.90%
+flops gated, SLVT share                99.3%, 4.4%         99.3%, 0.3%
+placed cells (sign-off)                55,213              60,704
+=====================================  ==================  ==================

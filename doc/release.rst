@@ -31,47 +31,54 @@ order and outline, and whose goals bound sign-off's full-load power at
    :alt: routed layout of release 1.3
 
 Routed layout of 1.3 (``make power-layout-picture``, the layout of
-1f5cedd), drawn as the 1.0 picture below.
+d4c22a1), drawn as the 1.0 picture below.
 
 A breakdown of 1.2's power by group and unit put most of the idle floor in
 the clk buffers that no gate stops and in leakage, and found the tap
 register already gated in the cycle of each beat (run record *Power
 breakdown of release 1.2 and the savings table of release 1.3*). Three
 attempts followed, each laid out to GDS (run record *Attempts at the
-quarter-load target of release 1.3*). The third meets every target: logic
-in RVT with thresholds by slack, four new unit gates (pair reader data,
-table port read data, window data, capture SRAM gates) and a tree aimed at
-50 ps of slew at the register clock pins. ``signoff run
-signoff/tse_power.toml --record`` on the layout of 1f5cedd gave ``SIGNOFF
-PASS tse_power: 30 passed`` and wrote the level's rows, and a second run gave ``SIGNOFF PASS tse_power: 31 passed`` (run record
-*Sign-off of release 1.3*).
+quarter-load target of release 1.3*). The third met every target with
+logic in RVT and thresholds by slack, four new unit gates (pair reader
+data, table port read data, window data, capture SRAM gates) and a tree
+aimed at 50 ps of slew at the register clock pins, and was signed off on
+1f5cedd (run record *Sign-off of release 1.3*).
+
+That layout could not take a metal-only change of the release number, so
+each release bit's load gate is now fixed in one row with its tie cell and
+a spare tie of the other value. Laid out so, the third attempt's settings
+gave 4.072 mW at quarter load, over the bound, because hold repair needed
+more buffers. A fourth attempt freed the kit's delay cells for the hold
+repair after the tree. ``signoff run signoff/tse_power.toml --record`` on
+the layout of d4c22a1 gave ``SIGNOFF PASS tse_power: 30 passed`` and wrote
+the level's rows, and a scripted edit of a copy to 0x0104 changed only M1,
+V1 and M2 and reads 0x75E0_0104 (run record *Release 1.3 with the ID rows:
+delay cells for hold, sign-off and the metal-only ID edit*).
 
 =====================================  =====================  =====================
 figure                                 release 1.2            release 1.3
 =====================================  =====================  =====================
-cell power at SS, full load            13.63 mW               13.42 mW
-cell power at SS, quarter load         4.52 mW                4.03 mW (at most 4.07)
-cell power at SS, idle                 1.62 mW                0.95 mW
-sign-off power at SS                   62.3 mW                62.1 mW
-setup at SS, func                      +26.1 ps               +24.9 ps
-hold at FF                             +5.1 ps                +4.9 ps
-shift setup at SS                      +2,689 ps              +2,841 ps
-clk latest sink and skew               245.4, 49.1 ps         257.0, 53.2 ps
-clk reference arrival, SS              210.8 ps               223.4 ps
-static drop, VDD and VSS               1.60%, 0.90%           1.60%, 0.90%
+cell power at SS, full load            13.63 mW               13.17 mW
+cell power at SS, quarter load         4.52 mW                3.97 mW (at most 4.07)
+cell power at SS, idle                 1.62 mW                0.93 mW
+sign-off power at SS                   62.3 mW                61.9 mW
+setup at SS, func                      +26.1 ps               +25.0 ps
+hold at FF                             +5.1 ps                +4.1 ps
+shift setup at SS                      +2,689 ps              +2,936 ps
+clk latest sink and skew               245.4, 49.1 ps         246.9, 60.0 ps
+clk reference arrival, SS              210.8 ps               211.0 ps
+static drop, VDD and VSS               1.60%, 0.90%           1.59%, 0.90%
 flops gated, SLVT share                99.3%, 4.4%            99.3%, 0.3%
-placed cells                           55,213                 60,578
+placed cells                           55,213                 60,704
 =====================================  =====================  =====================
 
 What is open for 1.3:
 
-- The scripted metal-only edit of the release number to 0x0104 in M1, M2
-  and V1 alone does not yet route clean (physical notes, Release 1.3).
 - The equivalence checker gave no answer on the capture SRAM gate patch,
   which rests on the bench, gate simulation, mutants and long runs.
 - ``make signoff`` with the six levels and ``make release`` have not run
-  on a clean clone. 1.3's DEF goes into ``runs/released_defs.sha256`` at
-  its release.
+  on a clean clone of d4c22a1 or later. 1.3's DEF goes into
+  ``runs/released_defs.sha256`` at its release.
 - The compact derivative's hand-off folder has not yet been written again
   from a commit whose integration notes describe it.
 

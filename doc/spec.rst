@@ -442,7 +442,9 @@ the 1.0 outline, with the ports, pins, pin order, registers, behaviour,
 clocks and budgets of 1.2, for a lower standard-cell power at quarter load.
 Its ID reads 0x75E0_0103. Each of the 16 bits of the release number is
 driven by a tie cell of its own (high or low by its value), which synthesis
-and layout keep, so a later release number can be set by connecting bits to
-tie cells of the other value in metal alone (physical notes, Release 1.3).
+and layout keep. Beside each bit's load gate, in the same row, stands a
+spare tie cell of the other value, so a later release number can be set by
+handing a bit's net to its spare in M1, V1 and M2 alone (physical notes,
+Release 1.3).
 The new unit gates (Clock gating) change no register value, so 1.3 leaves
 no internal register unspecified that 1.2 specified.

@@ -1,6 +1,11 @@
 Sign-off of release 1.3
 =======================
 
+This layout could not take the metal-only ID edit and was replaced by the
+layout of run record *Release 1.3 with the ID rows: delay cells for hold,
+sign-off and the metal-only ID edit* (d4c22a1), whose recorded run also
+replaced this one's rows in ``runs/signoff.csv``.
+
 The 1.3 layout of 1f5cedd (``make power``: the 1.3 copy with the ID and
 power patches, RVT logic with thresholds by slack, the tree aimed at 50 ps
 of register clock slew, the synchronizer flops held) was signed off with

@@ -70,16 +70,16 @@ tse_metal,synth_cells,47790
 tse_metal,timed_endpoints,49023
 tse_metal,wire_length_um,373911
 tse_power,bench_block_cycles,384
-tse_power,cell_area_um2,9464.59
+tse_power,cell_area_um2,9423.83
 tse_power,core_area_um2,23950.3
 tse_power,die_area_um2,24637.3
 tse_power,excepted_endpoints,112
 tse_power,exceptions,7
-tse_power,hold_slack_ns,0.004904
+tse_power,hold_slack_ns,0.004064
 tse_power,max_delays_ns,0.941
 tse_power,period_ns,0.941
-tse_power,power_mw,62.0979
-tse_power,setup_slack_ns,0.024869
+tse_power,power_mw,61.883
+tse_power,setup_slack_ns,0.024985
 tse_power,synth_cells,53253
 tse_power,timed_endpoints,49029
-tse_power,wire_length_um,398573
+tse_power,wire_length_um,400621

@@ -313,3 +313,30 @@ Each row is one run of the flow that decided something. Timing is at SS
      - -
      - -
      - -
+   * - 40_power_attempts
+     - 1f5cedd
+     - eight 1.3 variants routed; 3e (RVT logic, new unit gates, capture SRAM gate, tree aimed at 50 ps) kept: 13.42 / 4.03 / 0.95 mW full, quarter, idle
+     - +19.7 (3e, own)
+     - 0
+     - +5.0 (3e, own)
+     - 0
+     - 0
+     - 62.8% (placed)
+   * - 41_power_signoff
+     - 1f5cedd
+     - tse_power sign-off, recorded run 30 PASS and compared run 31 PASS; replaced by 42
+     - +24.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 9,465 (cells)
+   * - 42_power_id_rows
+     - d4c22a1
+     - 1.3 with the ID rows: alone 4.072 mW at quarter load (over 4.07); with delay cells for hold 13.17 / 3.97 / 0.93 mW; tse_power recorded run 30 PASS; ID edit to 0x0104 on M1, V1, M2 reads 0x75E00104, frozen, routing, drc, lvs PASS
+     - +25.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 9,424 (cells)

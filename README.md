@@ -20,7 +20,7 @@ release, its figures and what it left unchecked are in
 
 <img src="doc/tse_power_layout.png" alt="routed layout of release 1.3 with its ten SRAMs" width="480">
 
-Routed layout of release 1.3, 1f5cedd (`make power-layout-picture`). The
+Routed layout of release 1.3, d4c22a1 (`make power-layout-picture`). The
 SRAMs are hatched in black, the M5 to M7 supply straps are grey, and signal
 routing is coloured by layer (M6 yellow, M7 blue, M5 violet, M2 to M4 pale).
 
@@ -28,24 +28,24 @@ routing is coloured by layer (M6 yellow, M7 blue, M5 violet, M2 to M4 pale).
 
 | target | specification | release 1.3 at 941 ps | 1,200 MHz grade at 833 ps | compact derivative at 941 ps |
 |---|---|---|---|---|
-| commit and run | | 1f5cedd, run records [Attempts at the quarter-load target](runs/40_power_attempts.rst) and [Sign-off of release 1.3](runs/41_power_signoff.rst) | 3c6faf3, [Release of the grade](runs/31_release_grade.rst) | 3d2698f, [Release of the derivative](runs/35_release_compact.rst) |
-| standard-cell power at quarter load, SS | at most 4.07 mW for 1.3 (1.2: 4.52) | 4.03 mW | | 4.38 mW |
-| standard-cell power at full load and idle | no higher than 1.2's 13.63 and 1.62 mW for 1.3 | 13.42 and 0.95 mW | | 13.72 and 1.33 mW |
-| setup slack at SS, func | 5% OCV, 28 ps uncertainty | +24.9 ps | +28.6 ps | +23.9 ps |
-| hold slack at FF, func and shift | 8 ps uncertainty | +4.9 ps | +5.7 ps | +3.8 ps |
-| scan shift setup at SS | 200 MHz | +2,841 ps | +2,896 ps | +2,887 ps |
-| clk insertion, latest sink at SS | at most 350 ps | 257.0 ps | 250.5 ps | 255.2 ps |
-| clk skew, flops and SRAM clock pins | within 80 ps | 53.2 ps | 60.5 ps | 55.4 ps |
-| static IR drop | 2% a rail | 1.60% VDD, 0.90% VSS | 1.80% VDD, 1.01% VSS | 1.45% VDD, 0.74% VSS |
-| power at SS, SRAMs included (sign-off) | at most 62.33 mW for 1.3 | 62.1 mW | 70.6 mW | 62.4 mW |
-| idle and quarter load, of full load | at most 15% and 40% | 7.1%, 30.0% | 9.1%, 31.5% | 9.7%, 31.9% |
+| commit and run | | d4c22a1, run record [Release 1.3 with the ID rows](runs/42_power_id_rows.rst) | 3c6faf3, [Release of the grade](runs/31_release_grade.rst) | 3d2698f, [Release of the derivative](runs/35_release_compact.rst) |
+| standard-cell power at quarter load, SS | at most 4.07 mW for 1.3 (1.2: 4.52) | 3.97 mW | | 4.38 mW |
+| standard-cell power at full load and idle | no higher than 1.2's 13.63 and 1.62 mW for 1.3 | 13.17 and 0.93 mW | | 13.72 and 1.33 mW |
+| setup slack at SS, func | 5% OCV, 28 ps uncertainty | +25.0 ps | +28.6 ps | +23.9 ps |
+| hold slack at FF, func and shift | 8 ps uncertainty | +4.1 ps | +5.7 ps | +3.8 ps |
+| scan shift setup at SS | 200 MHz | +2,936 ps | +2,896 ps | +2,887 ps |
+| clk insertion, latest sink at SS | at most 350 ps | 246.9 ps | 250.5 ps | 255.2 ps |
+| clk skew, flops and SRAM clock pins | within 80 ps | 60.0 ps | 60.5 ps | 55.4 ps |
+| static IR drop | 2% a rail | 1.59% VDD, 0.90% VSS | 1.80% VDD, 1.01% VSS | 1.45% VDD, 0.74% VSS |
+| power at SS, SRAMs included (sign-off) | at most 62.33 mW for 1.3 | 61.9 mW | 70.6 mW | 62.4 mW |
+| idle and quarter load, of full load | at most 15% and 40% | 7.1%, 30.1% | 9.1%, 31.5% | 9.7%, 31.9% |
 | flops behind clock gates | at least 90% | 99.3% | 99.3% | 99.3% |
 | SLVT share of cells | at most 28% | 0.3% | 0.3% | 0.3% |
-| placed cells | about 51,000 | 60,578 | 62,740 | 60,339 |
+| placed cells | about 51,000 | 60,704 | 62,740 | 60,339 |
 | die area | at most 24,638 um2 (22,173 for the derivative) | 24,637.3 um2 | 24,637.3 um2 | 22,172.9 um2 |
 | throughput | at most 512 cycles a block | 384 cycles | 384 cycles | 384 cycles |
 | coverage, lines and branches | 90% | 99.7%, 98.7% | 99.7%, 98.7% | 99.7%, 98.7% |
-| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_power: 31 passed` (not yet under the release bars) | `SIGNOFF PASS tse_1200: 31 passed` | `SIGNOFF PASS tse_compact: 31 passed` |
+| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_power: 30 passed` in a recorded run (not yet under the release bars) | `SIGNOFF PASS tse_1200: 31 passed` | `SIGNOFF PASS tse_compact: 31 passed` |
 
 The power figures of the first three rows come from the power-ratio script
 (standard cells, SS, gate-level activity of the bench's workload, quarter
@@ -55,20 +55,15 @@ own period is not comparable and is left out.
 
 ## Open items
 
-- Release 1.3: the metal-only edit of the release number to 0x0104 is not
-  landed. On the committed layout a connection in M1, V1 and M2 cannot leave
-  its row past the M1 rails (`doc/physical.rst`, Release 1.3). A trial that
-  fixes each bit's load gate in one row beside its tie cell and a spare tie
-  of the other value made the edit with M1, V1 and M2 alone (3 nets), and
-  the edited netlist read 0x75E00104, but that layout failed the scan
-  flush, so it is neither committed nor signed off.
 - Release 1.3: `make signoff` with all six levels and `make release` have
-  not run on a clean clone, so 1.3 is not released and its DEF is not in
-  `runs/released_defs.sha256`. CI with four placements has not been timed.
+  not run on a clean clone of d4c22a1 or later, so 1.3 is not released and
+  its DEF is not in `runs/released_defs.sha256`.
 - Release 1.3: the equivalence checker gave no answer on the capture SRAM
   gate patch; it rests on the bench, gate simulation, mutants and long runs
-  (run record *Attempts at the quarter-load target of release 1.3*). Its
-  0.04 mW of margin at quarter load comes from one run of each setting.
+  (run record *Attempts at the quarter-load target of release 1.3*).
+- Release 1.3: its 0.10 mW of margin at quarter load comes from one layout;
+  two layouts of one earlier setting differed by 0.044 mW. Hold repair on
+  global routes still uses buffers, not delay cells.
 - The compact derivative's hand-off folder holds the integration notes of
   3d2698f, written before its section, and one of its synchronizer stages
   is an SDFHx2.
@@ -105,6 +100,10 @@ with their early runs.
   `power-baseline` (power by group and unit on 1.3 and on 1.2),
   `power-stage-power` (the same at an earlier stage), `power-bound-on-1.2`
   (the 1.3 bounds must fail on 1.2) and `power-early`.
+- The metal-only ID edit on a copy of the 1.3 layout (`scripts/id_edit.mk`):
+  `make id-edit` (release number 0x0104 by default), `id-compare` and
+  `id-compare-fault`, `id-read` and `id-read-base`, `id-signoff` and
+  `id-drc-draws`. `make signoff` runs them after the 1.3 level.
 - Each earlier level has its own targets in `scripts/eco.mk`,
   `scripts/metal.mk`, `scripts/grade.mk` and `scripts/compact.mk`.
 
