@@ -664,13 +664,14 @@ come from a reading of the released compact derivative.
        before its section.
      - Write the derivative's hand-off folder again from a commit whose
        notes describe it, with its DEF unchanged.
-     - open
+     - open: ``make release-compact`` has not run from 9ef6045 or later,
+       whose integration notes describe the derivative
    * - R-18
      - minor
      - ``runs/released_defs.sha256`` lacks the derivative's DEF.
      - Add the derivative's DEF now and 1.3's at its release.
-     - the derivative's DEF is listed (sha256 f87d2141...); 1.3's is open
-       until its release
+     - the derivative's DEF is listed (sha256 f87d2141...), and 1.3's
+       (57c4dfaa...) since its release from 9ef6045
    * - R-19
      - minor
      - The README had grown to 188 lines, mostly history.

@@ -8,11 +8,11 @@ synthesis. The RTL in ``rtl/`` stays at 1.0, which the lock
 holds. Release 1.1 changes the 1.0 layout by a functional ECO, and 1.2
 changes the 1.1 layout in metal alone. The ID register reads 0x75E0_0102 in
 1.2, 0x75E0_0101 in 1.1 and zero in 1.0, which tells the releases apart.
-Release 1.3, laid out again for less power at quarter load, is signed off
-and not yet released.
+Release 1.3, laid out again for less power at quarter load, is released
+from 9ef6045.
 
-Release 1.3 (tse_power), signed off, not yet released
------------------------------------------------------
+Release 1.3 (tse_power), released from 9ef6045
+----------------------------------------------
 
 Release 1.3 is the 1.2 function laid out again from synthesis at 941 ps in
 the 1.0 outline, with the pins, pin order, grid and bump plan of 1.2, so
@@ -76,11 +76,14 @@ What is open for 1.3:
 
 - The equivalence checker gave no answer on the capture SRAM gate patch,
   which rests on the bench, gate simulation, mutants and long runs.
-- ``make signoff`` with the six levels and ``make release`` have not run
-  on a clean clone of d4c22a1 or later. 1.3's DEF goes into
-  ``runs/released_defs.sha256`` at its release.
 - The compact derivative's hand-off folder has not yet been written again
   from a commit whose integration notes describe it.
+
+``make signoff`` on a clean clone of 9ef6045 gave the six verdicts in one
+invocation, and ``make release`` on another clean clone signed 1.3 off
+under the release bars and wrote ``build/handoff/tse-1.3`` (run record
+*Six verdicts and the release of 1.3*). 1.3's DEF (sha256 57c4dfaa...) is
+now listed in ``runs/released_defs.sha256``.
 
 Compact derivative of release 1.2 (tse_compact)
 -----------------------------------------------

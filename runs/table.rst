@@ -340,3 +340,12 @@ Each row is one run of the flow that decided something. Timing is at SS
      - 0
      - 0
      - 9,424 (cells)
+   * - 43_power_release
+     - 9ef6045
+     - make signoff on a clean clone: six verdicts PASS in one invocation (tse 30, the others 31) with the ID edit's checks; make release on another clean clone: tse_power 31 PASS under the release bars, hand-off folder tse-1.3
+     - +25.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 9,424 (cells)

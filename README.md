@@ -10,11 +10,12 @@ configures the block and reads its tables. It is hardened flat in ASAP7 as
 one hard macro at 941 ps (1.0625 GHz), with ten SRAM macros and eight pair
 lanes per polarization, in a die of 191.70 x 128.52 um.
 
-Release 1.3 (level `tse_power`) is signed off and not yet released. It is
+Release 1.3 (level `tse_power`, 9ef6045) is released. It is
 the 1.2 function laid out again in the 1.0 outline with the same pins, for
 less standard-cell power at quarter load, and reads ID 0x75E0_0103. The
-released macros are 1.2 (3286f98), its 1,200 MHz grade (`tse_1200`,
-3c6faf3) and its compact derivative (`tse_compact`, 3d2698f). Every
+earlier released macros are 1.2 (3286f98), its 1,200 MHz grade
+(`tse_1200`, 3c6faf3) and its compact derivative (`tse_compact`,
+3d2698f). Every
 release, its figures and what it left unchecked are in
 [doc/release.rst](doc/release.rst).
 
@@ -28,7 +29,7 @@ routing is coloured by layer (M6 yellow, M7 blue, M5 violet, M2 to M4 pale).
 
 | target | specification | release 1.3 at 941 ps | 1,200 MHz grade at 833 ps | compact derivative at 941 ps |
 |---|---|---|---|---|
-| commit and run | | d4c22a1, run record [Release 1.3 with the ID rows](runs/42_power_id_rows.rst) | 3c6faf3, [Release of the grade](runs/31_release_grade.rst) | 3d2698f, [Release of the derivative](runs/35_release_compact.rst) |
+| commit and run | | 9ef6045 (layout of d4c22a1), run records [Release 1.3 with the ID rows](runs/42_power_id_rows.rst) and [Six verdicts and the release of 1.3](runs/43_power_release.rst) | 3c6faf3, [Release of the grade](runs/31_release_grade.rst) | 3d2698f, [Release of the derivative](runs/35_release_compact.rst) |
 | standard-cell power at quarter load, SS | at most 4.07 mW for 1.3 (1.2: 4.52) | 3.97 mW | | 4.38 mW |
 | standard-cell power at full load and idle | no higher than 1.2's 13.63 and 1.62 mW for 1.3 | 13.17 and 0.93 mW | | 13.72 and 1.33 mW |
 | setup slack at SS, func | 5% OCV, 28 ps uncertainty | +25.0 ps | +28.6 ps | +23.9 ps |
@@ -45,7 +46,7 @@ routing is coloured by layer (M6 yellow, M7 blue, M5 violet, M2 to M4 pale).
 | die area | at most 24,638 um2 (22,173 for the derivative) | 24,637.3 um2 | 24,637.3 um2 | 22,172.9 um2 |
 | throughput | at most 512 cycles a block | 384 cycles | 384 cycles | 384 cycles |
 | coverage, lines and branches | 90% | 99.7%, 98.7% | 99.7%, 98.7% | 99.7%, 98.7% |
-| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_power: 30 passed` in a recorded run (not yet under the release bars) | `SIGNOFF PASS tse_1200: 31 passed` | `SIGNOFF PASS tse_compact: 31 passed` |
+| sign-off verdict | pass under the release bars | `SIGNOFF PASS tse_power: 31 passed` under the release bars | `SIGNOFF PASS tse_1200: 31 passed` | `SIGNOFF PASS tse_compact: 31 passed` |
 
 The power figures of the first three rows come from the power-ratio script
 (standard cells, SS, gate-level activity of the bench's workload, quarter
@@ -55,9 +56,6 @@ own period is not comparable and is left out.
 
 ## Open items
 
-- Release 1.3: `make signoff` with all six levels and `make release` have
-  not run on a clean clone of d4c22a1 or later, so 1.3 is not released and
-  its DEF is not in `runs/released_defs.sha256`.
 - Release 1.3: the equivalence checker gave no answer on the capture SRAM
   gate patch; it rests on the bench, gate simulation, mutants and long runs
   (run record *Attempts at the quarter-load target of release 1.3*).
@@ -65,8 +63,8 @@ own period is not comparable and is left out.
   two layouts of one earlier setting differed by 0.044 mW. Hold repair on
   global routes still uses buffers, not delay cells.
 - The compact derivative's hand-off folder holds the integration notes of
-  3d2698f, written before its section, and one of its synchronizer stages
-  is an SDFHx2.
+  3d2698f, written before its section (`make release-compact` from a later
+  commit was not run), and one of its synchronizer stages is an SDFHx2.
 - SRAM timing, power and drop rest on typical-only abstract views, and the
   SRAMs have no layout in the GDS. There is no metal fill.
 - Only scan shift is simulated, not capture. The synchronizers' mean time
