@@ -109,4 +109,6 @@ Not run
 - ``make release-compact`` (review finding R-17) was not run from this
   commit, so the derivative's hand-off folder still holds the integration
   notes of 3d2698f.
-- CI (``.ci/run``) was not timed on this commit within these runs.
+- CI was not part of these runs. ``.ci/run`` on a separate clean clone of
+  37f3865 (this record's commit before this line), with an empty home,
+  passed in 665 s with four placements and their early checks.
