@@ -165,7 +165,7 @@ Resets
   set is offered.
 - While clk is in reset, STATUS, counter and table reads end with ERROR
   within 16 hclk cycles, and a CTRL write is kept and sent when clk leaves
-  reset. The hclk side sees ``rst_n`` two to three hclk cycles late, so a
+  reset. The hclk side sees ``rst_n`` one to three hclk cycles late, so a
   read just after ``rst_n`` ends may still get ERROR.
 - Both resets are held high throughout scan test.
 

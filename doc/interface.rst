@@ -65,15 +65,16 @@ Register map
 ------------
 
 ``haddr`` is 13 bits. The lower 4 KB holds registers and the upper 4 KB the two
-moment tables. Every access is a 32-bit word access (``hsize`` = 3'b010,
-``haddr[1:0]`` = 0). Any other size or alignment gets an ERROR response.
+moment tables. Every access must be a 32-bit word access (``hsize`` =
+3'b010, ``haddr[1:0]`` = 0). The responses to legal and illegal accesses are
+given under Transfers.
 
-=========  ==============  ======  ==========================================
+=========  ==============  ======  ============================================
 address    name            access  contents
-=========  ==============  ======  ==========================================
+=========  ==============  ======  ============================================
 0x000      CTRL            RW      [0] enable, [1] content, [12:8] W
 0x004      STATUS          RO      see below
-0x008      BLOCKS          RO      [15:0] captured blocks
+0x008      BLOCKS          RO      [15:0] blocks captured, counted at beat 255
 0x00C      DROPPED_BLOCKS  RO      [15:0] dropped or abandoned blocks
 0x010      WINDOWS         RO      [15:0] closed windows
 0x014      DROPPED_SETS    RO      [15:0] dropped correction sets
@@ -81,14 +82,13 @@ address    name            access  contents
 0x01C-FFC  (none)          RO      reads as 0
 0x1000     TABLE           RO      haddr[11] table (0 X, 1 Y), haddr[10:5]
  -0x1FFC                           word {half, subband}, haddr[4:2] offset
-=========  ==============  ======  ==========================================
+=========  ==============  ======  ============================================
 
-CTRL resets to 0x0000_0400 (disabled, content 0, W = 4), and its other bits
-read as 0. A write of W outside 4 to 16 gets an ERROR response and leaves the
+Bits that the map does not list read as 0. CTRL resets to 0x0000_0400
+(disabled, content 0, W = 4). A CTRL write of W outside 4 to 16 leaves the
 whole register unchanged. Content 0 marks independent I and Q, content 1
-diagonal training. Writes to the read-only registers and to unmapped register
-addresses are ignored with OKAY. A write to the table region gets an ERROR
-response.
+diagonal training. Writes to the read-only registers, to unmapped register
+addresses and to the table region change nothing.
 
 STATUS, read from the clk domain:
 
@@ -142,7 +142,9 @@ A table word is 256 bits (``doc/spec.rst``, moment tables). Offset 0 reads bits
 [31:0] from the SRAM and copies the whole word into a holding register. Offsets
 1 to 7 return bits [32k+31:32k] of that copy, whatever table and word their
 address names, so a field is never torn by a merge. The copy is undefined until
-the first offset-0 read after power-up.
+the first offset-0 read after power-up. Neither reset changes the copy, but an
+offset-0 read that ends with ERROR or is cut by a fabric reset may have
+replaced it with the word that it names.
 
 Transfers
 ---------
@@ -151,17 +153,20 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE
 and BUSY transfers get OKAY with no wait. ERROR takes two cycles, the first
 with ``hreadyout`` low, as AHB-Lite requires.
 
-=====================  ===========================================
-access                 response
-=====================  ===========================================
-CTRL or ID read        OKAY, no wait
-CTRL write             OKAY after one wait state (ERROR for a bad W)
-unmapped register      OKAY, no wait
-STATUS, counters,      waits for the clk domain, at most 16 hclk
-table read             cycles, then OKAY with data, or ERROR while
-                       the clk domain is in reset
-table write            ERROR
-=====================  ===========================================
+================================  ==============================================
+access                            response
+================================  ==============================================
+CTRL or ID read                   OKAY, no wait
+CTRL write                        OKAY after one wait state, or ERROR after it
+                                  for a bad W
+write to STATUS, a counter or ID  OKAY, no wait
+unmapped register                 OKAY, no wait
+STATUS, counter or table read     waits for the clk domain, at most 16 hclk
+                                  cycles, then OKAY with data, or ERROR while
+                                  the clk domain is in reset
+table write                       ERROR, no wait state before it
+any other size or alignment       ERROR, no wait state before it
+================================  ==============================================
 
 Where requests meet
 -------------------
@@ -180,24 +185,30 @@ Offsets 1 to 7 return the copy and never see a later merge.
 Configuration write against a handshake in flight. The held data does not
 change while a request is outstanding. A write made meanwhile updates CTRL at
 once and is sent after the acknowledge. Several such writes are sent as one,
-with the last value.
+with the last value. The clk copy takes it at most six hclk and nine clk
+cycles (23.5 ns) after its OKAY.
 
 Configuration write in the first hclk cycle after a fabric reset. The address
 phase is taken, CTRL is written, and the new value is sent whole.
 
 Configuration write with no handshake in flight. The fabric side raises its
-request in the hclk cycle after the OKAY, and the clk copy takes the new value
-at the third clk edge after the request rises, at most 5.3 ns after the OKAY
-at these clocks. A start-of-block 8 clk cycles after the OKAY sees the new
-value. Every CTRL write, and the end of a compute reset, sends the
-configuration once.
+request one hclk cycle after the edge that ends the OKAY, and the clk copy
+takes the new value at the third clk edge after the request rises, at most
+5.3 ns after the OKAY at these clocks. A start-of-block 8 clk cycles after
+the OKAY sees the new value. Every CTRL write, and the end of a compute reset,
+sends the configuration once.
 
-Configuration request against a compute reset. A request that has crossed
-into clk before ``rst_n`` is released belongs to the handshake that the reset
-ended. The clk side serves a request only after seeing it low since its
-reset, so a start-of-block in the second clk cycle after the reset still sees
-the kept configuration, and the fabric side resends the whole configuration
-once it sees the reset end.
+Configuration request against a compute reset. A request that has passed
+both synchronizer stages before ``rst_n`` is released belongs to the
+handshake that the reset ended, because the clk side serves a request only
+after seeing it low since its reset. A start-of-block in the first clk cycle
+after the reset therefore sees the kept configuration. A request that rises
+before the fabric side sees the reset and crosses as the reset ends is served
+at once, so from the second clk cycle after the reset a start-of-block can see
+a write made just before or during the reset. The fabric side resends the
+whole configuration once it sees the reset end, and the clk copy holds CTRL
+at most six hclk and three clk cycles (17.8 ns) after the first clk edge that
+samples ``rst_n`` high.
 
 Fabric reset against a start-of-block. The clk copy of the configuration is
 reset at the fourth clk edge after the hclk edge that samples ``hresetn`` low
@@ -227,7 +238,7 @@ Reset of the clk domain alone. See the specification (clocks and resets). A
 table or status read in flight ends with ERROR, or with OKAY and correct data
 if the clk side had already answered it. A read made while the fabric side
 sees the clk domain in reset ends with ERROR. The fabric side's view of
-``rst_n`` lags it by two to three hclk cycles, so a read made just after
+``rst_n`` lags it by one to three hclk cycles, so a read made just after
 ``rst_n`` ends may still get ERROR.
 
 Reset of the hclk domain alone. The AHB slave ends any transfer, CTRL returns

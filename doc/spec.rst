@@ -188,6 +188,12 @@ the next window's first block. The window in progress keeps its own. With the
 enable low, the window stays open with its count and continues once the
 estimator is enabled again.
 
+The last merge write of a block comes eleven clk cycles after its last
+analysis cycle (c = 1,024 / LANES - 1). The solver starts in the cycle after
+the close, so a window's set finishes 1,294 clk cycles after the last analysis
+cycle of its last block when every table request is granted within four
+cycles.
+
 At the shortest window, 16 blocks of at least 384 cycles (6,144 cycles at
 LANES = 8), the solver, which takes 1,282 cycles when every table request is
 granted within four cycles, has finished before the next close.
@@ -324,7 +330,9 @@ A compute reset (``rst_n`` alone):
 - ends the clk side of every handshake. Table and status reads made while clk
   is in reset end with an ERROR response after a bounded wait. A configuration
   write made meanwhile is kept, and the fabric side sends its whole
-  configuration again once it sees the compute reset end.
+  configuration again once it sees the compute reset end. The interface
+  description (configuration request against a compute reset) bounds when
+  the clk copy holds it.
 
 A fabric reset (``hresetn`` alone):
 
@@ -350,9 +358,10 @@ fabric reset, or once the fabric side sees a compute reset, the fabric side
 drops its request and raises a new one only after it has seen the acknowledge
 low.
 
-The held data stays stable from two cycles before its request toggles until
-after the acknowledge is seen, so each held bus is bounded by one clk period
-(941 ps) with ``set_max_delay``, the longest that the specification allows.
+The held data changes only on the edge that raises its request and stays
+stable until after the acknowledge is seen. The receiving side samples it no
+earlier than two of its own cycles after the request rises, so each held bus
+is bounded by one clk period (941 ps) with ``set_max_delay``.
 
 Clock gating
 ------------

@@ -327,20 +327,19 @@ checks for them:
 - ``registers`` ends with eight CTRL writes that turn the enable on, each
   long after the last handshake and at its own phase of the two clocks. A
   start-of-block eight clk cycles after the write's OKAY must be captured.
-  The fabric side raises its request in the hclk cycle after the OKAY, and
-  the clk copy takes it at the third clk edge after that, 5.3 ns after the
-  OKAY at most, against 7.5 ns for eight cycles. A fabric side that keeps
-  sending while nothing has changed holds a write back until the handshake
-  in flight has ended, and misses this.
+  The clk copy takes the write at most 5.3 ns after the OKAY (interface,
+  configuration write with no handshake in flight), against 7.5 ns for eight
+  cycles. A fabric side that keeps sending while nothing has changed holds a
+  write back until the handshake in flight has ended, and misses this.
 - ``reset_compute`` ends with eight CTRL writes that turn the enable on
   and end while ``rst_n`` is low, with resets of six to ten clk cycles from
-  the write's wait state. Where the request has crossed (one hclk cycle and
-  two clk cycles after the OKAY) before the clk side leaves reset, the reset
-  has ended that handshake, so a start-of-block in the second cycle after
-  the reset must be ignored and the enable must come later. A clk side that
-  serves a request left high across its reset captures that block. A trial
-  whose reset ends sooner is not judged, and the run fails if no trial is
-  judged. At 0.941 ns all eight are.
+  the write's wait state. Where the request has passed both synchronizer
+  stages (one hclk cycle and two clk cycles after the OKAY) before ``rst_n``
+  is released, the reset has ended that handshake, so a start-of-block in the
+  second cycle after the reset must be ignored and the enable must come
+  later. A clk side that serves a request left high across its reset
+  captures that block. A trial whose reset ends sooner is not judged, and
+  the run fails if no trial is judged. At 0.941 ns all eight are.
 - ``reset_fabric`` ends with six fabric resets, each against a
   start-of-block. The clk copy is reset at the fourth clk edge after the
   hclk edge that samples ``hresetn`` low: the registered fabric reset, two
@@ -410,6 +409,13 @@ What is not checked
   dropped, and at least 3,000 cycles before set 2 can finish.
 - A read cut by a compute reset may end with ERROR or with correct data, and
   the bench accepts either. The sweeps show both outcomes.
+- No run times these figures of the interface and the specification: no wait
+  state before the ERROR of a table write or of a bad size or alignment, no
+  wait state on a write to STATUS or a counter, the 23.5 ns and 17.8 ns bounds
+  on when the clk copy holds a write made behind a handshake in flight or
+  across a compute reset, and the eleven and 1,294 cycles from a block's last
+  analysis cycle to its last merge write and to its window's set. The bench
+  only bounds every response by its wait limit and waits for the rest.
 - The divider's saturation at 2^17 - 1 cannot be reached. A cross-correlation
   sum is at most half the summed powers, so the gain and phase estimates stay
   within 2^15, and each subband angle is within pi / 4, so the skew estimate

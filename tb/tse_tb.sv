@@ -889,7 +889,7 @@ module tse_tb;
     ahb.check_tables(0);
     ahb.check_counts();
 
-    // The fabric side sees the compute reset end two to three hclk cycles
+    // The fabric side sees the compute reset end one to three hclk cycles
     // late, and a read in that time may get ERROR.
     @(negedge clk);
     tap.hold_reset(4);
